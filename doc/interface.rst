@@ -1,0 +1,300 @@
+Koklass-TFB interface
+=====================
+
+This document gives what is seen at the pads and through the SPI registers. The
+processing that links them is in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``adc_data[13:0]``
+     - in
+     - ``adc_clk``
+     - ADC sample, two's complement; ``scan_in`` is not on these pads
+   * - ``adc_ovr``
+     - in
+     - ``adc_clk``
+     - ADC overrange, recorded in ``STATUS.ADC_OVR``
+   * - ``adc_clk``
+     - in
+     -
+     - ADC data clock, 68.75 MHz, any phase to ``core_clk``
+   * - ``llrf_data[7:0]``
+     - in
+     - ``adc_clk``
+     - increment bytes, most significant first; ``scan_in[7:0]`` in test mode
+   * - ``llrf_strobe``
+     - in
+     - ``adc_clk``
+     - high on each sample that carries an increment byte
+   * - ``llrf_turn``
+     - in
+     - ``adc_clk``
+     - turn marker, high for one sample
+   * - ``dac_data[15:0]``
+     - out
+     - ``dac_clk``
+     - DAC code, two's complement; ``scan_out[7:0]`` on bits 7 to 0 in test
+       mode
+   * - ``dac_clk``
+     - out
+     -
+     - ``core_clk`` divided by 2, forwarded with the data
+   * - ``kick_blank``
+     - out
+     - ``dac_clk``
+     - high while the DAC code is forced to zero
+   * - ``core_clk``
+     - in
+     -
+     - 137.5 MHz core clock
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - ``spi_sck``
+     - SPI slave, mode 0, up to 20 MHz
+   * - ``spi_miso``
+     - out
+     - ``spi_sck``
+     - SPI data out, launched on the falling edge, driven low outside a frame
+   * - ``irq``
+     - out
+     - ``core_clk``
+     - high while any bit of ``STATUS & IRQ_MASK`` is set
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - low in the functional mode
+
+Board timing, against the clock at its pad: ADC inputs 1.0 ns to 6.5 ns after
+``adc_clk`` rises; LLRF inputs 1.0 ns to 7.3 ns; ``dac_data`` and
+``kick_blank`` valid 5.8 ns before and 1.0 ns after ``dac_clk`` rises, into
+10 pF; ``spi_mosi`` and ``spi_cs_n`` within 10 ns after ``spi_sck`` falls;
+``spi_miso`` valid 12 ns before ``spi_sck`` rises.
+
+SPI frames
+----------
+
+A frame starts when ``spi_cs_n`` falls. Bits are sent most significant first,
+MOSI is taken on the rising edge of ``spi_sck`` and MISO changes on the falling
+edge. The first byte is the command: bit 7 is 1 for a read and 0 for a write,
+bits 6 to 0 are the register address.
+
+- Write: 16-bit words follow. Each complete word is written to the address,
+  which then counts up by one.
+- Read: one dummy byte follows, during which MISO is low, and then 16-bit words
+  from the address upwards for as long as the master clocks.
+
+A frame may end after any bit. A partial command or write word is dropped, and
+no register changes because of it. Reads have no side effects, so the word
+fetched ahead of a read that the master never clocks out changes nothing.
+
+A register write takes effect within 12 core cycles after the rising edge of
+its last bit. The read of a word is taken within 12 core cycles after the
+rising edge of the command's last bit, or of the last bit of the word before it.
+
+Registers
+---------
+
+All registers are 16 bits. Unused bits read zero. Addresses not listed read zero
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x7FB1
+     - chip identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0000
+     - [0] ``OUT_EN``; [1] ``DP_RESET``, write 1 for a datapath reset, reads
+       0; [2] ``ALIGN_EDGE``; [3] ``ARM``, write 1 to arm a harmonic change,
+       reads 1 until it takes effect, writing 0 does not disarm
+   * - 0x02
+     - ``STATUS``
+     - R, W1C
+     - 0x0000
+     - [0] ``ALIGNED``; [1] ``SWEEP_DONE``; [2] ``BLANK`` (the state of
+       ``kick_blank``); these three are read only. Sticky, cleared by writing
+       1: [3] ``FIFO_SLIP``; [4] ``TAG_MISS``; [5] ``CHANGE_DONE``;
+       [6] ``ADC_OVR``; [7] ``LLRF_WORD``, a new increment took effect
+   * - 0x03
+     - ``IRQ_MASK``
+     - RW
+     - 0x0000
+     - bits [7:3] enable the matching sticky bits onto ``irq``
+   * - 0x04
+     - ``HARMONIC``
+     - RW
+     - 0x00FF
+     - [7:0] h - 1
+   * - 0x05
+     - ``NEXT_HARMONIC``
+     - RW
+     - 0x00FF
+     - [7:0] h - 1 after the change
+   * - 0x06
+     - ``MAP_RATIO``
+     - RW
+     - 0x0100
+     - [9:0] 256 * h_old / h_new
+   * - 0x07
+     - ``MAP_BANK``
+     - RW
+     - 0x0000
+     - [0] active map bank; [1] epoch (read only)
+   * - 0x08
+     - ``KICK_OFFSET_INT``
+     - RW
+     - 0x0000
+     - [7:0] whole buckets of the kicker offset
+   * - 0x09
+     - ``KICK_OFFSET_FRAC``
+     - RW
+     - 0x0000
+     - [15:0] fraction of a bucket, units of 2^-16
+   * - 0x0A
+     - ``OFFSET_TURNS``
+     - RW
+     - 0x0000
+     - [3:0] whole turns of the kicker offset
+   * - 0x0B
+     - ``NEXT_KICK_OFFSET_INT``
+     - RW
+     - 0x0000
+     - [7:0]
+   * - 0x0C
+     - ``NEXT_KICK_OFFSET_FRAC``
+     - RW
+     - 0x0000
+     - [15:0]
+   * - 0x0D
+     - ``NEXT_OFFSET_TURNS``
+     - RW
+     - 0x0000
+     - [3:0]
+   * - 0x0E
+     - ``GAIN``
+     - RW
+     - 0x0100
+     - [15:0] unsigned, Q8.8
+   * - 0x0F
+     - ``TURN``
+     - R
+     - 0x0000
+     - [15:0] turn number of the tracker
+   * - 0x10 to 0x1B
+     - ``FIR_COEF0`` to ``FIR_COEF11``
+     - RW
+     - 0x0000
+     - [15:0] signed tap, Q1.15
+   * - 0x1C
+     - ``INC_HI``
+     - R
+     - 0x0000
+     - [15:0] active increment, bits 31 to 16
+   * - 0x1D
+     - ``INC_LO``
+     - R
+     - 0x0000
+     - [15:0] active increment, bits 15 to 0
+   * - 0x20 to 0x27
+     - ``STAGE0`` to ``STAGE7``
+     - RW
+     - 0x0000
+     - 128-bit staging word, ``STAGE0`` holds bits 15 to 0
+   * - 0x28
+     - ``SRAM_ADDR``
+     - RW
+     - 0x0000
+     - [7:0] word address; [11:8] target; [12] map bank for map writes
+   * - 0x29
+     - ``SRAM_CMD``
+     - W
+     -
+     - write 1 to write the staged word, 2 to read a word into the staging
+       registers; reads zero
+
+.. list-table:: SRAM targets
+   :header-rows: 1
+
+   * - target
+     - SRAM
+     - staging bits
+   * - 0
+     - coef A and coef B, written together
+     - [63:0] to coef A, [127:64] to coef B
+   * - 1
+     - coef C
+     - [63:0]
+   * - 2
+     - map
+     - [7:0] to the byte that ``SRAM_ADDR[12]`` selects; a read returns the
+       whole entry in [15:0]
+   * - 3, 4, 5
+     - history 0, 1, 2
+     - [63:0]
+   * - 6
+     - delay
+     - [31:0]
+
+A read of target 0 returns coef A in [63:0] and coef B in [127:64]. An SRAM
+command completes within 8 core cycles, well before the next SPI word can
+arrive. A staging register that is written while a read command runs takes the
+SPI value.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - SPI write and datapath read of one SRAM word in one bucket frame
+     - The SPI write takes the first cycle in which the datapath does not use
+       that SRAM. A datapath read before that cycle returns the old word, one
+       after it the new word. A coefficient entry is never seen half old and
+       half new, because coef A and coef B are written in one cycle.
+   * - SPI write to a history or delay word during traffic
+     - It lands, and the datapath's next write of that word overwrites it.
+       Software loads these only for test, with ``OUT_EN`` low.
+   * - register change in mid-turn (``GAIN``, ``FIR_COEF``, ``KICK_OFFSET``)
+     - It applies from the first bucket whose step reads it after the write has
+       taken effect. The order against buckets in flight is free.
+   * - harmonic change in mid-turn
+     - Nothing changes until the next turn start, where all armed values apply
+       together. Arming again before that only rewrites the next values.
+   * - map write to the active bank
+     - It applies from the next bucket that reads the entry; software must not
+       do this during traffic.
+   * - ``DP_RESET`` during an SPI frame
+     - The frame goes on; SPI and registers are not touched.
+   * - ``rst_n`` during an SPI frame
+     - The frame is cut; the rest of it is ignored until ``spi_cs_n`` has been
+       high for 50 ns.
+   * - ``spi_cs_n`` high in mid-word
+     - The partial word is dropped; a write that already completed stays.
+   * - a new increment and a turn marker on one sample
+     - Independent: the increment takes effect 16 samples later in any case.
+   * - W1C write to ``STATUS`` as a bit is set again
+     - A bit set in the same cycle as the clear stays set.

@@ -1,0 +1,406 @@
+Koklass-TFB specification
+=========================
+
+Koklass-TFB is the bunch-by-bunch transverse feedback processor of a
+rapid-cycling synchrotron damper. One chip serves one plane. It samples the
+beam position pickup at 68.75 MSPS, follows every bucket as the buckets slide
+against the fixed ADC clock during the ramp, resamples each bucket to one value,
+filters that value over the bucket's last 12 turns, holds the kick until the
+bunch reaches the kicker and drives a 16-bit DAC at 68.75 MSPS.
+
+The chip is the single level ``tfb_chip``: a pad ring of 73 pads around the core
+``tfb_core``. The core runs on ``core_clk`` at 137.5 MHz (7.2727 ns). Ports and
+registers are in the interface document (``doc/interface.rst``), which also
+gives the outcome wherever two requests can meet on one resource.
+
+Sample stream
+-------------
+
+Every rising edge of ``adc_clk`` captures one sample ``x[n]`` (``adc_data``,
+two's complement), ``adc_ovr`` and the LLRF fields ``llrf_data``,
+``llrf_strobe`` and ``llrf_turn``. The 25-bit word crosses into the core through
+an 8-word asynchronous FIFO. Once aligned, the core reads one word every second
+core cycle, so the core processes exactly one sample per ADC period. Sample
+index ``n = 0`` is the first word that the core reads after an alignment.
+Samples before it count as zero.
+
+Everything below is defined per sample, in the order in which the core
+processes them, so the reference model and the RTL agree bit for bit.
+
+LLRF receiver
+~~~~~~~~~~~~~
+
+The 32-bit phase increment arrives as four consecutive samples with
+``llrf_strobe`` high, most significant byte first. A sample with the strobe low
+clears the byte count, and the fourth strobed byte completes a word and clears
+the count, so eight consecutive strobes carry two words.
+
+A completed word starts the reciprocal divider. The increment ``inc`` and its
+reciprocal ``recip`` change together, at the sample ``LLRF_DELAY = 16`` samples
+after the sample that carried the fourth byte. A word that completes while an
+earlier one is still waiting replaces it, and the delay counts from the newer
+word. After ``rst_n`` both ``inc`` and ``recip`` are zero, so no bucket is seen
+until the first word takes effect. The datapath reset keeps them.
+
+``inc`` is the fraction of one bucket that passes per ADC sample, in units of
+2^-32 bucket. The valid range is 2^27 to 2^31, that is 2 to 16 samples per
+bucket. The reciprocal is::
+
+    inc_hi = inc[31:16]
+    recip  = floor(2^30 / inc_hi)          (20 bits, 0 when inc_hi is 0)
+
+Bucket tracker
+~~~~~~~~~~~~~~
+
+The tracker keeps a 32-bit accumulator ``acc``, the bucket index ``b``, the
+turn number ``turn`` and a flag ``marker_pending``. For every sample::
+
+    {carry, acc} = acc + inc                 (33-bit sum)
+    if llrf_turn[n]: marker_pending = 1
+    crossing = carry
+
+A crossing at sample ``n`` means that a bucket centre passed between samples
+``n-1`` and ``n``. At a crossing, the bucket gets its index::
+
+    if marker_pending or b + 1 == h:  b = 0, turn = turn + 1 (a turn start)
+    else:                             b = b + 1
+    marker_pending = 0
+
+``h`` is the active harmonic (``HARMONIC + 1``). A turn start also applies an
+armed harmonic change (below). After ``rst_n`` or the datapath reset, ``acc``,
+``b`` and ``turn`` are zero and ``marker_pending`` is one.
+
+The residue ``r = acc`` after the crossing is a phase, not a time. The time of
+the bucket centre after sample ``n-1`` is ``(inc - r) / inc`` of a sample
+interval, so the 6-bit time fraction is::
+
+    d     = inc - r
+    frac  = min(63, (d[31:16] * recip) >> 24)
+
+Harmonic change and the map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bucket slot ``s`` keeps its 12 turns of history in one history row, the
+slot's home row. The map SRAM holds two banks of home rows: bits [7:0] of entry
+``s`` are bank 0 and bits [15:8] are bank 1. ``MAP_BANK`` names the active bank.
+Software loads the inactive bank during traffic without disturbing the active
+one.
+
+A harmonic change is armed by writing ``NEXT_HARMONIC``, ``NEXT_KICK_OFFSET``,
+``NEXT_OFFSET_TURNS`` and ``MAP_RATIO`` and then setting ``CTRL.ARM``. It takes
+effect at the next turn start. In that crossing ``HARMONIC``, ``KICK_OFFSET``
+and ``OFFSET_TURNS`` take the next values, ``MAP_BANK`` flips, the epoch bit
+toggles, ``CTRL.ARM`` clears and ``STATUS.CHANGE_DONE`` is set. The turn that
+begins there is the change turn.
+
+On every turn but the change turn, slot ``s`` reads and writes its home row
+``map[s]`` in the active bank. On the change turn, slot ``s`` continues the old
+slot::
+
+    s_old      = (s * MAP_RATIO) >> 8        (MAP_RATIO = 256 * h_old / h_new)
+    source row = map[s_old] in the old bank
+    home row   = map[s] in the new bank
+
+It reads its history from the source row and writes the shifted history to its
+home row. A row is written seven core cycles after it is read, so a map is
+safe only if every row is written after the last slot that continues it has
+read it. With slots four cycles apart at the maximum rate, this holds when
+slot ``s`` writes row ``w`` only if every slot that reads ``w`` is ``s + 1`` or
+earlier. Wider spacing only adds margin. The two cases in use are:
+
+- 128 to 256 (``MAP_RATIO = 128``): new slots ``2j`` and ``2j+1`` read old row
+  ``j``. New homes ``128 + s`` for ``s < 128`` and ``s - 128`` for ``s >= 128``
+  are safe, since rows 128 to 255 are free at harmonic 128.
+- 256 to 128 (``MAP_RATIO = 512``): new slot ``s`` reads old row ``map[2s]``.
+  Making that row its home is safe, since the slot reads it before it writes it.
+
+Resampler
+~~~~~~~~~
+
+A crossing at sample ``n`` with fraction ``f`` gives one value per bucket from
+the eight samples ``x[n-4]`` to ``x[n+3]``. Coefficient word ``f`` of coef A
+holds taps 0 to 3 and word ``f`` of coef B taps 4 to 7, tap ``k`` in bits
+``[16k+15:16k]`` (signed)::
+
+    v = sat16( (sum over k=0..7 of c[f][k] * x[n-4+k]) >>> 13 )
+
+``>>>`` is an arithmetic shift (floor) and ``sat16`` clamps to -32768..32767.
+
+Per-bunch FIR
+~~~~~~~~~~~~~
+
+History SRAM ``k`` (``k = 0 .. FIR_TAPS/4 - 1``) lane ``j`` (bits
+``[16j+15:16j]``) of a row holds ``hist[4k+j+1]``, the value of that slot
+``4k+j+1`` turns ago. With the coefficient registers ``FIR_COEF[0..11]``
+(signed)::
+
+    acc  = FIR_COEF[0] * v + sum over m=1..11 of FIR_COEF[m] * hist[m]
+    kick = sat16( ((acc >>> 15) * GAIN) >>> 8 )      (GAIN unsigned, Q8.8)
+
+The row written back is the history shifted by one turn: ``hist'[1] = v`` and
+``hist'[m] = hist[m-1]`` for ``m = 2 .. 12``. Lane 3 of history 2 holds
+``hist[12]``, which no tap uses.
+
+Turn delay
+~~~~~~~~~~
+
+Each kick is written to word ``b`` of the delay SRAM::
+
+    [15:0]  kick
+    [19:16] tag = turn mod 16
+    [20]    epoch
+    [21]    valid = 1
+    [31:22] zero
+
+A kick from a crossing at sample ``n`` is visible to a kicker read at sample
+``n + 7`` or later and is not visible to one at ``n + 6`` or earlier
+(``WRITE_SAMPLES = 7``).
+
+Kicker
+~~~~~~
+
+The kicker position follows the pickup position with a fixed correction for the
+chip's own delay, so that a kick stays on its bunch while the bucket spacing
+changes. With ``D = 10`` samples, the pickup phase ``P = b * 2^32 + acc`` (after
+the tracker's step for the sample) and the offset
+``OFF = KICK_OFFSET_INT * 2^32 + KICK_OFFSET_FRAC * 2^16``::
+
+    Q     = P + D * inc - OFF                 (signed)
+    rk    = Q mod 2^32
+    kick_crossing = rk < inc
+    slot  = floor(Q / 2^32),  kturn = turn
+    while slot < 0:   slot += h, kturn -= 1
+    while slot >= h:  slot -= h, kturn += 1
+    fk    = min(63, ((inc - rk)[31:16] * recip) >> 24)
+
+At a kicker crossing, delay word ``slot`` is read. Its kick ``K`` is used when
+the word is valid, its tag equals ``(kturn - OFFSET_TURNS) mod 16`` and its
+epoch equals the current epoch. Otherwise ``K = 0``, and when the outputs are
+not blanked ``STATUS.TAG_MISS`` is set. Words written before a harmonic change
+carry the old epoch, so they are never used after it.
+
+A kick reaches its bunch in the same pass when ``OFF`` is at least
+``(D + WRITE_SAMPLES) * inc``, that is 8.5 buckets at the maximum rate
+(``inc = 2^31``) and 4.25 buckets at 4 samples per bucket. A smaller offset
+needs ``OFFSET_TURNS = 1``, and any offset that falls between the two at some
+spacing of the ramp gives tag misses instead of kicks on the wrong turn.
+
+Output interpolator
+~~~~~~~~~~~~~~~~~~~
+
+A kicker crossing at sample ``n`` adds the kick into the four output samples
+``y[n]`` to ``y[n+3]`` with the coef C word ``fk`` (tap ``j`` in bits
+``[16j+15:16j]``, signed)::
+
+    y[n+j] += (K * g[fk][j]) >>> 15
+
+Output sample ``m`` is ``sat16(y[m])``. The DAC shows it, or zero while
+``kick_blank`` is high, on output slot ``m``: the DAC word that corresponds to
+input sample ``m``. Slot ``m`` is put on ``dac_data`` by the ``OUT_DELAY = 20``-th
+``core_clk`` rising edge after the ``adc_clk`` edge that captured ``x[m]``, so the
+kicker's correction ``D`` is ``OUT_DELAY / 2`` samples.
+
+Blanking
+~~~~~~~~
+
+``kick_blank`` is high, and the DAC code is zero, for output slot ``m`` unless
+all of these hold at processing sample ``m``: ``CTRL.OUT_EN`` is set, the core
+is aligned, the history sweep is done and the ``FIR_TAPS + 1``-th turn start
+since the alignment has been processed. The count makes sure that every tap of
+the filter holds a real turn before a kick leaves.
+
+Pipeline and latency
+--------------------
+
+One bucket enters every four core cycles at most, because crossings are at
+least two samples apart. Every SRAM access of a bucket sits at a fixed cycle
+after the core cycle ``t0`` in which the bucket's crossing sample enters the
+core. Samples enter on every second cycle, so two buckets' accesses at offsets
+of different parity never meet.
+
+.. list-table:: SRAM slots per bucket
+   :header-rows: 1
+
+   * - SRAM
+     - datapath reads
+     - datapath writes
+   * - map
+     - ``t0+2`` (home), ``t0+3`` (source, change turn only)
+     -
+   * - coef A, coef B
+     - ``t0+4``
+     -
+   * - history 0 to 2
+     - ``t0+5``
+     - ``t0+12``
+   * - delay
+     - kicker ``t0+5``
+     - ``t0+18``
+   * - coef C
+     - kicker ``t0+4``
+     -
+
+An SPI load or read of an SRAM waits for the first cycle in which the datapath
+does not use that SRAM, so it never stalls the pipeline. Every SRAM output is
+registered at the macro before any logic.
+
+The latency is counted from the ``adc_clk`` rising edge that captures the newest
+sample of a bucket's resampler window (``x[n+3]``) to the ``core_clk`` rising
+edge that puts the first DAC word carrying that bucket's kick on ``dac_data``,
+with the turn delay at the least same-pass offset at the maximum bucket rate.
+It is the number of ``core_clk`` rising edges after the ``adc_clk`` edge up to
+and including the DAC edge. The design has one figure, ``LATENCY = 28`` core
+cycles, against the bound of 36, and the same figure follows every reset.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - stage
+     - core cycles
+   * - pad to core sample register, FIFO and alignment
+     - 8
+   * - newest sample to the kicker read at the least offset
+     - 8
+   * - kicker read to the DAC pads
+     - 12
+   * - total
+     - 28
+
+Throughput: a full turn of 256 buckets at the maximum rate takes 1,024 core
+cycles, and the DAC takes one word every two core cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``core_clk``
+     - north pad
+     - 7.2727 ns
+     - every core register and all eight SRAMs
+   * - ``adc_clk``
+     - west pad
+     - 14.5454 ns
+     - capture and FIFO write side, asynchronous to the core
+   * - ``spi_sck``
+     - north pad
+     - 50 ns
+     - SPI shift registers, MOSI taken on the rising edge, MISO launched on
+       the falling edge
+   * - ``dac_clk``
+     - ``core_clk`` divided by 2
+     - 14.5454 ns
+     - forwarded on the east pad ``dac_clk``
+
+``dac_data`` and ``kick_blank`` change on the ``core_clk`` edge where
+``dac_clk`` falls, and the DAC takes them on the rising edge of ``dac_clk``.
+``dac_clk`` runs whenever the core is out of reset, also while the core
+realigns, so that the zero code and the blank reach the DAC. When an alignment
+finds the divider in the wrong phase, one low phase is stretched by one core
+cycle.
+
+FIFO alignment
+~~~~~~~~~~~~~~
+
+The read side starts on the first change of the synchronized write pointer
+that comes after the sweep is done. The read pointer then sits
+``ALIGN_FILL = 2`` words behind it, and reads follow every second core cycle.
+The output cadence and the ``dac_clk`` phase start from the same event, so the
+latency depends only on the ADC phase, never on when a reset ended.
+
+``CTRL.ALIGN_EDGE`` chooses whether the first stage of the write pointer's
+synchronizer samples on the rising (0) or falling (1) edge of ``core_clk``.
+Software sets it for the board so that the ADC edge never falls within the
+resolving window of the chosen stage, and the latency then repeats after every
+reset. Both settings give the same figure when the ADC edge is clear of both
+edges, and at most one cycle more with the falling edge otherwise.
+
+On every read the synchronized fill is compared with the fill at alignment. A
+difference of more than one word sets ``STATUS.FIFO_SLIP``, raises ``irq`` and
+acts as a datapath reset, which blanks the kicks and realigns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it keeps
+     - least length
+   * - ``rst_n`` low
+     - everything, with all registers at their reset values
+     -
+     - 100 ns
+   * - ``CTRL.DP_RESET`` or a FIFO slip
+     - tracker, pipelines, output accumulator, FIFO read side; restarts the
+       sweep and the blanking count
+     - registers, SPI, ``inc`` and ``recip``, ``CTRL.ALIGN_EDGE``
+     - 4 core cycles, fixed by the hardware
+   * - ``spi_cs_n`` high
+     - SPI bit counter and shift register
+     - the request and acknowledge toggles and the held word
+     - 50 ns
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in the core and ADC domains. The SPI domain has no running clock
+when a reset ends, so its reset (``rst_n`` low or ``spi_cs_n`` high) is asserted
+and released asynchronously. After ``rst_n`` the core ignores SPI requests until
+it has seen ``spi_cs_n`` high through a synchronizer that resets to low, so the
+rest of a frame cut by a reset is ignored. The first ``spi_sck`` rising edge of
+a frame must come at least 100 ns after ``rst_n`` rises and after
+``spi_cs_n`` has been high for at least 50 ns.
+
+After any reset the history and delay SRAMs hold unknown data. A hardware sweep
+writes zero to every history row and an invalid word to every delay word, 256
+cycles, before the FIFO read side aligns. No word read from an SRAM that was
+not written since the reset reaches ``kick_blank`` or ``irq``.
+
+Modes
+-----
+
+In the functional mode ``test_mode`` and ``scan_en`` are low. In scan shift both
+are high and every clock pad runs at 25 MHz. ``llrf_data[7:0]`` carry
+``scan_in[7:0]`` and ``dac_data[7:0]`` carry ``scan_out[7:0]``. There are eight
+chains: six in the core domain, one in the ADC domain and one in the SPI
+domain, whose falling-edge flops come first. No chain crosses a domain, so no
+lockup latch is needed. In test mode every internal reset follows ``rst_n``
+directly and the clock gates are open while ``scan_en`` is high.
+
+Pads
+----
+
+Each edge carries one VDD/VSS pair and one IOVDD/IOVSS pair, and the east edge,
+where 17 outputs switch into 10 pF, has a second pair of each. Orders run from
+north to south on the west and east edges and from west to east on the north
+and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pads in order
+   * - west (30)
+     - IOVDD, IOVSS, ``llrf_turn``, ``llrf_strobe``, ``llrf_data[7:0]``, VDD,
+       VSS, ``adc_data[13:7]``, ``adc_clk``, ``adc_data[6:0]``, ``adc_ovr``
+   * - east (26)
+     - IOVDD, IOVSS, VDD, VSS, ``kick_blank``, ``dac_data[15:8]``, ``dac_clk``,
+       ``dac_data[7:0]``, VDD, VSS, IOVDD, IOVSS
+   * - north (11)
+     - IOVDD, IOVSS, ``rst_n``, ``irq``, ``spi_cs_n``, ``core_clk``,
+       ``spi_sck``, ``spi_mosi``, ``spi_miso``, VDD, VSS
+   * - south (6)
+     - IOVDD, IOVSS, ``test_mode``, ``scan_en``, VDD, VSS
+
+Sizing
+------
+
+``FIR_TAPS`` may be 8, 12 or 16, and the chip is built at 12. Every four taps
+add one history SRAM and one multiplier, so 12 taps give three history SRAMs
+and eight macros in all.
