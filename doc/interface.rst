@@ -202,21 +202,12 @@ and ignore writes.
      - R
      - 0x0000
      - [15:0] turn number of the tracker
-   * - 0x10 to 0x1B
-     - ``FIR_COEF0`` to ``FIR_COEF11``
+   * - 0x10 to 0x1F
+     - ``FIR_COEF0`` to ``FIR_COEF15``
      - RW
      - 0x0000
-     - [15:0] signed tap, Q1.15
-   * - 0x1C
-     - ``INC_HI``
-     - R
-     - 0x0000
-     - [15:0] active increment, bits 31 to 16
-   * - 0x1D
-     - ``INC_LO``
-     - R
-     - 0x0000
-     - [15:0] active increment, bits 15 to 0
+     - [15:0] signed tap, Q1.15; only the first ``FIR_TAPS`` exist, the
+       others read zero
    * - 0x20 to 0x27
      - ``STAGE0`` to ``STAGE7``
      - RW
@@ -233,6 +224,21 @@ and ignore writes.
      -
      - write 1 to write the staged word, 2 to read a word into the staging
        registers; reads zero
+   * - 0x2A
+     - ``SRAM_STREAM``
+     - W
+     -
+     - streaming load, below; reads zero
+   * - 0x2C
+     - ``INC_HI``
+     - R
+     - 0x0000
+     - [15:0] active increment, bits 31 to 16
+   * - 0x2D
+     - ``INC_LO``
+     - R
+     - 0x0000
+     - [15:0] active increment, bits 15 to 0
 
 .. list-table:: SRAM targets
    :header-rows: 1
@@ -256,6 +262,16 @@ and ignore writes.
    * - 6
      - delay
      - [31:0]
+
+``SRAM_STREAM`` loads a whole SRAM in one frame. Each word written to it goes
+into the next staging register, starting at ``STAGE0``. When the target's word
+is complete (8 words for target 0, 4 for targets 1, 3, 4 and 5, 2 for target 6
+and 1 for target 2) the staged word is written to the SRAM at ``SRAM_ADDR``,
+``SRAM_ADDR[7:0]`` counts up by one and the next word starts again at
+``STAGE0``. The count restarts whenever ``SRAM_ADDR`` is written. Unlike every
+other address, a write to ``SRAM_STREAM`` does not advance the frame's address,
+so the words of a frame all go to it. A map of 256 entries therefore takes
+4,104 ``spi_sck`` cycles, 205 us at 20 MHz.
 
 A read of target 0 returns coef A in [63:0] and coef B in [127:64]. An SRAM
 command completes within 8 core cycles, well before the next SPI word can

@@ -141,6 +141,11 @@ The row written back is the history shifted by one turn: ``hist'[1] = v`` and
 ``hist'[m] = hist[m-1]`` for ``m = 2 .. 12``. Lane 3 of history 2 holds
 ``hist[12]``, which no tap uses.
 
+The row is read at ``t0+5`` and written back at ``t0+12``, so a crossing at
+sample ``n + 4`` or later reads what the crossing at ``n`` wrote, and one at
+``n + 3`` or earlier reads the row as it was. This matters only for the rows
+that a harmonic change shares between slots.
+
 Turn delay
 ~~~~~~~~~~
 
@@ -404,3 +409,105 @@ Sizing
 ``FIR_TAPS`` may be 8, 12 or 16, and the chip is built at 12. Every four taps
 add one history SRAM and one multiplier, so 12 taps give three history SRAMs
 and eight macros in all.
+
+Floorplan
+---------
+
+The pads set the die. The IO cells are 80 um wide and 180 um deep, the corner
+cells 180 um square, and the bond pads with the seal ring take another 140 um
+at each die edge. The west edge carries 30 pads, so the die is
+30 x 80 + 2 x 180 + 2 x 140 = 3,040 um tall before any I/O fillers that the
+kit's rules need beside supply pads. The core sits 50 um inside the pad ring,
+which leaves room for the core ring, and is 2,300 um tall.
+
+The core width follows from 52% utilization. The eight SRAMs cover
+508,600 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - macro
+     - size as drawn (um)
+     - count
+   * - coef A, B, C
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 3
+   * - history 0 to 2
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 3
+   * - delay
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 1
+   * - map
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.8 x 118.78
+     - 1
+
+With the plan's estimate of 470,000 um2 of standard cells after scan, clock
+tree and repair, the core needs (470,000 + 508,600) / 0.52 = 1,882,000 um2,
+about 818 um wide at its height, and the die is then about 1,558 um wide. The
+north edge must hold 11 pads (880 um) between its corners, and such a die
+leaves 918 um there. The width is fixed from the placed design at RTL freeze.
+
+The SRAMs are far too wide to lie flat in so narrow a core, and flat strips
+would cut every vertical route. They stand upright, turned by 90 degrees, in
+two tiers with the main pipeline in a band between them. Each pin edge faces a
+logic channel of at least 150 um, and each macro keeps a 20 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north tier (784 um)
+     - coef A and coef B on either side of the resampler channel near the west
+       edge; coef C and the column of delay (416.6 um) over map (236.8 um) on
+       either side of the output channel near the east edge; SPI, registers
+       and reset logic at the north end, next to the north pads
+   * - middle band
+     - capture and FIFO at the west edge beside the ADC pads, tracker and the
+       resampler's adder tree in the middle, FIR sum, gain and saturation,
+       output interpolator and DAC registers at the east edge beside the DAC
+       pads
+   * - south tier (784 um)
+     - history 0 and history 1 facing one channel, history 2 facing a second
+       one, and the FIR multipliers at the channels' north ends
+
+The north tier holds 3 x 64.4 + 118.8 = 312 um of macro width and the south
+tier 3 x 118.8 = 356 um, which leaves about 460 um for channels and halos in
+each at an 818 um core. Signals route on Metal1 to Metal5.
+
+Clock tree
+----------
+
+``core_clk`` enters at the centre of the north edge and runs down a trunk on
+the core's centre line to the south tier, about 2.3 mm, with taps for each tier
+channel and for the middle band. Insertion delay stays within 3.5 ns from the
+pad and skew within 0.6 ns over all flops and SRAM clock pins at both corners.
+
+The SRAM clock pins are placed early on purpose, by about 0.25 ns before the
+flops' mean arrival at the slow corner. The offset is built from cell delays,
+so it shrinks to about 0.12 ns at the fast corner. It adds to the SRAM read
+paths' setup slack (about 1.0 ns without it at the slow corner) and covers part
+of the SRAM input hold, which is 0.85 ns on address and 1.03 ns on data pins at
+the slow corner and about 0.34 ns at the fast one. The rest needs about one
+delay cell (``sg13g2_dlygate4sd3_1``, 16.3 um2) on each of about 505 SRAM
+inputs, some 8,250 um2 or 1.8% of the cell area, against the 8% allowed for
+hold buffers.
+
+``adc_clk`` and ``spi_sck`` have small local trees beside their pads. The
+``dac_clk`` divider and the DAC registers sit beside the east pads.
+
+Power
+-----
+
+The core ring is on TopMetal1 and TopMetal2. The grid is the Metal1 cell rails
+with straps on Metal5, TopMetal1 and TopMetal2. Turned SRAMs have their Metal4
+supply bars running horizontally, parallel to the Metal5 straps, so vertical
+TopMetal1 straps cross them with stacked vias from Metal4. The core is fed only
+through its five VDD/VSS pad pairs, and the static drop stays within 3% of each
+rail (36 mV) at the workload's power.
