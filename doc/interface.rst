@@ -100,8 +100,11 @@ no register changes because of it. Reads have no side effects, so the word
 fetched ahead of a read that the master never clocks out changes nothing.
 
 A register write takes effect within 12 core cycles after the rising edge of
-its last bit. The read of a word is taken within 12 core cycles after the
-rising edge of the command's last bit, or of the last bit of the word before it.
+its last bit. The first word of a read is taken within 12 core cycles after the
+rising edge of the command's last bit, and each later word within 12 core
+cycles after the rising edge of the first bit of the word before it. A read
+therefore returns a register's value from about one word time before the word
+is shifted out.
 
 Registers
 ---------
@@ -272,6 +275,9 @@ and 1 for target 2) the staged word is written to the SRAM at ``SRAM_ADDR``,
 other address, a write to ``SRAM_STREAM`` does not advance the frame's address,
 so the words of a frame all go to it. A map of 256 entries therefore takes
 4,104 ``spi_sck`` cycles, 205 us at 20 MHz.
+
+In a 16-tap build the fourth history SRAM has no target. Only the sweep and
+the datapath write it.
 
 A read of target 0 returns coef A in [63:0] and coef B in [127:64]. An SRAM
 command completes within 8 core cycles, well before the next SPI word can

@@ -255,7 +255,9 @@ edge that puts the first DAC word carrying that bucket's kick on ``dac_data``,
 with the turn delay at the least same-pass offset at the maximum bucket rate.
 It is the number of ``core_clk`` rising edges after the ``adc_clk`` edge up to
 and including the DAC edge. The design has one figure, ``LATENCY = 28`` core
-cycles, against the bound of 36, and the same figure follows every reset.
+cycles, against the bound of 36, and the same figure follows every reset. The
+one exception is ``ALIGN_EDGE = 1`` with the ADC edge in the second half of the
+core period, where the FIFO takes one cycle more and the figure is 29.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -312,22 +314,31 @@ cycle.
 FIFO alignment
 ~~~~~~~~~~~~~~
 
-The read side starts on the first change of the synchronized write pointer
-that comes after the sweep is done. The read pointer then sits
-``ALIGN_FILL = 2`` words behind it, and reads follow every second core cycle.
-The output cadence and the ``dac_clk`` phase start from the same event, so the
-latency depends only on the ADC phase, never on when a reset ended.
+Every ``adc_clk`` rise writes the captured word of the previous ADC cycle into
+the FIFO and advances the write pointer, whose Gray copy crosses into the core
+through a two-stage synchronizer. The read side starts at the first core edge,
+after the sweep is done, that follows a change of the synchronized write
+pointer ``W``. The read pointer is then set to ``W - ALIGN_FILL``
+(``ALIGN_FILL = 2``), and reads follow on every second core edge, the edges at
+which ``W`` changes in steady state. The output cadence and the ``dac_clk``
+phase start from the same event, so the latency depends only on the ADC phase,
+never on when a reset ended.
 
-``CTRL.ALIGN_EDGE`` chooses whether the first stage of the write pointer's
-synchronizer samples on the rising (0) or falling (1) edge of ``core_clk``.
-Software sets it for the board so that the ADC edge never falls within the
-resolving window of the chosen stage, and the latency then repeats after every
-reset. Both settings give the same figure when the ADC edge is clear of both
-edges, and at most one cycle more with the falling edge otherwise.
+A sample ``x[m]`` reaches the core sample register on the eighth core edge after
+the ``adc_clk`` edge that captured it (``F = 8``) at the reference phase, with
+the ADC edge a quarter of a core period after a core rising edge.
+``CTRL.ALIGN_EDGE`` chooses whether the first synchronizer stage samples on the
+rising (0) or falling (1) edge of ``core_clk``. With the rising edge, ``F`` is 8
+at every phase clear of the core rising edge. With the falling edge, ``F`` is 8
+when the ADC edge lies in the first half of the core period after a rising edge
+and 9 in the second half. Software sets the bit for the board so that the ADC
+edge never falls within the resolving window of the chosen stage, and the
+latency then repeats after every reset.
 
-On every read the synchronized fill is compared with the fill at alignment. A
-difference of more than one word sets ``STATUS.FIFO_SLIP``, raises ``irq`` and
-acts as a datapath reset, which blanks the kicks and realigns.
+On every read the fill ``W`` minus the read pointer is checked. In steady state
+it is 2. A fill outside 1 to 3 words sets ``STATUS.FIFO_SLIP``, raises ``irq``
+and acts as a datapath reset, which blanks the kicks and realigns. One dropped
+or added ``adc_clk`` pulse moves the fill by one word and is absorbed.
 
 Resets
 ------

@@ -1,0 +1,238 @@
+// Turn delay: per-bucket kick store read by the kicker with a turn tag check.
+module tfb_turn_delay (
+    input  wire         core_clk,
+    input  wire         core_rst_n,
+    input  wire         scan_en,
+    input  wire         datapath_reset,
+
+    // hardware sweep
+    input  wire         sweep_active,
+    input  wire [7:0]   sweep_address,
+
+    // kick from the FIR at t0+17
+    input  wire         kick_write_valid,
+    input  wire [7:0]   kick_write_slot,
+    input  wire [15:0]  kick_write_value,
+    input  wire [3:0]   kick_write_tag,
+    input  wire         kick_write_epoch,
+
+    // kicker read at t0+4
+    input  wire         kick_read_valid,
+    input  wire [7:0]   kick_read_slot,
+    input  wire [3:0]   kick_read_tag,
+    input  wire         epoch,
+    input  wire         blank,              // blanking of the kicker sample, at t0+7
+    output reg  [15:0]  kick_value,         // at t0+8, zero unless the word matched
+    output reg          event_tag_miss,     // pulse at t0+8
+
+    // SRAM command port, target 6
+    input  wire         cmd_request,
+    input  wire         cmd_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [3:0]   cmd_target,
+    input  wire         cmd_map_bank,
+    input  wire [127:0] cmd_write_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [7:0]   cmd_address,
+    output wire         cmd_done,
+    output wire [127:0] cmd_read_data
+);
+
+    // COMMAND LATCH
+    reg        command_pending;
+    reg        command_write;
+    reg [7:0]  command_address;
+    reg [31:0] command_data;
+    wire       command_clk;
+
+    tfb_clock_gate u_command_gate (
+        .clk         (core_clk),
+        .enable      (cmd_request),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
+    always @(posedge command_clk) begin
+        command_write <= cmd_write;
+        command_address <= cmd_address;
+        command_data <= cmd_write_data[31:0];
+    end
+
+    // ACCESS SELECT
+    // The kicker read and the FIR write sit on opposite cycle parity, and the
+    // sweep runs before alignment, so the datapath never asks for two slots at
+    // once. A command takes the first cycle left free.
+    wire read_go = kick_read_valid & ~datapath_reset;
+    wire write_go = kick_write_valid & ~datapath_reset & ~read_go;
+    wire sweep_go = sweep_active & ~read_go & ~write_go;
+    wire command_go = command_pending & ~read_go & ~write_go & ~sweep_go;
+    wire access_go = read_go | write_go | sweep_go | command_go;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            command_pending <= 1'b0;
+        end else if (cmd_request) begin
+            command_pending <= 1'b1;
+        end else if (command_go) begin
+            command_pending <= 1'b0;
+        end
+    end
+
+    // MACRO INPUT REGISTERS
+    reg        sram_enable;
+    reg        sram_write;
+    reg [7:0]  sram_address;
+    reg [31:0] sram_write_data;
+    wire       access_clk;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            sram_enable <= 1'b0;
+            sram_write <= 1'b0;
+        end else begin
+            sram_enable <= access_go;
+            sram_write <= write_go | sweep_go | (command_go & command_write);
+        end
+    end
+
+    tfb_clock_gate u_access_gate (
+        .clk         (core_clk),
+        .enable      (access_go),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    // a swept word is all zero, so its valid bit is clear
+    always @(posedge access_clk) begin
+        if (read_go) begin
+            sram_address <= kick_read_slot;
+        end else if (write_go) begin
+            sram_address <= kick_write_slot;
+        end else if (sweep_go) begin
+            sram_address <= sweep_address;
+        end else begin
+            sram_address <= command_address;
+        end
+
+        if (write_go) begin
+            sram_write_data <= {10'd0, 1'b1, kick_write_epoch, kick_write_tag, kick_write_value};
+        end else if (sweep_go) begin
+            sram_write_data <= 32'd0;
+        end else begin
+            sram_write_data <= command_data;
+        end
+    end
+
+    // DELAY SRAM
+    wire [31:0] macro_read_data;
+
+    tfb_sram_256x32 u_delay (
+        .clk        (core_clk),
+        .enable     (sram_enable),
+        .write      (sram_write),
+        .address    (sram_address),
+        .write_data (sram_write_data),
+        .write_mask (32'hFFFF_FFFF),
+        .read_data  (macro_read_data)
+    );
+
+    // OUTPUT REGISTER AT THE MACRO
+    reg        read_issued;
+    reg [31:0] read_word;
+    wire       read_clk;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            read_issued <= 1'b0;
+        end else begin
+            read_issued <= sram_enable & ~sram_write;
+        end
+    end
+
+    tfb_clock_gate u_read_gate (
+        .clk         (core_clk),
+        .enable      (read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_word <= macro_read_data;
+    end
+
+    // KICKER PIPELINE
+    reg       read_stage5;
+    reg       read_stage6;
+    reg       read_stage7;
+    reg [3:0] tag_stage5;
+    reg [3:0] tag_stage6;
+    reg       epoch_stage5;
+    reg       epoch_stage6;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            read_stage5 <= 1'b0;
+            read_stage6 <= 1'b0;
+            read_stage7 <= 1'b0;
+        end else if (datapath_reset) begin
+            read_stage5 <= 1'b0;
+            read_stage6 <= 1'b0;
+            read_stage7 <= 1'b0;
+        end else begin
+            read_stage5 <= read_go;
+            read_stage6 <= read_stage5;
+            read_stage7 <= read_stage6;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (read_go) begin
+            tag_stage5 <= kick_read_tag;
+            epoch_stage5 <= epoch;
+        end
+        if (read_stage5) begin
+            tag_stage6 <= tag_stage5;
+            epoch_stage6 <= epoch_stage5;
+        end
+    end
+
+    // TAG CHECK
+    wire word_valid = read_word[21];
+    wire word_epoch = read_word[20];
+    wire [3:0] word_tag = read_word[19:16];
+    wire word_match = word_valid & (word_tag == tag_stage6) & (word_epoch == epoch_stage6);
+
+    always @(posedge core_clk) begin
+        if (read_stage7) begin
+            kick_value <= word_match ? read_word[15:0] : 16'd0;
+        end
+    end
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            event_tag_miss <= 1'b0;
+        end else if (datapath_reset) begin
+            event_tag_miss <= 1'b0;
+        end else begin
+            event_tag_miss <= read_stage7 & ~word_match & ~blank;
+        end
+    end
+
+    // COMMAND COMPLETION
+    reg [3:1] command_stage;              // bit k: command access decided k cycles ago
+    reg [3:1] command_read;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            command_stage <= 3'd0;
+            command_read <= 3'd0;
+        end else begin
+            command_stage <= {command_stage[2:1], command_go};
+            command_read <= {command_read[2:1], command_go & ~command_write};
+        end
+    end
+
+    assign cmd_done = command_stage[3];
+    assign cmd_read_data = {96'd0, read_word & {32{command_read[3]}}};
+
+endmodule
