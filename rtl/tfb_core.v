@@ -22,8 +22,6 @@ module tfb_core #(
     output wire        kick_blank
 );
 
-    localparam HISTORY_COUNT = FIR_TAPS / 4;
-
     // RESET SYNCHRONIZERS
     wire core_rst_n;
     wire adc_rst_n;
@@ -243,10 +241,15 @@ module tfb_core #(
     );
 
     // SRAM COMMAND DISPATCH
+    // Targets 3 upwards are the history SRAMs. Target 6 is always the delay
+    // SRAM, so at 16 taps the fourth history SRAM has no command target.
+    localparam HISTORY_LAST = 2 + FIR_TAPS / 4;
+
+    wire [3:0] history_last_target = HISTORY_LAST[3:0];
     wire request_resampler = sram_request & (sram_target == 4'd0);
     wire request_out_interp = sram_request & (sram_target == 4'd1);
     wire request_tracker = sram_request & (sram_target == 4'd2);
-    wire request_fir = sram_request & (sram_target >= 4'd3) & (sram_target < 4'd3 + HISTORY_COUNT) & (sram_target != 4'd6);
+    wire request_fir = sram_request & (sram_target >= 4'd3) & (sram_target <= history_last_target) & (sram_target != 4'd6);
     wire request_turn_delay = sram_request & (sram_target == 4'd6);
     wire request_unused = sram_request & ~request_resampler & ~request_out_interp & ~request_tracker & ~request_fir
                           & ~request_turn_delay;

@@ -50,7 +50,7 @@ module tfb_out_interp (
 
     // COEF C ACCESS
     // The kicker read is presented straight from the tracker's registers so
-    // that it lands on t0+4; a command takes any other cycle.
+    // that it lands on t0+4. A command takes any other cycle.
     wire read_go = kick_read_valid & ~datapath_reset;
     wire command_go = command_pending & ~read_go;
     wire sram_enable = read_go | command_go;
