@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_DIR := build/flow
+THREADS := 8
+RTL ?= $(sort $(wildcard rtl/*.v))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))"
+ORFS_RESULTS = $(CURDIR)/$(FLOW_DIR)/orfs/results/ihp-sg13g2
+OPENROAD = /usr/bin/time -f "%e s, %M kB" openroad -no_init -threads $(THREADS) -exit
+STAGE_SCRIPTS = flow/settings.tcl flow/libraries.tcl
+
+.PHONY: synth synth-sizes floorplan place timing-place check-floorplan image clean FORCE
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+timing-place: $(FLOW_DIR)/reports/timing_place.rpt
+
+# CONTENT STAMPS
+# A stage's stamp holds the hash of every input. It is rewritten only when one of them changes, so a stage reruns
+# on a change of content and never on a bare touch.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sed 's/ .*//' > $@.new
+	@echo $(filter-out FORCE,$^) | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/synth.stamp: $(RTL) flow/config.mk FORCE
+	$(stamp)
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v flow/floorplan.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/macros.stamp: $(FLOW_DIR)/floorplan.odb flow/macros.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/macros.odb flow/scan.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.odb flow/place.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/place.odb flow/timing.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+
+# SYNTHESIS
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
+	$(ORFS) FLOW_VARIANT=chip clean_synth
+	/usr/bin/time -f "%e s, %M kB" $(ORFS) FLOW_VARIANT=chip $(ORFS_RESULTS)/tfb_chip/chip/1_2_yosys.v \
+	    > $(FLOW_DIR)/synth.log 2>&1
+	cp $(ORFS_RESULTS)/tfb_chip/chip/1_2_yosys.v $@
+	tail -1 $(FLOW_DIR)/synth.log
+
+# The core alone at each FIR_TAPS setting. The count without buffers is the one that matters, because the
+# floorplan removes synthesis buffers again.
+synth-sizes: $(RTL) flow/config.mk
+	@mkdir -p $(FLOW_DIR)/reports
+	@for taps in 8 12 16; do \
+	    $(ORFS) SYNTH_TOP=tfb_core FIR_TAPS=$$taps FLOW_VARIANT=taps$$taps clean_synth; \
+	    $(ORFS) SYNTH_TOP=tfb_core FIR_TAPS=$$taps FLOW_VARIANT=taps$$taps \
+	        $(ORFS_RESULTS)/tfb_core/taps$$taps/1_2_yosys.v > $(FLOW_DIR)/synth_taps$$taps.log 2>&1; \
+	done
+	@printf "%-10s %10s %10s %12s %8s\n" FIR_TAPS cells buffers "w/o buffers" SRAMs > $(FLOW_DIR)/reports/synth_sizes.txt
+	@for taps in 8 12 16; do \
+	    awk -v taps=$$taps '/design hierarchy/ { found = 1 } \
+	        found && /cells$$/ && !total { total = $$1 } \
+	        found && /sg13g2_buf_/ { buffers += $$1 } \
+	        found && /RM_IHPSG13/ { srams += $$1 } \
+	        END { printf "%-10s %10d %10d %12d %8d\n", taps, total, buffers, total - buffers, srams }' \
+	        $(FLOW_DIR)/orfs/reports/ihp-sg13g2/tfb_core/taps$$taps/synth_stat.txt; \
+	done >> $(FLOW_DIR)/reports/synth_sizes.txt
+	@cat $(FLOW_DIR)/reports/synth_sizes.txt
+
+# PHYSICAL STAGES
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1
+	tail -1 $(FLOW_DIR)/floorplan.log
+$(FLOW_DIR)/macros.odb: $(FLOW_DIR)/macros.stamp
+	$(OPENROAD) flow/macros.tcl > $(FLOW_DIR)/macros.log 2>&1
+	tail -1 $(FLOW_DIR)/macros.log
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp
+	$(OPENROAD) flow/scan.tcl > $(FLOW_DIR)/scan.log 2>&1
+	tail -1 $(FLOW_DIR)/scan.log
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp
+	$(OPENROAD) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1
+	tail -1 $(FLOW_DIR)/pdn.log
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
+	$(OPENROAD) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1
+	tail -1 $(FLOW_DIR)/place.log
+$(FLOW_DIR)/reports/timing_place.rpt: $(FLOW_DIR)/timing.stamp
+	@mkdir -p $(FLOW_DIR)/reports
+	$(OPENROAD) flow/timing.tcl > $(FLOW_DIR)/timing.log 2>&1
+	grep -A20 "^core_clk " $(FLOW_DIR)/timing.log
+
+image: $(FLOW_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(FLOW_DIR)

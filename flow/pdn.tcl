@@ -1,0 +1,247 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db build/flow/scan.odb
+
+# SUPPLY NETS
+# Cell rails, pad buses and SRAM bars join their nets here, after scan replacement, which fails on connected rails.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+# Abutment joined each pad bus into a net of its own, which global_connect leaves alone. Every pin on such a net,
+# the supply pads' bond pads included, moves to the supply net of its bus.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {![regexp {\.(vdd|vss|iovdd|iovss)_RING$} [$net getName] -> bus]} continue
+    set supply [$block findNet [string toupper $bus]]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $supply
+    }
+    odb::dbNet_destroy $net
+}
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_offset
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5 {*}$metal5_strap -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 {*}$topmetal1_strap -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 {*}$topmetal2_strap -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# Turned upright, the SRAMs' Metal4 supply bars run east to west, parallel to Metal5. Vertical TopMetal1 straps cross
+# every bar and reach it through stacked vias.
+set sram_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && $master ni $sram_cells} {
+        lappend sram_cells $master
+    }
+}
+define_pdn_grid -name sram -macro -cells $sram_cells -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+add_pdn_stripe -grid sram -layer TopMetal1 {*}$sram_strap
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# PAD CONNECTIONS
+# The pads' own supply buses run inside the I/O cells, vdd 22 to 40 um and vss 2 to 20 um from the cell's inner edge.
+# Each VDD and VSS pad gets a 60 um strap to its ring, so the core is fed only there. VDD, the outer ring, is reached on
+# TopMetal2 from the pad's TopMetal2 pin. VSS crosses the VDD ring on the layer that the ring side does not use. A strap
+# is narrowed to the widest stretch of its pad that no other net's shape on its layer crosses.
+set tech [ord::get_db_tech]
+set topmetal1 [$tech findLayer TopMetal1]
+set topmetal2 [$tech findLayer TopMetal2]
+set top_via [$tech findVia TopVia2EWNS]
+set core [$block getCoreArea]
+set um [ord::microns_to_dbu 1.0]
+
+proc place_vias {swire box} {
+    global top_via um
+    set pitch [expr {round(1.96 * $um)}]
+    set inset [expr {round(1.0 * $um)}]
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {$x0 + $inset}]} {$x <= $x1 - $inset} {incr x $pitch} {
+        for {set y [expr {$y0 + $inset}]} {$y <= $y1 - $inset} {incr y $pitch} {
+            odb::dbSBox_create $swire $top_via $x $y STRIPE
+        }
+    }
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]]
+}
+
+# Widest stretch of {low high} along the edge that avoids other nets' shapes on the layer within the strap's reach.
+proc free_stretch {net layer low high reach_low reach_high along} {
+    global block um
+    set blocked {}
+    foreach other [$block getNets] {
+        if {$other eq $net || ![$other isSpecial]} continue
+        foreach swire [$other getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                set box_low [expr {$along eq "y" ? [$box xMin] : [$box yMin]}]
+                set box_high [expr {$along eq "y" ? [$box xMax] : [$box yMax]}]
+                set box_along_low [expr {$along eq "y" ? [$box yMin] : [$box xMin]}]
+                set box_along_high [expr {$along eq "y" ? [$box yMax] : [$box xMax]}]
+                if {$box_high <= $reach_low || $box_low >= $reach_high} continue
+                lappend blocked [list [expr {$box_along_low - 2 * $um}] [expr {$box_along_high + 2 * $um}]]
+            }
+        }
+    }
+    set stretches [list [list $low $high]]
+    foreach cut $blocked {
+        lassign $cut cut_low cut_high
+        set remaining {}
+        foreach stretch $stretches {
+            lassign $stretch s0 s1
+            if {$cut_high <= $s0 || $cut_low >= $s1} {
+                lappend remaining $stretch
+                continue
+            }
+            if {$cut_low > $s0} { lappend remaining [list $s0 $cut_low] }
+            if {$cut_high < $s1} { lappend remaining [list $cut_high $s1] }
+        }
+        set stretches $remaining
+    }
+    set best {}
+    foreach stretch $stretches {
+        if {$best eq "" || [lindex $stretch 1] - [lindex $stretch 0] > [lindex $best 1] - [lindex $best 0]} {
+            set best $stretch
+        }
+    }
+    return $best
+}
+
+proc ring_segment {net layer side} {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "RING" || [$box getTechLayer] ne $layer} continue
+            set horizontal [expr {[$box getDX] > [$box getDY]}]
+            if {$side in {n s} != $horizontal} continue
+            lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    # the side's segment is the one nearest the pad
+    set index [dict get {w 0 s 1 e 2 n 3} $side]
+    set order [expr {$side in {w s} ? "-increasing" : "-decreasing"}]
+    return [lindex [lsort -integer $order -index $index $found] 0]
+}
+
+proc connect_pad {inst net} {
+    global block core um topmetal1 topmetal2 pad_straps
+    set pad [$inst getBBox]
+    if {[$pad xMax] <= [$core xMin]} {
+        set side w
+    } elseif {[$pad xMin] >= [$core xMax]} {
+        set side e
+    } elseif {[$pad yMax] <= [$core yMin]} {
+        set side s
+    } else {
+        set side n
+    }
+    set is_vdd [expr {[$net getSigType] eq "POWER"}]
+    set ring_layer [expr {$side in {w e} ? $topmetal1 : $topmetal2}]
+    set strap_layer [expr {$is_vdd || $side in {w e} ? $topmetal2 : $topmetal1}]
+    set ring [ring_segment $net $ring_layer $side]
+
+    # depth into the pad where the strap starts, from the inner edge
+    set depth [expr {round(($is_vdd ? 38.5 : 19.0) * $um)}]
+    set along [expr {$side in {w e} ? "y" : "x"}]
+    if {$along eq "y"} {
+        set low [expr {[$pad yMin] + 5 * $um}]
+        set high [expr {[$pad yMax] - 5 * $um}]
+    } else {
+        set low [expr {[$pad xMin] + 5 * $um}]
+        set high [expr {[$pad xMax] - 5 * $um}]
+    }
+    switch $side {
+        w { set reach [list [expr {[$pad xMax] - $depth}] [lindex $ring 2]] }
+        e { set reach [list [lindex $ring 0] [expr {[$pad xMin] + $depth}]] }
+        s { set reach [list [expr {[$pad yMax] - $depth}] [lindex $ring 3]] }
+        n { set reach [list [lindex $ring 1] [expr {[$pad yMin] + $depth}]] }
+    }
+    set stretch [free_stretch $net $strap_layer $low $high {*}$reach $along]
+    set width [expr {min(60 * $um, [lindex $stretch 1] - [lindex $stretch 0])}]
+    set centre [expr {([lindex $stretch 0] + [lindex $stretch 1]) / 2}]
+    if {$along eq "y"} {
+        set strap [list [lindex $reach 0] [expr {$centre - $width / 2}] [lindex $reach 1] [expr {$centre + $width / 2}]]
+    } else {
+        set strap [list [expr {$centre - $width / 2}] [lindex $reach 0] [expr {$centre + $width / 2}] [lindex $reach 1]]
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
+    dict set pad_straps [$inst getName] [list $strap_layer {*}[overlap $strap [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]]]
+    if {$strap_layer ne $ring_layer} {
+        place_vias $swire [overlap $strap $ring]
+    }
+    if {!$is_vdd && $side in {w e}} {
+        # the pad's vss bus is on TopMetal1 only
+        switch $side {
+            w { set bus [list [expr {[$pad xMax] - 20 * $um}] [$pad yMin] [expr {[$pad xMax] - 2 * $um}] [$pad yMax]] }
+            e { set bus [list [expr {[$pad xMin] + 2 * $um}] [$pad yMin] [expr {[$pad xMin] + 20 * $um}] [$pad yMax]] }
+        }
+        place_vias $swire [overlap $strap $bus]
+    }
+    return [format "%s %s %.0f um" [$inst getName] $side [expr {double($width) / $um}]]
+}
+
+set pad_straps [dict create]
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        sg13g2_IOPadVdd { puts [connect_pad $inst [$block findNet VDD]] }
+        sg13g2_IOPadVss { puts [connect_pad $inst [$block findNet VSS]] }
+    }
+}
+
+# SUPPLY TERMINALS
+# Each strap's end over its pad cell is a pin of the net, where the supply leaves the pad. The grid checks then see the
+# core fed from the VDD and VSS pads and from nowhere else.
+dict for {name box} $pad_straps {
+    lassign $box layer x0 y0 x1 y1
+    set inst [$block findInst $name]
+    set net [expr {[[$inst getMaster] getName] eq "sg13g2_IOPadVdd" ? [$block findNet VDD] : [$block findNet VSS]}]
+    set bterm [odb::dbBTerm_create $net [$net getName]_[regsub {^u_pad_} $name {}]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
+}
+
+# CHECKS
+# check_power_grid fails on any supply pin that the grid does not reach from a pad, the SRAMs' bars included.
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+set sram_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            incr sram_pins
+        }
+    }
+}
+puts "SRAM supply pins reached from the pads: $sram_pins"
+
+write_db build/flow/pdn.odb

@@ -1,0 +1,55 @@
+# THREADS
+set_thread_count 8
+
+# PAD RING
+set pad_pitch 80.0                  ;# sg13g2 I/O cell width
+set pad_depth 180.0
+set corner_size 180.0
+set bond_allowance 140.0            ;# bond pad and seal ring at each die edge
+set bond_pad_size 70.0
+set ring_gap 50.0                   ;# pad ring to core edge, room for the core supply ring
+set supply_filler_width 2.0        ;# sg13g2_Filler400
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler400}   ;# even widths, so every even gap fills
+
+# Pad junctions that break the kit's rules when abutted, as {first second} in the specification's pad order. Each
+# gets a supply filler between the two cells. The kit's DRC of this ring, as placed, found none.
+set filler_junctions {}
+
+# NETLIST
+set remove_abc_buffers 1
+set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# CORE SIZE
+set target_utilization 0.52
+set cell_area_estimate 470000.0     ;# um2 after scan, tree and repair, the plan's figure until RTL freeze
+set utilization_tolerance 0.03
+
+# MACROS
+set macro_halo 20.0
+set min_channel 150.0
+set edge_gap 40.0                   ;# between the core's side edges and the outer macro columns, for pad signals
+set stack_gap 40.0                  ;# between the delay and map macros in their common column
+
+# POWER GRID
+set ring_width 10.0
+set ring_spacing 4.0
+set ring_offset 4.0
+set rail_width 0.44
+# Metal5 straps sit midway between two rails. A wider strap, or one over a rail, blocks the rail's via stack to
+# TopMetal1. The offset of 4.5 rows and the spacing of 9 rows put each net's strap between rails of its own pair.
+set metal5_strap {-width 1.0 -pitch 75.6 -offset 17.01 -spacing 33.02}
+set topmetal1_strap {-width 2.2 -pitch 75.6 -offset 13.6}
+set topmetal2_strap {-width 2.2 -pitch 75.6 -offset 13.6}
+# A turned SRAM carries VDD bars within 38.8 um of its pin edge and VDDARRAY bars beyond 45.5 um, and the 64x64 is
+# only 64.4 um wide. Straps every 5 um put both nets over both zones in either orientation.
+set sram_strap {-width 2.2 -pitch 10.0 -offset 2.6}
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# PLACEMENT
+set place_density 0.60
+
+# TIMING
+set report_paths 20

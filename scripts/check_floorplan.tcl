@@ -1,0 +1,222 @@
+# FLOORPLAN TARGETS
+# These are the specification's figures, kept here apart from the flow's settings so that each holds the other.
+set spec_utilization 0.52
+set spec_halo 20.0
+set spec_channel 150.0
+set spec_top_signal_layer Metal5
+set spec_pads {
+    w {IOVDD IOVSS llrf_turn llrf_strobe llrf_data[7] llrf_data[6] llrf_data[5] llrf_data[4] llrf_data[3] llrf_data[2]
+       llrf_data[1] llrf_data[0] VDD VSS adc_data[13] adc_data[12] adc_data[11] adc_data[10] adc_data[9] adc_data[8]
+       adc_data[7] adc_clk adc_data[6] adc_data[5] adc_data[4] adc_data[3] adc_data[2] adc_data[1] adc_data[0] adc_ovr}
+    e {IOVDD IOVSS VDD VSS kick_blank dac_data[15] dac_data[14] dac_data[13] dac_data[12] dac_data[11] dac_data[10]
+       dac_data[9] dac_data[8] dac_clk dac_data[7] dac_data[6] dac_data[5] dac_data[4] dac_data[3] dac_data[2]
+       dac_data[1] dac_data[0] VDD VSS IOVDD IOVSS}
+    n {IOVDD IOVSS rst_n irq spi_cs_n core_clk spi_sck spi_mosi spi_miso VDD VSS}
+    s {IOVDD IOVSS test_mode scan_en VDD VSS}
+}
+set supply_pads {sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/place.odb"}]
+set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+
+source flow/libraries.tcl
+read_db $database
+proc set_thread_count {count} {}
+source $settings
+
+set failures 0
+proc result {name ok detail} {
+    global failures
+    puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr failures
+    }
+}
+proc um {value} {
+    return [expr {$value / 1000.0}]
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# SETTINGS
+result settings [expr {abs($target_utilization - $spec_utilization) < 1e-6 && $macro_halo >= $spec_halo
+        && $min_channel >= $spec_channel && $max_signal_layer eq $spec_top_signal_layer}] \
+    "utilization $target_utilization, halo $macro_halo um, channel $min_channel um, layers $min_signal_layer-$max_signal_layer"
+
+# UTILIZATION
+set cell_area 0.0
+set macros {}
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master isCover] || [$master isFiller]} continue
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$cell_area / $core_area}]
+result utilization [expr {abs($utilization - $spec_utilization) <= $utilization_tolerance && $unplaced == 0}] \
+    [format "%.1f%% of %.0f um2 (%.0f%% +/- %.0f points), %d unplaced" [expr {100 * $utilization}] $core_area \
+        [expr {100 * $spec_utilization}] [expr {100 * $utilization_tolerance}] $unplaced]
+
+# MACROS
+# Each macro stands upright, lies in the core, is covered by a blockage reaching at least a halo beyond it, has no
+# standard cell within its halo, and faces a channel of at least the specified width with its pin edge.
+set halo [ord::microns_to_dbu $spec_halo]
+set problems {}
+foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {[$box getDY] <= [$box getDX]} {
+        lappend problems "$name not upright ([$macro getOrient])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend problems "$name outside the core"
+    }
+    set keep [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [lindex $keep 0] && [$area yMin] <= [lindex $keep 1]
+            && [$area xMax] >= [lindex $keep 2] && [$area yMax] >= [lindex $keep 3]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        lappend problems "$name has no blockage over its halo"
+    }
+    foreach other [$block getInsts] {
+        set master [$other getMaster]
+        if {$other eq $macro || [$master isPad] || [$master isCover] || ![$other isPlaced]} continue
+        set area [$other getBBox]
+        if {[$area xMax] > [lindex $keep 0] && [$area xMin] < [lindex $keep 2]
+            && [$area yMax] > [lindex $keep 1] && [$area yMin] < [lindex $keep 3]} {
+            lappend problems "[$other getName] inside the halo of $name"
+        }
+    }
+
+    # The pin edge is the side that the signal pins' centre lies on.
+    set sum 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set pin [$iterm getBBox]
+        set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        incr count
+    }
+    set east [expr {$sum / $count > ([$box xMin] + [$box xMax]) / 2.0}]
+    set free [expr {$east ? [$core xMax] - [$box xMax] : [$box xMin] - [$core xMin]}]
+    foreach other $macros {
+        set area [$other getBBox]
+        if {$other eq $macro || [$area yMax] <= [$box yMin] || [$area yMin] >= [$box yMax]} continue
+        if {$east && [$area xMin] >= [$box xMax]} {
+            set free [expr {min($free, [$area xMin] - [$box xMax])}]
+        }
+        if {!$east && [$area xMax] <= [$box xMin]} {
+            set free [expr {min($free, [$box xMin] - [$area xMax])}]
+        }
+    }
+    if {[um $free] < $spec_channel} {
+        lappend problems [format "%s pin edge (%s) faces only %.1f um" $name [expr {$east ? "east" : "west"}] [um $free]]
+    }
+}
+result macros [expr {[llength $macros] == 8 && [llength $problems] == 0}] \
+    "[llength $macros] SRAMs[expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
+
+# PADS
+# A pad belongs to the die edge nearest to it. West and east edges are read north to south, north and south edges
+# west to east, as the specification orders them.
+set found [dict create w {} e {} n {} s {}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isPad] || [string match sg13g2_Filler* [$master getName]] || [$master getName] eq "sg13g2_Corner"} continue
+    if {[$master getName] eq "bondpad_70x70"} continue
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list w [expr {$centre_x - [$die xMin]}] e [expr {[$die xMax] - $centre_x}] \
+        s [expr {$centre_y - [$die yMin]}] n [expr {[$die yMax] - $centre_y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    if {[dict exists $supply_pads [$master getName]]} {
+        set label [dict get $supply_pads [$master getName]]
+    } else {
+        set net [[$inst findITerm pad] getNet]
+        set label [expr {$net eq "NULL" ? "unconnected" : [$net getName]}]
+    }
+    set key [expr {$edge in {w e} ? -$centre_y : $centre_x}]
+    dict lappend found $edge [list $key $label]
+}
+foreach edge {w e n s} {
+    set order {}
+    foreach entry [lsort -integer -index 0 [dict get $found $edge]] {
+        lappend order [lindex $entry 1]
+    }
+    set expected [dict get $spec_pads $edge]
+    set first_difference ""
+    for {set index 0} {$index < max([llength $order], [llength $expected])} {incr index} {
+        if {[lindex $order $index] ne [lindex $expected $index]} {
+            set first_difference "position [expr {$index + 1}] holds [lindex $order $index], not [lindex $expected $index]"
+            break
+        }
+    }
+    result "pads $edge" [expr {$first_difference eq ""}] \
+        [expr {$first_difference eq "" ? "[llength $order] pads in order" : $first_difference}]
+}
+
+set west_pads [llength [dict get $found w]]
+set height [um [$die dy]]
+set derived [expr {$west_pads * $pad_pitch + 2 * ($corner_size + $bond_allowance)}]
+result "die height" [expr {$height >= $derived && $height - $derived <= [llength $filler_junctions] * $supply_filler_width + 1e-6}] \
+    [format "%.1f um, %d west pads give %.1f um before fillers" $height $west_pads $derived]
+
+# ROUTING LAYERS
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $spec_top_signal_layer] getRoutingLevel]
+set above {}
+set max_layer [$tech findLayer $max_signal_layer]
+set min_layer [$tech findLayer $min_signal_layer]
+set layers_ok [expr {$max_layer ne "NULL" && $min_layer ne "NULL" && [$max_layer getRoutingLevel] <= $top_level
+    && [$min_layer getRoutingLevel] >= 1}]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    incr routed
+    foreach box [[$net getWire] getGeometry] {
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] > $top_level} {
+            lappend above [$net getName]
+            break
+        }
+    }
+}
+result "routing layers" [expr {$layers_ok && [llength $above] == 0}] \
+    "$min_signal_layer-$max_signal_layer set, $routed routed nets, [llength $above] above $spec_top_signal_layer"
+
+# SCAN
+set plain {}
+set scan 0
+foreach register [all_registers -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+        incr scan
+    } else {
+        lappend plain [$inst getName]
+    }
+}
+result scan [expr {$scan > 0 && [llength $plain] == 0}] \
+    "$scan scan flops, [llength $plain] without scan[expr {[llength $plain] ? ": [lindex $plain 0]" : ""}]"
+
+if {$failures} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: all passed"
