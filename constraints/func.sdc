@@ -47,7 +47,8 @@ set_output_delay -clock dac_clk -max 5.8 $dac_outputs
 set_output_delay -clock dac_clk -min -1.0 $dac_outputs
 
 # The DAC registers load only in the core cycle that ends where dac_clk falls, so no word leaves on the edge where
-# dac_clk rises. Hold is therefore checked against the dac_clk rise one period before the setup edge.
+# dac_clk rises. Hold is therefore checked against the dac_clk rise one period before the setup edge. Every testbench
+# run fails if dac_data or kick_blank changes on a core_clk edge where dac_clk does not fall.
 set_multicycle_path -hold -end 1 -from [get_clocks core_clk] -to [get_clocks dac_clk]
 
 # NORTH EDGE
@@ -62,7 +63,7 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# The interface document gives irq no board budget. It is held to the next core_clk edge at the pin.
+# irq is valid at the pin within one core period of the edge that sets it, as the interface document gives.
 set_output_delay -clock core_clk -max 0.0 [get_ports irq]
 set_output_delay -clock core_clk -min 0.0 [get_ports irq]
 

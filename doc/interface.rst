@@ -80,7 +80,9 @@ Board timing, against the clock at its pad: ADC inputs 1.0 ns to 6.5 ns after
 ``adc_clk`` rises; LLRF inputs 1.0 ns to 7.3 ns; ``dac_data`` and
 ``kick_blank`` valid 5.8 ns before and 1.0 ns after ``dac_clk`` rises, into
 10 pF; ``spi_mosi`` and ``spi_cs_n`` within 10 ns after ``spi_sck`` falls;
-``spi_miso`` valid 12 ns before ``spi_sck`` rises.
+``spi_miso`` valid 12 ns before ``spi_sck`` rises, into 10 pF; ``irq`` valid
+within one ``core_clk`` period of the edge that sets it, into 10 pF, and taken by
+the host as an asynchronous level.
 
 SPI frames
 ----------

@@ -26,6 +26,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# NORTH OUTPUTS
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func"]
+load_ff = 10000
+
+# SCAN SHIFT
+# The tester drives inputs 10 ns after its clock edge and strobes outputs 10 ns before the next one.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
