@@ -51,9 +51,9 @@ module tfb_fir #(
 
     // BUCKET STAGES
     // stage[i] is high i cycles after the history read, that is at t0+5+i.
-    // Lanes are multiplied at t0+7 to t0+10 in the order 0, 3, 1, 2. Lane 3
-    // of the last SRAM holds no tap, so its multiplier takes the newest tap
-    // of the bucket before in that slot (t0+12 of that bucket).
+    // Lanes enter the multipliers at t0+7 to t0+10 in the order 0, 3, 1, 2.
+    // Lane 3 of the last SRAM holds no tap, so its multiplier takes the
+    // newest tap of the bucket before in that slot (t0+12 of that bucket).
     reg [11:1] stage;
 
     always @(posedge core_clk or negedge core_rst_n) begin
@@ -190,8 +190,18 @@ module tfb_fir #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [64*SRAMS-1:0] command_words;
     wire [SRAMS-1:0]    command_read2;
-    wire [32*SRAMS-1:0] tap_products;
+    wire [24*SRAMS-1:0] tap_products_high;
+    wire [25*SRAMS-1:0] tap_products_low;
     reg  [63:0]         read_data_or;
+
+    wire operand_clk;
+
+    tfb_clock_gate u_operand_gate (
+        .clk         (core_clk),
+        .enable      (stage[1] | stage[2] | stage[3] | stage[4]),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
 
     genvar k;
     generate
@@ -301,52 +311,70 @@ module tfb_fir #(
             assign command_words[64*k +: 64] = captured_word;
             assign command_read2[k] = command_read_done;
 
-            // TAP MULTIPLIER
+            // TAP OPERANDS
+            // The coefficient and the value of lanes 3, 1 and 2 are registered
+            // a cycle ahead, so only the lane 0 and newest tap selects sit in
+            // front of the multiplier. A coefficient write therefore reaches a
+            // lane one cycle earlier, which the free order for buckets in
+            // flight allows.
             wire [15:0] lane0_coef = fir_coef[16*(4*k+1) +: 16];
             wire [15:0] lane1_coef = fir_coef[16*(4*k+2) +: 16];
             wire [15:0] lane2_coef = fir_coef[16*(4*k+3) +: 16];
-            reg  [15:0] tap_coef;
-            reg  [15:0] tap_value;
+            reg  [15:0] coef_ahead;
+            reg  [15:0] value_ahead;
+            wire [15:0] lane_value = lane0_cycle ? datapath_word[15:0] : value_ahead;
+            wire [15:0] tap_coef;
+            wire [15:0] tap_value;
 
             if (k == LAST) begin : g_newest
-                always @(*) begin
-                    if (resample_valid) begin
-                        tap_coef = fir_coef[15:0];
-                        tap_value = resample_value;
-                    end else if (lane1_cycle) begin
-                        tap_coef = lane1_coef;
-                        tap_value = datapath_word[31:16];
-                    end else if (lane2_cycle) begin
-                        tap_coef = lane2_coef;
-                        tap_value = datapath_word[47:32];
+                always @(posedge operand_clk) begin
+                    if (stage[1]) begin
+                        coef_ahead <= lane0_coef;
+                    end else if (stage[3]) begin
+                        coef_ahead <= lane1_coef;
                     end else begin
-                        tap_coef = lane0_coef;
-                        tap_value = datapath_word[15:0];
+                        coef_ahead <= lane2_coef;
                     end
                 end
+
+                assign tap_coef = resample_valid ? fir_coef[15:0] : coef_ahead;
+                assign tap_value = resample_valid ? resample_value : lane_value;
             end else begin : g_lanes
                 wire [15:0] lane3_coef = fir_coef[16*(4*k+4) +: 16];
 
-                always @(*) begin
-                    if (lane3_cycle) begin
-                        tap_coef = lane3_coef;
-                        tap_value = datapath_word[63:48];
-                    end else if (lane1_cycle) begin
-                        tap_coef = lane1_coef;
-                        tap_value = datapath_word[31:16];
-                    end else if (lane2_cycle) begin
-                        tap_coef = lane2_coef;
-                        tap_value = datapath_word[47:32];
+                always @(posedge operand_clk) begin
+                    if (stage[1]) begin
+                        coef_ahead <= lane0_coef;
+                    end else if (stage[2]) begin
+                        coef_ahead <= lane3_coef;
+                    end else if (stage[3]) begin
+                        coef_ahead <= lane1_coef;
                     end else begin
-                        tap_coef = lane0_coef;
-                        tap_value = datapath_word[15:0];
+                        coef_ahead <= lane2_coef;
                     end
+                end
+
+                assign tap_coef = coef_ahead;
+                assign tap_value = lane_value;
+            end
+
+            always @(posedge operand_clk) begin
+                if (stage[2]) begin
+                    value_ahead <= datapath_word[63:48];
+                end else if (stage[3]) begin
+                    value_ahead <= datapath_word[31:16];
+                end else begin
+                    value_ahead <= datapath_word[47:32];
                 end
             end
 
-            reg  [31:0] product;
-            wire        product_clk;
-            wire        product_enable = lane0_cycle | lane3_cycle | lane1_cycle | lane2_cycle | resample_valid;
+            // The value is split at bit 8 and the two partial products are
+            // summed a cycle later, because a whole 16x16 multiply behind the
+            // lane select does not fit a cycle.
+            reg  signed [23:0] product_high;     // coef * value[15:8]
+            reg  signed [24:0] product_low;      // coef * value[7:0]
+            wire               product_clk;
+            wire               product_enable = lane0_cycle | lane3_cycle | lane1_cycle | lane2_cycle | resample_valid;
 
             tfb_clock_gate u_product_gate (
                 .clk         (core_clk),
@@ -356,10 +384,12 @@ module tfb_fir #(
             );
 
             always @(posedge product_clk) begin
-                product <= $signed(tap_coef) * $signed(tap_value);
+                product_high <= $signed(tap_coef) * $signed(tap_value[15:8]);
+                product_low <= $signed(tap_coef) * $signed({1'b0, tap_value[7:0]});
             end
 
-            assign tap_products[32*k +: 32] = product;
+            assign tap_products_high[24*k +: 24] = product_high;
+            assign tap_products_low[25*k +: 25] = product_low;
         end
     endgenerate
 
@@ -375,54 +405,68 @@ module tfb_fir #(
 
     assign cmd_read_data = {64'd0, read_data_or};
 
-    // TAP ACCUMULATOR (t0+8 to t0+11)
-    // The last multiplier's product at t0+9 belongs to another bucket.
-    reg  signed [35:0] product_sum;
-    reg  signed [35:0] tap_accumulator;
-    wire               accumulate_clk;
-    wire               accumulate_first = stage[3];
-    wire               accumulate_enable = stage[3] | stage[4] | stage[5] | stage[6];
+    // PARTIAL PRODUCT SUMS (t0+8 to t0+11)
+    // The last multiplier's partial products at t0+9 belong to another bucket.
+    reg  signed [27:0] partial_high;
+    reg  signed [27:0] partial_low;
+    reg  signed [27:0] sum_high;
+    reg  signed [27:0] sum_low;
+    wire               partial_clk;
 
     always @(*) begin
-        product_sum = 36'sd0;
+        partial_high = 28'sd0;
+        partial_low = 28'sd0;
         for (index = 0; index < SRAMS; index = index + 1) begin
             if (index != LAST || !stage[4]) begin
-                product_sum = product_sum + {{4{tap_products[32*index+31]}}, tap_products[32*index +: 32]};
+                partial_high = partial_high + {{4{tap_products_high[24*index+23]}}, tap_products_high[24*index +: 24]};
+                partial_low = partial_low + {{3{tap_products_low[25*index+24]}}, tap_products_low[25*index +: 25]};
             end
         end
     end
 
+    tfb_clock_gate u_partial_gate (
+        .clk         (core_clk),
+        .enable      (stage[3] | stage[4] | stage[5] | stage[6]),
+        .test_enable (scan_en),
+        .gated_clk   (partial_clk)
+    );
+
+    always @(posedge partial_clk) begin
+        sum_high <= partial_high;
+        sum_low <= partial_low;
+    end
+
+    // TAP ACCUMULATOR (t0+9 to t0+12)
+    reg  signed [35:0] tap_accumulator;
+    wire               accumulate_clk;
+    wire signed [35:0] lane_sum = {sum_high, 8'd0} + {{8{sum_low[27]}}, sum_low};
+
     tfb_clock_gate u_accumulate_gate (
         .clk         (core_clk),
-        .enable      (accumulate_enable),
+        .enable      (stage[4] | stage[5] | stage[6] | stage[7]),
         .test_enable (scan_en),
         .gated_clk   (accumulate_clk)
     );
 
     always @(posedge accumulate_clk) begin
-        if (accumulate_first) begin
-            tap_accumulator <= product_sum;
+        if (stage[4]) begin
+            tap_accumulator <= lane_sum;
         end else begin
-            tap_accumulator <= tap_accumulator + product_sum;
+            tap_accumulator <= tap_accumulator + lane_sum;
         end
     end
 
-    // NEWEST TAP, GAIN AND SATURATION (t0+12 to t0+16)
-    reg  signed [35:0] tap_sum;             // t0+13
+    // NEWEST TAP, GAIN AND SATURATION (t0+13 to t0+16)
+    // The gain is split at bit 8 in the same way as the tap products.
     reg  signed [20:0] filter_scaled;       // acc >>> 15, t0+14
-    reg  signed [28:0] gain_shifted;        // >>> 8, t0+15
-    reg         [15:0] kick_value;          // t0+16
-    wire               sum_clk;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  signed [29:0] gain_high;           // filter * gain[15:8], t0+15
+    reg  signed [29:0] gain_low;            // filter * gain[7:0]
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  signed [28:0] gain_shifted;        // >>> 8, t0+16
     wire               total_clk;
     wire               gain_clk;
-    wire               kick_clk;
-
-    tfb_clock_gate u_sum_gate (
-        .clk         (core_clk),
-        .enable      (stage[7]),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk)
-    );
+    wire               round_clk;
 
     tfb_clock_gate u_total_gate (
         .clk         (core_clk),
@@ -438,41 +482,33 @@ module tfb_fir #(
         .gated_clk   (gain_clk)
     );
 
-    tfb_clock_gate u_kick_gate (
+    tfb_clock_gate u_round_gate (
         .clk         (core_clk),
         .enable      (stage[10]),
         .test_enable (scan_en),
-        .gated_clk   (kick_clk)
+        .gated_clk   (round_clk)
     );
 
-    wire signed [35:0] newest_product = {{4{tap_products[32*LAST+31]}}, tap_products[32*LAST +: 32]};
+    wire signed [23:0] newest_high = tap_products_high[24*LAST +: 24];
+    wire signed [24:0] newest_low = tap_products_low[25*LAST +: 25];
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [35:0] filter_sum = tap_sum + newest_product;
-    wire signed [36:0] gain_product = filter_scaled * $signed({1'b0, gain});
+    wire signed [35:0] filter_sum = tap_accumulator + {{4{newest_high[23]}}, newest_high, 8'd0} + {{11{newest_low[24]}}, newest_low};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire               gain_high = (gain_shifted > 29'sd32767);
-    wire               gain_low = (gain_shifted < -29'sd32768);
-
-    always @(posedge sum_clk) begin
-        tap_sum <= tap_accumulator;
-    end
+    wire signed [28:0] gain_sum = gain_high[28:0] + {{7{gain_low[29]}}, gain_low[29:8]};
+    wire               gain_above = (gain_shifted > 29'sd32767);
+    wire               gain_below = (gain_shifted < -29'sd32768);
 
     always @(posedge total_clk) begin
         filter_scaled <= filter_sum[35:15];
     end
 
     always @(posedge gain_clk) begin
-        gain_shifted <= gain_product[36:8];
+        gain_high <= filter_scaled * $signed({1'b0, gain[15:8]});
+        gain_low <= filter_scaled * $signed({1'b0, gain[7:0]});
     end
 
-    always @(posedge kick_clk) begin
-        if (gain_high) begin
-            kick_value <= 16'h7FFF;
-        end else if (gain_low) begin
-            kick_value <= 16'h8000;
-        end else begin
-            kick_value <= gain_shifted[15:0];
-        end
+    always @(posedge round_clk) begin
+        gain_shifted <= gain_sum;
     end
 
     // KICK OUTPUT (t0+17)
@@ -497,9 +533,15 @@ module tfb_fir #(
 
     always @(posedge output_clk) begin
         kick_write_slot <= slot_final;
-        kick_write_value <= kick_value;
         kick_write_tag <= tag_final;
         kick_write_epoch <= epoch_final;
+        if (gain_above) begin
+            kick_write_value <= 16'h7FFF;
+        end else if (gain_below) begin
+            kick_write_value <= 16'h8000;
+        end else begin
+            kick_write_value <= gain_shifted[15:0];
+        end
     end
 
 endmodule

@@ -209,8 +209,13 @@ module tfb_resampler (
         end
     end
 
-    reg  signed [29:0] product_first;
-    reg  signed [29:0] product_second;
+    // The sample is split at bit 7 and the partial products are summed a
+    // cycle later, because the whole 16x14 multiply behind the coefficient
+    // select does not fit a cycle.
+    reg  signed [22:0] first_high;          // coef * sample[13:7]
+    reg  signed [23:0] first_low;           // coef * sample[6:0]
+    reg  signed [22:0] second_high;
+    reg  signed [23:0] second_low;
     wire               product_clk;
 
     tfb_clock_gate u_product_gate (
@@ -221,36 +226,57 @@ module tfb_resampler (
     );
 
     always @(posedge product_clk) begin
-        product_first <= $signed(coef_first) * $signed(sample_first);
-        product_second <= $signed(coef_second) * $signed(sample_second);
+        first_high <= $signed(coef_first) * $signed(sample_first[13:7]);
+        first_low <= $signed(coef_first) * $signed({1'b0, sample_first[6:0]});
+        second_high <= $signed(coef_second) * $signed(sample_second[13:7]);
+        second_low <= $signed(coef_second) * $signed({1'b0, sample_second[6:0]});
     end
 
-    // ACCUMULATOR (t0+7 to t0+10)
+    // PAIR SUM (t0+7 to t0+10)
+    reg  signed [30:0] pair_sum;
+    wire               pair_clk;
+    wire signed [23:0] high_sum = {first_high[22], first_high} + {second_high[22], second_high};
+    wire signed [30:0] low_sum = {{7{first_low[23]}}, first_low} + {{7{second_low[23]}}, second_low};
+
+    tfb_clock_gate u_pair_gate (
+        .clk         (core_clk),
+        .enable      (stage[3] | stage[4] | stage[5] | stage[6]),
+        .test_enable (scan_en),
+        .gated_clk   (pair_clk)
+    );
+
+    always @(posedge pair_clk) begin
+        pair_sum <= {high_sum, 7'd0} + low_sum;
+    end
+
+    // ACCUMULATOR (t0+8 to t0+10)
+    // The last pair is added in the saturation cycle and never stored.
     reg  signed [33:0] accumulator;
     wire               accumulate_clk;
-    wire signed [33:0] pair_sum = {{4{product_first[29]}}, product_first} + {{4{product_second[29]}}, product_second};
+    wire signed [33:0] pair_wide = {{3{pair_sum[30]}}, pair_sum};
 
     tfb_clock_gate u_accumulate_gate (
         .clk         (core_clk),
-        .enable      (stage[3] | stage[4] | stage[5] | stage[6]),
+        .enable      (stage[4] | stage[5] | stage[6]),
         .test_enable (scan_en),
         .gated_clk   (accumulate_clk)
     );
 
     always @(posedge accumulate_clk) begin
-        if (stage[3]) begin
-            accumulator <= pair_sum;
+        if (stage[4]) begin
+            accumulator <= pair_wide;
         end else begin
-            accumulator <= accumulator + pair_sum;
+            accumulator <= accumulator + pair_wide;
         end
     end
 
     // SHIFT AND SATURATION (t0+11)
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [20:0] accumulator_shifted = accumulator[33:13];
+    wire signed [33:0] total = accumulator + pair_wide;
+    wire signed [20:0] total_shifted = total[33:13];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire               value_high = (accumulator_shifted > 21'sd32767);
-    wire               value_low = (accumulator_shifted < -21'sd32768);
+    wire               value_high = (total_shifted > 21'sd32767);
+    wire               value_low = (total_shifted < -21'sd32768);
     wire               value_clk;
 
     tfb_clock_gate u_value_gate (
@@ -266,7 +292,7 @@ module tfb_resampler (
         end else if (value_low) begin
             resample_value <= 16'h8000;
         end else begin
-            resample_value <= accumulator_shifted[15:0];
+            resample_value <= total_shifted[15:0];
         end
     end
 

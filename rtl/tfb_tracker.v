@@ -78,6 +78,29 @@ module tfb_tracker #(
         end
     endfunction
 
+    // two restoring division steps at once, {quotient bits, remainder}
+    function [9:0] divide_pair;
+        input [7:0] remainder;
+        input [1:0] dividend_bits;
+        input [8:0] divisor;
+        input [9:0] divisor3;
+        reg   [9:0] shifted;
+        reg   [9:0] divisor2;
+        begin
+            shifted = {remainder, dividend_bits};
+            divisor2 = {divisor, 1'b0};
+            if (shifted >= divisor3) begin
+                divide_pair = {2'd3, shifted[7:0] - divisor3[7:0]};
+            end else if (shifted >= divisor2) begin
+                divide_pair = {2'd2, shifted[7:0] - divisor2[7:0]};
+            end else if (shifted >= {1'b0, divisor}) begin
+                divide_pair = {2'd1, shifted[7:0] - divisor[7:0]};
+            end else begin
+                divide_pair = {2'd0, shifted[7:0]};
+            end
+        end
+    endfunction
+
     // min(63, product >> 24) on the product's bits [35:24]
     function [5:0] clamp_fraction;
         input [11:0] scaled;
@@ -97,6 +120,7 @@ module tfb_tracker #(
     reg         step_start;                 // a crossing here is a turn start
     reg         step_arm;
     reg  [31:0] step_increment;
+    reg  [36:0] lead_increment;             // KICK_LEAD * inc
     reg  [19:0] step_reciprocal;
 
     wire [32:0] step_sum = {1'b0, acc} + {1'b0, increment};
@@ -134,6 +158,7 @@ module tfb_tracker #(
         step_start <= marker_seen | (b == harmonic);
         step_arm <= arm;
         step_increment <= increment;
+        lead_increment <= KICK_LEAD * {5'd0, increment};
         step_reciprocal <= reciprocal;
     end
 
@@ -204,12 +229,15 @@ module tfb_tracker #(
     end
 
     // TIME FRACTION OF THE BUCKET
+    // The product is formed in two halves of the reciprocal at t0+2 and
+    // summed at t0+3, because the whole 16x20 multiply does not fit a cycle.
     reg  [15:0] bucket_distance;            // (inc - r)[31:16], t0+2
-    reg  [11:0] bucket_scaled;              // t0+3
+    reg  [25:0] bucket_product_high;        // distance * reciprocal[19:10], t0+3
 
     /* verilator lint_off UNUSEDSIGNAL */
+    reg  [25:0] bucket_product_low;         // distance * reciprocal[9:0]
     wire [31:0] distance_full = step_increment - acc;
-    wire [35:0] bucket_product = bucket_distance * step_reciprocal;
+    wire [25:0] bucket_product = bucket_product_high + {10'd0, bucket_product_low[25:10]};
     /* verilator lint_on UNUSEDSIGNAL */
     wire        bucket_clk2;
     wire        bucket_clk3;
@@ -233,7 +261,8 @@ module tfb_tracker #(
     end
 
     always @(posedge bucket_clk3) begin
-        bucket_scaled <= bucket_product[35:24];
+        bucket_product_high <= bucket_distance * step_reciprocal[19:10];
+        bucket_product_low <= bucket_distance * step_reciprocal[9:0];
     end
 
     wire bucket_clk4;
@@ -246,7 +275,7 @@ module tfb_tracker #(
     );
 
     always @(posedge bucket_clk4) begin
-        bucket_fraction <= clamp_fraction(bucket_scaled);
+        bucket_fraction <= clamp_fraction(bucket_product[25:14]);
     end
 
     // MAP COMMAND LATCH
@@ -387,14 +416,17 @@ module tfb_tracker #(
     // KICK_OFFSET_INT mod h and its quotient mod 16 are formed continuously
     // from the registers in two stages, once for the active set and once for
     // the next set. The kicker uses the next set from the change sample until
-    // the active dividers hold the copied values.
+    // the active dividers hold the copied values. The second stage takes two
+    // quotient bits per step, because four single steps do not fit a cycle.
     reg  [8:0] active_h_a;
+    reg  [9:0] active_h3_a;                 // 3h
     reg  [3:0] active_low_a;
     reg  [7:0] active_rem_a;
     reg  [8:0] active_h;
     reg  [7:0] active_rem;
     reg  [3:0] active_quotient;
     reg  [8:0] next_h_a;
+    reg  [9:0] next_h3_a;
     reg  [3:0] next_low_a;
     reg  [7:0] next_rem_a;
     reg  [8:0] next_h;
@@ -410,10 +442,9 @@ module tfb_tracker #(
     wire [8:0] active_div5 = divide_step(active_div6[7:0], kick_offset_int[5], active_h_in);
     wire [8:0] active_div4 = divide_step(active_div5[7:0], kick_offset_int[4], active_h_in);
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [8:0] active_div3 = divide_step(active_rem_a, active_low_a[3], active_h_a);
-    wire [8:0] active_div2 = divide_step(active_div3[7:0], active_low_a[2], active_h_a);
-    wire [8:0] active_div1 = divide_step(active_div2[7:0], active_low_a[1], active_h_a);
-    wire [8:0] active_div0 = divide_step(active_div1[7:0], active_low_a[0], active_h_a);
+    wire [9:0] active_h3_in = {active_h_in, 1'b0} + {1'b0, active_h_in};
+    wire [9:0] active_div32 = divide_pair(active_rem_a, active_low_a[3:2], active_h_a, active_h3_a);
+    wire [9:0] active_div10 = divide_pair(active_div32[7:0], active_low_a[1:0], active_h_a, active_h3_a);
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [8:0] next_div7 = divide_step(8'd0, next_kick_offset_int[7], next_h_in);
@@ -421,24 +452,25 @@ module tfb_tracker #(
     wire [8:0] next_div5 = divide_step(next_div6[7:0], next_kick_offset_int[5], next_h_in);
     wire [8:0] next_div4 = divide_step(next_div5[7:0], next_kick_offset_int[4], next_h_in);
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [8:0] next_div3 = divide_step(next_rem_a, next_low_a[3], next_h_a);
-    wire [8:0] next_div2 = divide_step(next_div3[7:0], next_low_a[2], next_h_a);
-    wire [8:0] next_div1 = divide_step(next_div2[7:0], next_low_a[1], next_h_a);
-    wire [8:0] next_div0 = divide_step(next_div1[7:0], next_low_a[0], next_h_a);
+    wire [9:0] next_h3_in = {next_h_in, 1'b0} + {1'b0, next_h_in};
+    wire [9:0] next_div32 = divide_pair(next_rem_a, next_low_a[3:2], next_h_a, next_h3_a);
+    wire [9:0] next_div10 = divide_pair(next_div32[7:0], next_low_a[1:0], next_h_a, next_h3_a);
 
     always @(posedge core_clk) begin
         active_h_a <= active_h_in;
+        active_h3_a <= active_h3_in;
         active_low_a <= kick_offset_int[3:0];
         active_rem_a <= active_div4[7:0];
         active_h <= active_h_a;
-        active_rem <= active_div0[7:0];
-        active_quotient <= {active_div3[8], active_div2[8], active_div1[8], active_div0[8]};
+        active_rem <= active_div10[7:0];
+        active_quotient <= {active_div32[9:8], active_div10[9:8]};
         next_h_a <= next_h_in;
+        next_h3_a <= next_h3_in;
         next_low_a <= next_kick_offset_int[3:0];
         next_rem_a <= next_div4[7:0];
         next_h <= next_h_a;
-        next_rem <= next_div0[7:0];
-        next_quotient <= {next_div3[8], next_div2[8], next_div1[8], next_div0[8]};
+        next_rem <= next_div10[7:0];
+        next_quotient <= {next_div32[9:8], next_div10[9:8]};
     end
 
     reg use_next_early;
@@ -462,7 +494,7 @@ module tfb_tracker #(
     // offset already in lead_phase.
     wire        kicker_next = apply_now | use_next_early | use_next_late;
     wire [15:0] offset_frac = kicker_next ? next_kick_offset_frac : kick_offset_frac;
-    wire [36:0] lead_phase = {5'd0, acc} + KICK_LEAD * {5'd0, step_increment} - {5'd0, offset_frac, 16'd0};
+    wire [36:0] lead_phase = {5'd0, acc} + lead_increment - {5'd0, offset_frac, 16'd0};
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] lead_distance = {offset_frac, 16'd0} - acc - (KICK_LEAD - 1) * step_increment;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -497,14 +529,14 @@ module tfb_tracker #(
     assign kick_crossing = kick_phase[31:0] < step_increment;
     wire [9:0]  kick_delta = {{5{kick_phase[36]}}, kick_phase[36:32]};
     wire [9:0]  slot_base = {2'b00, b} + kick_delta - {2'b00, kick_rem};
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [35:0] kick_product = kick_distance * step_reciprocal;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [10:0] h_times3 = {2'b00, kick_h} + {1'b0, kick_h, 1'b0};
     wire [11:0] h_times5 = {3'b000, kick_h} + {1'b0, kick_h, 2'b00};
 
     reg  [9:0]  kick_base;                  // t0+3
-    reg  [11:0] kick_scaled;
+    reg  [25:0] kick_product_high;          // split as the bucket product
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [25:0] kick_product_low;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg  [3:0]  kick_turn_base;
     reg  [8:0]  kick_h1;
     reg  [10:0] kick_h3;
@@ -520,7 +552,8 @@ module tfb_tracker #(
 
     always @(posedge kick_clk3) begin
         kick_base <= slot_base;
-        kick_scaled <= kick_product[35:24];
+        kick_product_high <= kick_distance * step_reciprocal[19:10];
+        kick_product_low <= kick_distance * step_reciprocal[9:0];
         kick_turn_base <= turn[3:0] - kick_quotient - kick_turns;
         kick_h1 <= kick_h;
         kick_h3 <= h_times3;
@@ -571,6 +604,7 @@ module tfb_tracker #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0] slot_reduced = base_wide - slot_correction;
+    wire [25:0] kick_product = kick_product_high + {10'd0, kick_product_low[25:10]};
     /* verilator lint_on UNUSEDSIGNAL */
     wire        kick_clk4;
 
@@ -584,7 +618,7 @@ module tfb_tracker #(
     always @(posedge kick_clk4) begin
         kick_read_slot <= slot_reduced[7:0];
         kick_read_tag <= kick_turn_base + turn_correction;
-        kick_read_fraction <= clamp_fraction(kick_scaled);
+        kick_read_fraction <= clamp_fraction(kick_product[25:14]);
     end
 
 endmodule
