@@ -38,9 +38,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30 20} -density $place_density
 
-# ELECTRICAL REPAIR
+# ELECTRICAL AND TIMING REPAIR
+# The datapath's stage counters fan out to multipliers beside SRAM strips up to a millimetre apart, and placement adds
+# about 2.4 ns to those paths. Setup repair rebuffers and resizes them before legalization. Hold waits for the tree.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 # LEGALIZATION
 detailed_placement
