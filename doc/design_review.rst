@@ -29,7 +29,7 @@ First review
        a home row; the specification gives the loading rule and the 128 to
        256 and 256 to 128 maps.
      - bench ``harmonic``
-     - open
+     - closed: passes on RTL
    * - 2
      - The tracker's residue is a phase, so the interpolation point is off by
        up to 5.8 ns and drifts through the ramp.
@@ -37,14 +37,14 @@ First review
      - The residue is divided by the increment through a reciprocal formed
        when each increment arrives.
      - bench ``ramp``; model unit test
-     - open
+     - closed: passes on RTL
    * - 3
      - The kick is placed with the fraction stored a turn earlier, at another
        bucket's time.
      - serious
      - The kicker takes the live fraction of its own crossing.
-     - bench ``ramp``
-     - open
+     - bench ``ramp``, ``offset``
+     - closed: passes on RTL
    * - 4
      - A fixed bucket offset reads this pass at one spacing and last turn's
        kick at another.
@@ -53,7 +53,7 @@ First review
        buckets, a blanked kick and ``TAG_MISS`` on a mismatch, and a stated
        least same-pass offset.
      - bench ``offset``
-     - open
+     - closed: passes on RTL
    * - 5
      - The latency differs by a cycle between resets.
      - serious
@@ -61,76 +61,76 @@ First review
        the ADC phase alone decides; ``ALIGN_EDGE`` keeps the synchronizer
        clear of the ADC edge.
      - bench ``latency``, ``phase``
-     - open
+     - closed on RTL: 28 cycles, spread 0; netlist not run
    * - 6
      - Ending an SPI frame toggles the request and the core sees a phantom
        write.
      - serious
      - Toggles and held word are reset by ``rst_n`` only.
-     - bench ``spi``
-     - open
+     - bench ``spi``, ``resets``
+     - closed: passes on RTL
    * - 7
      - The first SPI frame after reset loses two bits to a synchronizer on a
        stopped clock.
      - serious
      - The SPI-domain reset is asserted and released asynchronously; least
        time from reset to the first ``spi_sck`` edge stated.
-     - bench ``spi``
-     - open
+     - bench ``spi``, ``resets``
+     - closed: passes on RTL
    * - 8
      - The south tier with four macro columns does not fit the core width.
      - serious
      - Delay and map move to the north tier beside coef C.
-     - floorplan run, channel widths printed
-     - open
+     - floorplan run (runs record 02)
+     - closed: channels of 150 um
    * - 9
      - The sizing rule picks 16 taps and nine SRAMs.
      - serious
      - ``FIR_TAPS`` stays at 12; counts at 8, 12 and 16 are recorded and the
        planned size is corrected to the count at 12.
-     - first synthesis at three sizes
-     - open
+     - first synthesis at three sizes (runs record 01)
+     - closed
    * - 10
      - Turned SRAMs' Metal4 supply bars run parallel to Metal5 straps, so the
        macro grid reaches none of them.
      - serious
      - Vertical TopMetal1 straps with stacked vias from Metal4.
      - ``check_power_grid`` on every SRAM supply pin in the power grid stage
-     - open
+     - closed: all 24 pins reached
    * - 11
      - Kicks resume on a partly empty history after a datapath reset.
      - moderate
      - Blanking holds until ``FIR_TAPS + 1`` turn starts after alignment.
-     - bench ``resets``
-     - open
+     - bench ``dpreset``
+     - closed: passes on RTL
    * - 12
      - A gap in ``adc_clk`` makes reads meet writes and nothing flags it.
      - moderate
      - The fill is checked on every read; a slip flags, interrupts, blanks
        and realigns.
-     - bench ``fifo``
-     - open
+     - bench ``slip``
+     - closed: passes on RTL
    * - 13
      - Coefficient loads reach coef A and coef B 3.2 us apart, and buckets
        in between use mixed taps.
      - moderate
      - A staged 128-bit entry is written to both macros in one cycle.
      - bench ``reload``
-     - open
+     - closed: passes on RTL
    * - 14
      - One early SRAM clock offset cannot cover hold at both corners.
      - moderate
      - The offset is stated per corner and one delay cell is budgeted per SRAM
        input.
      - skew and hold-buffer scripts on the first clock tree
-     - open
+     - open: no clock tree yet
    * - 15
      - The die height leaves no room for the fillers that supply pads need.
      - moderate
      - The height is derived with the fillers that the first pad-ring DRC
        asks for.
-     - DRC of the first pad ring
-     - open
+     - DRC of the first pad ring (runs record 02)
+     - closed: no junction needed a filler
 
 Second review
 -------------
@@ -153,15 +153,15 @@ Second review
        reads the source row from the old bank at the old slot that
        ``MAP_RATIO`` gives.
      - bench ``harmonic``
-     - open
+     - closed: passes on RTL
    * - S2
      - The fixed pipeline delay is a fixed time, so kicks slide onto the next
        bunch as the spacing shrinks.
      - serious
      - The kicker position adds ``D`` samples times the live increment and a
        programmable offset with a fractional part.
-     - bench ``ramp``
-     - open
+     - bench ``ramp``, ``offset``
+     - closed: passes on RTL
    * - S3
      - A harmonic change misdirects or drops the kicks held in the turn
        delay.
@@ -177,18 +177,18 @@ Second review
      - ``ALIGN_EDGE`` selects the rising or falling core edge for the first
        synchronizer stage of the write pointer.
      - bench ``phase``
-     - open
+     - closed on RTL: no spread at either setting
    * - S5
      - Losing ``adc_clk`` stops ``dac_clk``, so the DAC holds its last kick.
      - serious
      - ``dac_clk`` runs whenever the core is out of reset; an alignment
        stretches one low phase instead of stopping it.
-     - bench ``fifo``
-     - open
+     - bench ``slip``
+     - closed: passes on RTL
    * - S6
      - A reset inside an SPI frame turns the rest of the frame into commands.
      - serious
      - After ``rst_n`` the core ignores requests until it has seen
        ``spi_cs_n`` high.
-     - bench ``spi``
-     - open
+     - bench ``resets``
+     - closed: passes on RTL
