@@ -1,0 +1,66 @@
+#!/bin/bash
+# Runs the project's tests in order and ends with a pass/fail count.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+tools() {
+    local missing=0
+    for tool in python3 make verilator yosys openroad sta signoff; do
+        if ! command -v "$tool" > /dev/null; then
+            echo "missing tool: $tool"
+            missing=1
+        fi
+    done
+    [ -n "${FLOW_HOME:-}" ] && [ -d "$FLOW_HOME" ] || { echo "FLOW_HOME is not set to the flow"; missing=1; }
+    [ -n "${PDK_ROOT:-}" ] && [ -d "$PDK_ROOT/ihp-sg13g2" ] || { echo "PDK_ROOT has no ihp-sg13g2"; missing=1; }
+    return $missing
+}
+
+signoff_verdict() {
+    local log=$1
+    shift
+    signoff run signoff/tfb_chip.toml "$@" > "$log" 2>&1
+    local status=$?
+    grep -v '^        note' "$log" | tail -25
+    [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log"
+}
+
+mkdir -p build/ci
+
+# FUNCTION
+step tools tools
+step model python3 model/test_model.py
+step signoff-function signoff_verdict build/ci/function.log \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make place timing-place THREADS="$threads"
+step signoff-early signoff_verdict build/ci/early.log \
+    --early build/flow/place.odb --out build/signoff/ci-early -j "$threads"
+step floorplan make check-floorplan THREADS="$threads"
+
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
