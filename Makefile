@@ -11,7 +11,13 @@ ORFS_RESULTS = $(CURDIR)/$(FLOW_DIR)/orfs/results/ihp-sg13g2
 OPENROAD = /usr/bin/time -f "%e s, %M kB" openroad -no_init -threads $(THREADS) -exit
 STAGE_SCRIPTS = flow/settings.tcl flow/libraries.tcl
 
-.PHONY: synth synth-sizes floorplan place timing-place check-floorplan image clean FORCE
+.PHONY: test synth synth-sizes floorplan place timing-place check-floorplan image clean FORCE
+
+# TESTS
+# The whole CI set: model checks, sign-off's function checks, the flow through global placement, the early
+# sign-off run on the placed database and the floorplan check.
+test:
+	THREADS=$(THREADS) scripts/run_tests.sh
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/pdn.odb
