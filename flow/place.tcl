@@ -38,15 +38,107 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30 20} -density $place_density
 
-# ELECTRICAL AND TIMING REPAIR
-# The datapath's stage counters fan out to multipliers beside SRAM strips up to a millimetre apart, and placement adds
-# about 2.4 ns to those paths. Setup repair rebuffers and resizes them before legalization. Hold waits for the tree.
+# BUFFER CLEANUP
+# The timing-driven pass leaves chains of sg13g2_buf_1 from its rebuffering at early overflow, when the cells were
+# still far apart. On the FIR operand paths they added about 4 ns once the cells had converged. Every buffer is
+# removed here and the nets are buffered again from the final placement.
+remove_buffers
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# EAST OUTPUTS
+# The 30 mA pads take about 5 ns into the board load, and that delay grows with the slew at c2p. Each DAC output
+# register, with the inverter or scan mux behind it, is moved next to its pad's c2p pin and the pad is driven by a
+# sg13g2_buf_8. The dac_clk divider flop gets the same treatment, so that data and forwarded clock see matching pads.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set east_cells {}
+foreach pad [$block getInsts] {
+    if {![[$pad getMaster] isPad] || [[$pad getBBox] xMin] < [$core xMax]} continue
+    set c2p [$pad findITerm c2p]
+    if {$c2p eq "NULL" || [$c2p getNet] eq "NULL"} continue
+    set pad_net [$c2p getNet]
+
+    # walk back to the register
+    set chain {}
+    set net $pad_net
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend chain $inst
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential]} break
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^sg13g2_mux2_} $master]} {
+            set net [[$inst findITerm A0] getNet]
+        } else {
+            break
+        }
+    }
+    if {![[[lindex $chain end] getMaster] isSequential]} {
+        puts "east output [$pad getName]: no register found behind c2p"
+        continue
+    }
+
+    # strong pad driver
+    set first [lindex $chain 0]
+    if {[regexp {^sg13g2_buf_} [[$first getMaster] getName]] && [llength [$pad_net getITerms]] == 2} {
+        $first swapMaster $strong_buffer
+    } else {
+        set name [$pad getName]
+        set driver_net [odb::dbNet_create $block ${name}_c2p]
+        set buffer [odb::dbInst_create $block $strong_buffer ${name}_driver]
+        $c2p disconnect
+        $c2p connect $driver_net
+        [$buffer findITerm X] connect $driver_net
+        [$buffer findITerm A] connect $pad_net
+        set chain [linsert $chain 0 $buffer]
+    }
+
+    # cells at the pin, nearest first
+    set pin [$c2p getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [$core xMax]
+    foreach inst $chain {
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend east_cells $inst
+    }
+    puts "east output [$pad getName]: [llength $chain] cells at c2p"
+}
+global_connect
+
+# ELECTRICAL AND TIMING REPAIR
+# The datapath's stage counters fan out to multipliers beside SRAM strips up to a millimetre apart. Setup repair runs
+# with a margin before legalization and again after it. The buffers that it inserts land on top of other cells, and
+# their legalization costs up to 0.6 ns on the multiplier paths, so a last pass without buffering follows the second
+# legalization. Hold waits for the tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 10000
 
 # LEGALIZATION
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10000
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffering
+detailed_placement
 check_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_design_area
+
+# east cells stay at their pads
+foreach inst $east_cells {
+    set box [$inst getBBox]
+    puts [format "%-50s %8.1f %8.1f" [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
 
 write_db build/flow/place.odb

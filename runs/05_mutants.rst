@@ -34,7 +34,8 @@ The survivors of the second run:
 - ``capture_word`` and the tracker's ``command_pending`` never reset: the first
   captured words are overwritten long before the FIFO aligns, and no reset
   sequence that the bench tried gave a stray command that reached a pad;
-- the blanking count's lost reset, which the alignment clears again;
+- the blanking count's lost reset, probably because each alignment clears the
+  count again (not proved);
 - the FIFO's ``read_due`` inverted as the condition of the fill check, and the
   SPI's ``request_pending`` inverted for the bus address: not reached by the
   slip and frame tests yet;
