@@ -48,8 +48,10 @@ repair_design
 
 # EAST OUTPUTS
 # The 30 mA pads take about 5 ns into the board load, and that delay grows with the slew at c2p. Each DAC output
-# register, with the inverter or scan mux behind it, is moved next to its pad's c2p pin and the pad is driven by a
-# sg13g2_buf_8. The dac_clk divider flop gets the same treatment, so that data and forwarded clock see matching pads.
+# register, with the inverter or scan mux behind it, is moved to the core edge level with its pad's c2p pin and the
+# pad is driven by a sg13g2_buf_8. The dac_clk divider flop gets the same treatment, so that data and forwarded clock
+# see matching pads. Pads level with the delay and map column have no rows at the core edge, so legalization puts
+# their cells up to 200 um away, across that column.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]

@@ -45,4 +45,13 @@ and detailed routing run. Area is the placed standard-cell area.
      - -0.357
      -
      -
-     - not read
+     - 637,911
+   * - 04
+     - this record's
+     - global placement
+     - -0.138
+     - -0.179
+     - -0.338
+     -
+     -
+     - 642,718

@@ -22,18 +22,18 @@ The picture is the globally placed chip (pads, the eight upright SRAMs in two ti
 | latency, west pads to east pads | 36 cycles | 28 | bench `latency`, RTL, commit `26a45b2` |
 | latency spread over resets | 0 | 0 | bench `latency` and `phase`, RTL, commit `26a45b2` |
 | latency on the final netlist equal to RTL | equal | not run | no final netlist yet |
-| placed setup slack, slow corner, ideal clocks | -0.36 ns (trial target) | see record 04 | runs record 04 |
-| core utilization | 52% | 50.6% | runs record 03 |
+| placed setup slack, slow corner, ideal clocks | -0.36 ns (trial target) | +0.019 core_clk, -0.138 dac_clk | runs record 04 |
+| core utilization | 52% (check: 3 points) | 50.8% | runs record 04 |
 | clock skew / insertion | 0.6 ns / 3.5 ns | not run | no clock tree yet |
 | hold buffers | under 8% of cell area | not run | no clock tree yet |
 | static IR drop | 3% per rail | not run | not routed |
 | setup and hold, both modes and corners, extracted | met | not run | not routed |
 | DRC and LVS | clean | not run | no GDS yet |
-| mutants caught | 26 of 30, 14 of 20 | see runs | runs record 05 |
+| mutants caught | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 | runs record 05 |
 | coverage, lines and branches | 90% | passed | sign-off `coverage`, commit `dc707f9` |
 
 Sizes: the core synthesizes to 35,106 cells without buffers at 12 taps and the placed chip holds about 51,000
-instances, against the plan's 31,000 (runs record 01). Die 1,726 x 3,040 um, core 985 x 2,300 um.
+instances, against the plan's 31,000 (runs record 01). Die 1,726 x 3,040 um, core 985.5 x 2,300 um (runs record 03).
 
 ## Layout of the repository
 
