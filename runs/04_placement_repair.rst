@@ -12,7 +12,7 @@ paths of that run gave three causes:
   30 mA pad turns into extra delay into 10 pF;
 - legalization of the buffers from a repair pass costing up to 0.66 ns.
 
-The placement stage (commit of this record) now removes the placement buffers
+The placement stage (commit ``5d22820``) now removes the placement buffers
 and repairs the design again, walks back from each east output pad to its
 register, drives the pad with a ``sg13g2_buf_8`` and puts the chain at the
 core edge level with the pad (the ``dac_clk`` divider flop too), and repairs

@@ -47,7 +47,7 @@ and detailed routing run. Area is the placed standard-cell area.
      -
      - 637,911
    * - 04
-     - this record's
+     - ``5d22820``
      - global placement
      - -0.138
      - -0.179
