@@ -42,5 +42,29 @@ authors: FIR 9,891 cells, tracker 6,714 (two 16x20 fraction multipliers and the
 kicker's four-operand adders), resampler 4,281, output interpolator about
 4,300, registers 1,932.
 
-Not run: the three sizes after the multiplier split of record 03. The
-``synth-sizes`` target repeats them.
+After the multiplier split of record 03 (RTL of commit ``d9642a1``) the same
+target gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIR_TAPS
+     - cells
+     - buffers
+     - cells without buffers
+     - SRAMs
+   * - 8
+     - 34,910
+     - 2,099
+     - 32,811
+     - 7
+   * - 12
+     - 38,119
+     - 2,287
+     - 35,832
+     - 8
+   * - 16
+     - 40,998
+     - 2,399
+     - 38,599
+     - 9

@@ -32,7 +32,7 @@ The picture is the globally placed chip (pads, the eight upright SRAMs in two ti
 | mutants caught | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 | runs record 05 |
 | coverage, lines and branches | 90% | passed | sign-off `coverage`, commit `dc707f9` |
 
-Sizes: the core synthesizes to 35,106 cells without buffers at 12 taps and the placed chip holds about 51,000
+Sizes: the core synthesizes to 35,832 cells without buffers at 12 taps and the placed chip holds about 51,000
 instances, against the plan's 31,000 (runs record 01). Die 1,726 x 3,040 um, core 985.5 x 2,300 um (runs record 03).
 
 ## Layout of the repository
@@ -60,7 +60,7 @@ Verilator 5, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: model checks, sign-off's lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database and the floorplan check; ends with a pass/fail count |
+| `make test` | the CI set, about 12 minutes on 8 threads: model checks, sign-off's lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database and the floorplan check; ends with a pass/fail count |
 | `make synth`, `make floorplan`, `make place`, `make timing-place` | the flow stages, each rerun when its inputs' content changes; databases in `build/flow/` |
 | `make synth-sizes` | the core synthesized at 8, 12 and 16 taps |
 | `make check-floorplan` | utilization, halos, pad order, macro orientation, routing layers and scan cells of the placed database |
