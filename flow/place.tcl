@@ -8,14 +8,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # CONSTRAINTS
 # Placement reads the functional SDC with two kinds of line left out. The resizer's rebuffering inside
 # timing-driven placement trips an OpenSTA assertion (findRequireds) on the forwarded dac_clk, a generated clock on
-# an output port, so the dac_clk clock and the lines that refer to it go. The case analysis on test_mode and scan_en
-# goes too, so that the scan enable and reset bypass nets are buffered like any other. The timing stage reads the
-# whole file.
+# an output port, so the dac_clk clock and the lines that refer to it go. The case analysis on scan_en goes too, so
+# that the scan enable net is buffered like any other and the shift paths between flops get hold repair. The timing
+# stage reads the whole file.
 set source [open constraints/func.sdc]
 set placement_sdc [open build/flow/place.sdc w]
 foreach line [split [read $source] \n] {
     if {[regexp {^(create_generated_clock|set_output_delay|set_multicycle_path) .*dac_clk} $line]} continue
-    if {[regexp {^set_case_analysis} $line]} continue
+    if {[regexp {^set_case_analysis .*scan_en} $line]} continue
     puts $placement_sdc $line
 }
 close $source
@@ -37,6 +37,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30 20} -density $place_density
+
+# SCAN CHAINS
+source flow/stitch.tcl
 
 # BUFFER CLEANUP
 # The timing-driven pass leaves chains of sg13g2_buf_1 from its rebuffering at early overflow, when the cells were
