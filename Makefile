@@ -11,7 +11,7 @@ ORFS_RESULTS = $(CURDIR)/$(FLOW_DIR)/orfs/results/ihp-sg13g2
 OPENROAD = /usr/bin/time -f "%e s, %M kB" openroad -no_init -threads $(THREADS) -exit
 STAGE_SCRIPTS = flow/settings.tcl flow/libraries.tcl
 
-.PHONY: test synth synth-sizes floorplan place timing-place check-floorplan image clean FORCE
+.PHONY: test synth synth-sizes floorplan place timing-place cts groute droute final gds signoff check-floorplan image clean FORCE
 
 # TESTS
 # The whole CI set: model checks, sign-off's function checks, the flow through global placement, the early
@@ -23,6 +23,11 @@ synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 timing-place: $(FLOW_DIR)/reports/timing_place.rpt
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/grt.odb
+droute: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # CONTENT STAMPS
 # A stage's stamp holds the hash of every input. It is rewritten only when one of them changes, so a stage reruns
@@ -44,7 +49,15 @@ $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/macros.odb flow/scan.tcl constraints/func.sd
 	$(stamp)
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.odb flow/place.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/groute.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/droute.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/place.odb flow/timing.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
 	$(stamp)
@@ -93,6 +106,19 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 	$(OPENROAD) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1
 	tail -1 $(FLOW_DIR)/place.log
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
+	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1
+	tail -1 $(FLOW_DIR)/cts.log
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
+	$(OPENROAD) flow/groute.tcl > $(FLOW_DIR)/groute.log 2>&1
+	tail -1 $(FLOW_DIR)/groute.log
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
+	$(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1
+	tail -1 $(FLOW_DIR)/droute.log
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
+	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1
+	tail -1 $(FLOW_DIR)/finish.log
+
 $(FLOW_DIR)/reports/timing_place.rpt: $(FLOW_DIR)/timing.stamp
 	@mkdir -p $(FLOW_DIR)/reports
 	$(OPENROAD) flow/timing.tcl > $(FLOW_DIR)/timing.log 2>&1

@@ -17,9 +17,26 @@ foreach master $sram_masters {
 }
 
 # TIMING VIEWS
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach master $sram_masters {
-    read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+# Stages that repair hold load the fast corner beside the slow one. The kit's SRAM views are characterized at -55 C
+# for the fast corner, the cells and pads at -40 C.
+if {[info exists timing_corners] && "fast" in $timing_corners} {
+    define_corners slow fast
+    set corner_libraries {
+        slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+        fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+    }
+    dict for {corner names} $corner_libraries {
+        lassign $names cells pads sram_corner
+        read_liberty -corner $corner $platform_dir/lib/$cells.lib
+        read_liberty -corner $corner $platform_dir/lib/$pads.lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $sram_dir/lib/${master}_$sram_corner.lib
+        }
+    }
+} else {
+    read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+    foreach master $sram_masters {
+        read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    }
 }
-

@@ -1,0 +1,20 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db build/flow/grt.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# FILL CELLS
+# Decap cells break the kit's Metal1 spacing rule (M1.b) beside some cells, so the rows are filled with plain
+# fillers. They go in before detailed routing, which then routes around them.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTING
+file mkdir build/flow/reports
+detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file build/flow/reports/antennas.rpt
+
+write_db build/flow/route.odb

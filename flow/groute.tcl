@@ -1,0 +1,66 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db build/flow/cts.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set ::clock_tree_built 1
+read_sdc build/flow/place.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# SRAM ANTENNA DIODES
+# The SRAM abstracts carry no antenna values, so check_antennas can't see a long net across a macro edge. Each SRAM
+# input and each gate that an SRAM output drives gets a diode beside its pin before routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set protected {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            lappend protected $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} { lappend protected $sink }
+            }
+        }
+    }
+}
+set count 0
+foreach iterm $protected {
+    set diode [odb::dbInst_create $block $diode_master antenna_[incr count]]
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+}
+puts "SRAM antenna diodes: $count"
+global_connect
+detailed_placement
+check_placement
+
+# GLOBAL ROUTING
+# Metal2 carries the cell pins and most short connections, so it gets the largest reduction. Metal4 and Metal5 stay
+# nearly whole for the long runs between the macro tiers.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+file mkdir build/flow/reports
+global_route -congestion_iterations 100 -congestion_report_file build/flow/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ANTENNAS
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_db build/flow/grt.odb
