@@ -30,9 +30,9 @@ estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
 # Each SRAM gets a buffer at its clock pin, fed from the tree net whose arrival puts the pin the specification's
-# 0.25 ns ahead of the flops' mean at the slow corner. The buffer and wire delay behind the tap is first guessed,
-# then measured and the tap chosen again. Only nets with room under the fanout limit and a driver within 300 um
-# qualify.
+# 0.25 ns ahead of the flops' mean at the slow corner. Only the ungated core_clk tree qualifies. The buffer and wire
+# delay behind the tap is first guessed, then measured and the tap chosen again, twice. Only nets with room under the
+# fanout limit and a driver within 600 um qualify, which leaves out most leaf nets.
 set sram_lead 0.25
 proc rise_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -51,6 +51,7 @@ foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {![string match *core_clk_in* [$net getName]]} continue
     lappend tree_nets $net
 }
 
@@ -70,7 +71,7 @@ foreach pin $sram_clock_pins {
     dict set taps $pin [list $buffer 0.2]
 }
 
-foreach pass {guess measured} {
+foreach pass {guess measured again} {
     foreach pin $sram_clock_pins {
         lassign [dict get $taps $pin] buffer behind
         set box [$pin getBBox]
@@ -82,14 +83,14 @@ foreach pass {guess measured} {
             if {[$input getNet] ne $net && $loads >= 8} continue
             lassign [[$driver getInst] getLocation] x y
             set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-            if {$distance > [ord::microns_to_dbu 300]} continue
+            if {$distance > [ord::microns_to_dbu 600]} continue
             set arrival [rise_arrival [[$driver getInst] getName]/X]
             set error [expr {abs($arrival + $behind - ($flop_mean - $sram_lead))}]
             if {$best eq {} || $error < [lindex $best 0]} {
                 set best [list $error $net $arrival]
             }
         }
-        if {$best eq {}} { error "no clock tree net within 300 um of [[$pin getInst] getName]" }
+        if {$best eq {}} { error "no clock tree net within 600 um of [[$pin getInst] getName]" }
         set input [$buffer findITerm A]
         if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect [lindex $best 1]
@@ -118,6 +119,29 @@ report_clock_skew -digits 3
 # Hold is repaired at both corners with a margin, after a setup pass. The buffers added for hold are listed for the
 # hold-buffer area check.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000
+
+# The setup pass can string dozens of sg13g2_buf_1 in a row on a side input of an adder and then give up on the path
+# (1.2 ns lost on the resampler's accumulator). Every rebuffer that drives a single rebuffer is removed and the
+# pass repeats without buffering.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+        lappend chained [$inst getName] [[lindex $loads 0] getName]
+    }
+}
+set chained [lsort -unique $chained]
+puts "rebuffers in chains: [llength $chained]"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffering
+}
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8

@@ -21,7 +21,7 @@ set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
 # CORE SIZE
 set target_utilization 0.52
-set cell_area_estimate 670000.0     ;# um2, the placed cell area of the first full placement rounded up; fixed at RTL freeze
+set cell_area_estimate 720000.0     ;# um2, cells after scan, clock tree and repair in the first full pass, rounded up; fixed at RTL freeze
 set utilization_tolerance 0.03
 
 # MACROS

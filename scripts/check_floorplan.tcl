@@ -215,6 +215,87 @@ foreach register [all_registers -edge_triggered] {
 result scan [expr {$scan > 0 && [llength $plain] == 0}] \
     "$scan scan flops, [llength $plain] without scan[expr {[llength $plain] ? ": [lindex $plain 0]" : ""}]"
 
+# CHAINS
+# Each chain of the stitching report must run from its llrf_data pad through every flop's scan input to the scan mux
+# of its dac_data pad, with six chains in the core_clk domain, one in adc_clk and one in spi_sck.
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "build/flow/reports/scan_chains.txt"}]
+# a net and every net that buffers or delay cells repeat it on
+proc repeated_nets {net} {
+    set found [list $net]
+    set frontier [list $net]
+    while {[llength $frontier] && [llength $found] < 64} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {![regexp {^sg13g2_(buf|dly)} [[[$iterm getInst] getMaster] getName]]} continue
+                set output [[[$iterm getInst] findITerm X] getNet]
+                if {$output ne "NULL" && $output ni $found} {
+                    lappend found $output
+                    lappend next $output
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+set chain_problems {}
+set chain_domains {}
+set chained 0
+set report [open $chain_file]
+set chain_lines [split [string trim [read $report]] \n]
+close $report
+set index 0
+while {$index < [llength $chain_lines]} {
+    set line [lindex $chain_lines $index]
+    if {![regexp {^chain (\d+) domain (core|adc|spi) in llrf_data\[(\d+)\] out dac_data\[(\d+)\] length (\d+)$} $line \
+            -> chain domain in_bit out_bit length] || $chain != $in_bit || $chain != $out_bit} {
+        error "unreadable chain line: $line"
+    }
+    lappend chain_domains $domain
+    set previous [[[$block findBTerm "llrf_data\[$chain\]"] getNet] getName]
+    foreach iterm [[$block findNet $previous] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+            set previous [[[$iterm getInst] findITerm p2c] getNet]
+        }
+    }
+    for {set position 1} {$position <= $length} {incr position} {
+        set line [lindex $chain_lines [expr {$index + $position}]]
+        if {![regexp {^  (\S+)( falling)?$} $line -> name]} { error "unreadable chain line: $line" }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend chain_problems "$name missing"
+            break
+        }
+        if {[[$inst findITerm SCD] getNet] ni [repeated_nets $previous]} {
+            lappend chain_problems "chain $chain broken at $name"
+            break
+        }
+        set previous [[$inst findITerm Q] getNet]
+        incr chained
+    }
+    # the tail reaches the scan mux behind its pad, through buffers at most
+    set reached 0
+    foreach net [repeated_nets $previous] {
+        foreach iterm [$net getITerms] {
+            if {![string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} continue
+            if {[[$iterm getMTerm] getName] ne "A1"} continue
+            foreach output [repeated_nets [[[$iterm getInst] findITerm X] getNet]] {
+                foreach sink [$output getITerms] {
+                    if {[string match "u_pad_*_dac_data$out_bit" [[$sink getInst] getName]]} { set reached 1 }
+                }
+            }
+        }
+    }
+    if {!$reached} { lappend chain_problems "chain $chain tail does not reach dac_data\[$chain\]" }
+    incr index [expr {$length + 1}]
+}
+set domain_counts [lmap domain {core adc spi} { llength [lsearch -all $chain_domains $domain] }]
+result chains [expr {[llength $chain_problems] == 0 && $domain_counts eq {6 1 1} && $chained == $scan}] \
+    "[llength $chain_domains] chains (core, adc, spi: [join $domain_counts {, }]), $chained of $scan flops chained[expr {[llength $chain_problems] ? ": [lindex $chain_problems 0]" : ""}]"
+
 if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1

@@ -47,6 +47,19 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff = 10000
 
+# BOARD LOADS
+# The output pads' Liberty limits lie below the board's 10 pF, though their tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_e*_dac_data*/pad", "u_pad_e*_dac_clk/pad", "u_pad_e*_kick_blank/pad", "u_pad_n*_spi_miso/pad", "u_pad_n*_irq/pad"]
+reason = "each output pad drives the board's 10 pF, inside its Liberty tables but above the pad's own capacitance limit"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "the chains are stitched after global placement; functional mode holds scan_en and test_mode low"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
@@ -61,3 +74,6 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [power]
 workload = "test=workload"
+# One point on each supply pad's strap, inside the pad, as scripts/power_sources.tcl prints them.
+sources.VDD = [["TopMetal2", 1467.25, 2486.00], ["TopMetal2", 1467.25, 646.00], ["TopMetal2", 1292.00, 2739.25], ["TopMetal2", 1166.00, 300.75], ["TopMetal2", 300.75, 1720.00]]
+sources.VSS = [["TopMetal2", 1457.50, 2409.77], ["TopMetal2", 1457.50, 544.47], ["TopMetal1", 1386.38, 2729.50], ["TopMetal1", 1354.00, 310.50], ["TopMetal2", 310.50, 1654.77]]
