@@ -68,9 +68,7 @@ set core_top [expr {[$core yMax] / 1000.0}]
 set x [expr {$core_left + $edge_gap}]
 set y [expr {$core_top - [turned_height coef_a]}]
 place coef_a $x $y R90
-set x [expr {$x + [turned_width coef_a] + $min_channel}]
-set y [expr {$core_top - [turned_height coef_b]}]
-place coef_b $x $y R270
+set coef_a_right [expr {$x + [turned_width coef_a]}]
 
 set column_left [expr {$core_right - $edge_gap - max([turned_width delay], [turned_width map])}]
 set y [expr {$core_top - [turned_height delay]}]
@@ -81,14 +79,25 @@ set x [expr {$column_left - $min_channel - [turned_width coef_c]}]
 set y [expr {$core_top - [turned_height coef_c]}]
 place coef_c $x $y R90
 
+# coef B splits what is left between the resampler channel and the centre gap evenly. At the minimum channel, the two
+# coefficient lanes spilled across coef B, whose Metal3 is blocked, into the centre gap.
+set spare [expr {$x - $coef_a_right - [turned_width coef_b]}]
+set x [expr {$coef_a_right + max($min_channel, round($spare / 2.0))}]
+set y [expr {$core_top - [turned_height coef_b]}]
+place coef_b $x $y R270
+
 # SOUTH TIER
-# History 0 and history 1 face one channel, history 2 faces the second channel from the east edge.
+# History 0 and history 1 face one channel, history 2 faces the second channel from the east edge. The first
+# channel holds two lanes and gets two thirds of the width between the macros. At the minimum channel, history 0's
+# lane spilled across history 1 into the second channel, over Metal3 that the macro blocks.
 set x [expr {$core_left + $edge_gap}]
 place history0 $x $core_bottom R90
-set x [expr {$x + [turned_width history0] + $min_channel}]
-place history1 $x $core_bottom R270
+set history0_right [expr {$x + [turned_width history0]}]
 set x [expr {$core_right - $edge_gap - [turned_width history2]}]
 place history2 $x $core_bottom R270
+set spare [expr {$x - $history0_right - [turned_width history1]}]
+set x [expr {$history0_right + max($min_channel, round(2.0 * $spare / 3.0))}]
+place history1 $x $core_bottom R270
 
 # HALOS
 # Rows under the macros and their halos are cut, and a hard blockage over each halo keeps the global placer out too.

@@ -41,8 +41,10 @@ set metal5_strap {-width 1.0 -pitch 75.6 -offset 17.01 -spacing 33.02}
 set topmetal1_strap {-width 2.2 -pitch 75.6 -offset 13.6}
 set topmetal2_strap {-width 2.2 -pitch 75.6 -offset 13.6}
 # A turned SRAM carries VDD bars within 38.8 um of its pin edge and VDDARRAY bars beyond 45.5 um, and the 64x64 is
-# only 64.4 um wide. Straps every 5 um put both nets over both zones in either orientation.
-set sram_strap {-width 2.2 -pitch 10.0 -offset 2.6}
+# only 64.4 um wide. A strap of each net every 30 um, the nets 15 um apart, still puts VDD over both zones in either
+# orientation. Each strap stacks vias through Metal5 at every bar it crosses, and at 5 um apart those stacks left no
+# Metal5 track over the macros to global routing.
+set sram_strap {-width 2.2 -pitch 30.0 -offset 2.6 -spacing 12.8}
 
 # ROUTING
 set min_signal_layer Metal2
