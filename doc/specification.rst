@@ -458,16 +458,46 @@ The core width follows from 52% utilization. The eight SRAMs cover
      - 236.8 x 118.78
      - 1
 
-With the plan's estimate of 470,000 um2 of standard cells after scan, clock
-tree and repair, the core needs (470,000 + 508,600) / 0.52 = 1,882,000 um2,
-about 818 um wide at its height, and the die is then about 1,558 um wide. The
-north edge must hold 11 pads (880 um) between its corners, and such a die
-leaves 918 um there. The width is fixed from the placed design at RTL freeze.
+The plan estimated 470,000 um2 of standard cells after scan, clock tree and
+repair. The first full pass placed about 717,000 um2 after the clock tree and
+hold repair, because every flop has a reset pin and becomes a scan flop. At
+RTL freeze the outline is derived from 720,000 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - die height
+     - 30 west pads at 80 um, two 180 um corners and a 140 um bond allowance at
+       each end, no supply fillers
+     - 3,040 um
+   * - core height
+     - die height less the pad depth, bond allowance and a 50 um ring gap at
+       each edge
+     - 2,300 um
+   * - core width
+     - (720,000 + 508,625) um2 / 0.52 / 2,300 um
+     - 1,027.3 um
+   * - die width
+     - core width plus 370 um on each side, rounded up to an even micron
+     - 1,768 um
+   * - die area
+     - 1,768 x 3,040 um
+     - 5,374,720 um2
 
 The SRAMs are far too wide to lie flat in so narrow a core, and flat strips
 would cut every vertical route. They stand upright, turned by 90 degrees, in
 two tiers with the main pipeline in a band between them. Each pin edge faces a
-logic channel of at least 150 um, and each macro keeps a 20 um halo.
+logic channel of at least 150 um, and each macro keeps a 20 um halo. The
+macros block Metal1 to Metal4, so a route that crosses one must use Metal5. A
+channel's logic that spills across its macro therefore costs Metal5 tracks over
+the macro, and the first global route overflowed there. The channels are sized
+by the lanes they hold instead: the history 0 and 1 channel takes two thirds
+of the south tier's spare width (394 um) and the history 2 channel the rest
+(197 um), and coef B splits the north tier's spare width between the resampler
+channel and the centre gap (243 um each).
 
 .. list-table::
    :header-rows: 1
@@ -489,16 +519,18 @@ logic channel of at least 150 um, and each macro keeps a 20 um halo.
        one, and the FIR multipliers at the channels' north ends
 
 The north tier holds 3 x 64.4 + 118.8 = 312 um of macro width and the south
-tier 3 x 118.8 = 356 um, which leaves about 460 um for channels and halos in
-each at an 818 um core. Signals route on Metal1 to Metal5.
+tier 3 x 118.8 = 356 um. Signals route on Metal2 to Metal5.
 
 Clock tree
 ----------
 
-``core_clk`` enters at the centre of the north edge and runs down a trunk on
-the core's centre line to the south tier, about 2.3 mm, with taps for each tier
-channel and for the middle band. Insertion delay stays within 3.5 ns from the
-pad and skew within 0.6 ns over all flops and SRAM clock pins at both corners.
+``core_clk`` enters at the centre of the north edge. The tree is OpenROAD's
+H-tree from the pad, with clusters of at most eight sinks because the kit's
+fanout limit of 8 binds clock nets too. Each falling-edge flop takes the clock
+through an inverter of its own beside it. The plan's own trunk down
+the core's centre line is not built. Insertion delay stays within 3.5 ns from
+the pad and skew within 0.6 ns over all flops and SRAM clock pins at both
+corners.
 
 The SRAM clock pins are placed early on purpose, by about 0.25 ns before the
 flops' mean arrival at the slow corner. The offset is built from cell delays,
@@ -510,8 +542,14 @@ delay cell (``sg13g2_dlygate4sd3_1``, 16.3 um2) on each of about 505 SRAM
 inputs, some 8,250 um2 or 1.8% of the cell area, against the 8% allowed for
 hold buffers.
 
-``adc_clk`` and ``spi_sck`` have small local trees beside their pads. The
-``dac_clk`` divider and the DAC registers sit beside the east pads.
+The SRAM clock pins are left off the tree while it is built. Each then gets a
+``sg13g2_buf_8`` at its pin, fed from the branch of the ungated ``core_clk``
+tree (within 600 um, with room under the fanout limit) whose arrival comes
+closest to the 0.25 ns lead. The choice is made three times from measured
+delays, and the best one stays.
+
+``adc_clk`` and ``spi_sck`` have small trees of their own. The ``dac_clk``
+divider and the DAC registers sit beside the east pads.
 
 Power
 -----
@@ -519,6 +557,8 @@ Power
 The core ring is on TopMetal1 and TopMetal2. The grid is the Metal1 cell rails
 with straps on Metal5, TopMetal1 and TopMetal2. Turned SRAMs have their Metal4
 supply bars running horizontally, parallel to the Metal5 straps, so vertical
-TopMetal1 straps cross them with stacked vias from Metal4. The core is fed only
+TopMetal1 straps cross them with stacked vias from Metal4, one strap of each
+net every 30 um. Closer straps left no Metal5 track over the macros to the
+global router, because each strap stacks a via at every bar. The core is fed only
 through its five VDD/VSS pad pairs, and the static drop stays within 3% of each
 rail (36 mV) at the workload's power.

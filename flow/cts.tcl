@@ -71,6 +71,7 @@ foreach pin $sram_clock_pins {
     dict set taps $pin [list $buffer 0.2]
 }
 
+set best_tap {}
 foreach pass {guess measured again} {
     foreach pin $sram_clock_pins {
         lassign [dict get $taps $pin] buffer behind
@@ -102,9 +103,27 @@ foreach pass {guess measured again} {
         lassign [dict get $taps $pin] buffer behind tap_arrival
         set arrival [rise_arrival [[$pin getInst] getName]/A_CLK]
         dict set taps $pin [list $buffer [expr {$arrival - $tap_arrival}] $tap_arrival]
+        set miss [expr {abs($flop_mean - $arrival - $sram_lead)}]
+        if {![dict exists $best_tap $pin] || $miss < [lindex [dict get $best_tap $pin] 0]} {
+            dict set best_tap $pin [list $miss [[$buffer findITerm A] getNet]]
+        }
         puts [format "%s pass %-8s tap %-30s arrival %.3f ns, %.3f ns ahead of the flops" [[$pin getInst] getName] \
             $pass [[[$buffer findITerm A] getNet] getName] $arrival [expr {$flop_mean - $arrival}]]
     }
+}
+
+# the best of the three passes stays
+foreach pin $sram_clock_pins {
+    set input [[lindex [dict get $taps $pin] 0] findITerm A]
+    $input disconnect
+    $input connect [lindex [dict get $best_tap $pin] 1]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach pin $sram_clock_pins {
+    set arrival [rise_arrival [[$pin getInst] getName]/A_CLK]
+    puts [format "%s final tap %-30s arrival %.3f ns, %.3f ns ahead of the flops" [[$pin getInst] getName] \
+        [[lindex [dict get $best_tap $pin] 1] getName] $arrival [expr {$flop_mean - $arrival}]]
 }
 
 # PORT BUDGETS
@@ -121,25 +140,32 @@ report_clock_skew -digits 3
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000
 
 # The setup pass can string dozens of sg13g2_buf_1 in a row on a side input of an adder and then give up on the path
-# (1.2 ns lost on the resampler's accumulator). Every rebuffer that drives a single rebuffer is removed and the
-# pass repeats without buffering.
+# (1.2 ns lost on the resampler's accumulator). Runs of four or more single-fanout rebuffers are removed, the nets are
+# repaired electrically, and the pass repeats without buffering. Shorter runs stay, because they drive long wires.
+proc single_rebuffer_load {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} { return [lindex $loads 0] }
+    return {}
+}
 set chained {}
 foreach inst [$block getInsts] {
     if {![string match *rebuffer* [$inst getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-    }
-    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
-        lappend chained [$inst getName] [[lindex $loads 0] getName]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]} continue
+    set run [list $inst]
+    while {[set next [single_rebuffer_load [lindex $run end]]] ne {}} { lappend run $next }
+    if {[llength $run] >= 4} {
+        foreach member $run { lappend chained [$member getName] }
     }
 }
-set chained [lsort -unique $chained]
-puts "rebuffers in chains: [llength $chained]"
+puts "rebuffers in runs of four or more: [llength $chained]"
 if {[llength $chained]} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
+    repair_design
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffering
 }
 set before {}
