@@ -124,6 +124,21 @@ $(FLOW_DIR)/reports/timing_place.rpt: $(FLOW_DIR)/timing.stamp
 	$(OPENROAD) flow/timing.tcl > $(FLOW_DIR)/timing.log 2>&1
 	grep -A20 "^core_clk " $(FLOW_DIR)/timing.log
 
+# GDS
+# The routed DEF is streamed with the kit's cell layouts, the seal ring and fill, into one GDS with top cell tfb_chip.
+GDS_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.odb flow/gds.py flow/settings.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
+	$(GDS_ENV) /usr/bin/time -f "%e s, %M kB" klayout -n sg13g2 -zz -r flow/gds.py \
+	    -rd def=$(FLOW_DIR)/final.def -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1
+	tail -1 $(FLOW_DIR)/gds.log
+
+# SIGN-OFF
+# The whole sign-off and the project's own checks on the final database. Its failures are the next work.
+signoff: $(FLOW_DIR)/final.gds
+	THREADS=$(THREADS) scripts/run_signoff.sh
+
 image: $(FLOW_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 

@@ -494,10 +494,11 @@ logic channel of at least 150 um, and each macro keeps a 20 um halo. The
 macros block Metal1 to Metal4, so a route that crosses one must use Metal5. A
 channel's logic that spills across its macro therefore costs Metal5 tracks over
 the macro, and the first global route overflowed there. The channels are sized
-by the lanes they hold instead: the history 0 and 1 channel takes two thirds
-of the south tier's spare width (394 um) and the history 2 channel the rest
-(197 um), and coef B splits the north tier's spare width between the resampler
-channel and the centre gap (243 um each).
+wider instead. History 1 splits the south tier's spare width evenly between
+the two channels (296 um each), and coef B splits the north tier's spare width
+between the resampler channel and the centre gap (243 um each). A split of two
+thirds to the history 0 and 1 channel left history 2's multiplier too little
+room, and it missed setup by 1.6 ns after the clock tree.
 
 .. list-table::
    :header-rows: 1

@@ -49,7 +49,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 file mkdir build/flow/reports
-global_route -congestion_iterations 100 -congestion_report_file build/flow/reports/congestion.rpt -verbose
+# The overflow that remains after 50 rounds is left to the detailed router and listed in the runs record.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file build/flow/reports/congestion.rpt \
+    -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -87,16 +87,17 @@ set y [expr {$core_top - [turned_height coef_b]}]
 place coef_b $x $y R270
 
 # SOUTH TIER
-# History 0 and history 1 face one channel, history 2 faces the second channel from the east edge. The first
-# channel holds two lanes and gets two thirds of the width between the macros. At the minimum channel, history 0's
-# lane spilled across history 1 into the second channel, over Metal3 that the macro blocks.
+# History 0 and history 1 face one channel, history 2 faces the second channel from the east edge. History 1 splits
+# the width between the macros evenly. At the minimum channel, history 0's lane spilled across history 1 over Metal3
+# that the macro blocks, and with two thirds to the first channel, history 2's multiplier spread into the middle band
+# and missed setup by 1.6 ns.
 set x [expr {$core_left + $edge_gap}]
 place history0 $x $core_bottom R90
 set history0_right [expr {$x + [turned_width history0]}]
 set x [expr {$core_right - $edge_gap - [turned_width history2]}]
 place history2 $x $core_bottom R270
 set spare [expr {$x - $history0_right - [turned_width history1]}]
-set x [expr {$history0_right + max($min_channel, round(2.0 * $spare / 3.0))}]
+set x [expr {$history0_right + max($min_channel, round($spare / 2.0))}]
 place history1 $x $core_bottom R270
 
 # HALOS
