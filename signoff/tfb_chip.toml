@@ -1,4 +1,5 @@
 include = "signoff/tfb_chip.limits.toml"
+patience = 4
 design = "design.json"
 
 [files]
@@ -59,6 +60,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "the chains are stitched after global placement; functional mode holds scan_en and test_mode low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "the spi_sck registers are cleared while rst_n is low or spi_cs_n is high, so they are released only when spi_cs_n falls; in SPI mode 0 spi_sck is low then and rises half a period later at the earliest"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.u_chip_select_sync.stage1"]
+reason = "the core sees the SPI frame's chip select through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_gray", "u_core.u_fifo.write_pointer[3]", "u_core.u_spi.acknowledge_toggle", "u_core.u_spi.request_toggle"]
+reason = "Gray-coded FIFO write pointer (its top bit merged with the binary pointer's by synthesis) and the SPI request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.memory"]
+to = ["u_core.u_fifo.sample_word"]
+reason = "a FIFO word is read two core cycles at least after its write pointer has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.held_write_data", "u_core.u_spi.held_write", "u_core.u_spi.held_address"]
+to = ["u_core.u_spi.bus_write_data", "u_core.u_spi.bus_read", "u_core.u_spi.bus_write", "u_core.u_spi.bus_address"]
+reason = "the SPI request is held in the spi_sck domain until the synchronized request toggle has moved it onto the register bus"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.read_word"]
+to = ["u_core.u_spi.shift_out"]
+reason = "the read word is held in the core domain and loaded into the shift register only after the synchronized acknowledge toggle"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
