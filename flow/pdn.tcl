@@ -72,11 +72,21 @@ set top_via [$tech findVia TopVia2EWNS]
 set core [$block getCoreArea]
 set um [ord::microns_to_dbu 1.0]
 
+# Where the grid already joins the two layers, as at a ring corner, a second array of cuts would break the TopVia2
+# spacing rules, so the box is left alone.
 proc place_vias {swire box} {
     global top_via um
+    lassign $box x0 y0 x1 y1
+    foreach other [[$swire getNet] getSWires] {
+        foreach shape [$other getWires] {
+            if {![$shape isVia] || [$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} continue
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getBlockVia] }
+            if {[regexp {^(TopVia2|via6_7)} [$via getName]]} { return }
+        }
+    }
     set pitch [expr {round(1.96 * $um)}]
     set inset [expr {round(1.0 * $um)}]
-    lassign $box x0 y0 x1 y1
     for {set x [expr {$x0 + $inset}]} {$x <= $x1 - $inset} {incr x $pitch} {
         for {set y [expr {$y0 + $inset}]} {$y <= $y1 - $inset} {incr y $pitch} {
             odb::dbSBox_create $swire $top_via $x $y STRIPE

@@ -25,7 +25,7 @@ step() {
 
 tools() {
     local missing=0
-    for tool in python3 make verilator yosys openroad sta signoff; do
+    for tool in python3 make verilator yosys openroad sta signoff iverilog; do
         if ! command -v "$tool" > /dev/null; then
             echo "missing tool: $tool"
             missing=1
@@ -50,6 +50,7 @@ mkdir -p build/ci
 # FUNCTION
 step tools tools
 step model python3 model/test_model.py
+step control_x scripts/check_control_x.sh
 step signoff-function signoff_verdict build/ci/function.log \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
 
