@@ -13,6 +13,8 @@ global_connect
 check_placement
 
 # DETAILED ROUTING
+# Detailed routing is most of the flow's time and the only stage that scales, so it takes 14 of the 15 cores.
+set_thread_count 14
 file mkdir build/flow/reports
 detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file build/flow/reports/antennas.rpt
