@@ -139,7 +139,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 signoff: $(FLOW_DIR)/final.gds
 	THREADS=$(THREADS) scripts/run_signoff.sh
 
-image: $(FLOW_DIR)/place.odb
+image: $(FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 
 check-floorplan: $(FLOW_DIR)/place.odb

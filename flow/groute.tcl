@@ -49,8 +49,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 file mkdir build/flow/reports
-# The overflow that remains after 50 rounds is left to the detailed router and listed in the runs record.
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file build/flow/reports/congestion.rpt \
+# Global routing counts no Metal5 track over most of the SRAMs, where the strap via stacks land on Metal5, and
+# FastRoute's overflow there stayed near 1,800 from ten rounds to more than a hundred. CUGR routes the same database
+# in seconds with a third of that overflow. The detailed router sees the real tracks between the stacks, and the
+# overflow left is recorded.
+global_route -use_cugr -allow_congestion -congestion_report_file build/flow/reports/congestion.rpt \
     -verbose
 
 estimate_parasitics -global_routing
