@@ -32,18 +32,14 @@ set_load 10.0 [get_ports {dac_data[*] dac_clk kick_blank}]
 # The interface document gives no load for the north outputs, so they get the east edge's 10 pF.
 set_load 10.0 [get_ports {spi_miso irq}]
 
-# Port budgets count from the registers' mean clock arrival, once the tree is built.
-source /opt/signoff/sdc.tcl
-
 # WEST EDGE
-set adc_board [at_mean_arrival adc_clk]
 set adc_inputs [get_ports {adc_data[*] adc_ovr}]
-set_input_delay {*}$adc_board -max 6.5 $adc_inputs
-set_input_delay {*}$adc_board -min 1.0 $adc_inputs
+set_input_delay -clock adc_clk -max 6.5 $adc_inputs
+set_input_delay -clock adc_clk -min 1.0 $adc_inputs
 
 set llrf_inputs [get_ports {llrf_data[*] llrf_strobe llrf_turn}]
-set_input_delay {*}$adc_board -max 7.3 $llrf_inputs
-set_input_delay {*}$adc_board -min 1.0 $llrf_inputs
+set_input_delay -clock adc_clk -max 7.3 $llrf_inputs
+set_input_delay -clock adc_clk -min 1.0 $llrf_inputs
 
 # The scan flops' Liberty times the scan input whatever the scan enable, and llrf_data doubles as scan input. In this
 # mode its only paths into the core_clk and spi_sck domains end on the chain heads' scan inputs, which scan_en keeps
@@ -62,12 +58,11 @@ set_output_delay -clock dac_clk -min -1.0 $dac_outputs
 set_multicycle_path -hold -end 1 -from [get_clocks core_clk] -to [get_clocks dac_clk]
 
 # NORTH EDGE
-set spi_board [at_mean_arrival spi_sck]
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_board -clock_fall -max 10.0 $spi_inputs
-set_input_delay {*}$spi_board -clock_fall -min 0.0 $spi_inputs
-set_output_delay {*}$spi_board -max 12.0 [get_ports spi_miso]
-set_output_delay {*}$spi_board -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -clock_fall -max 10.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_sck -max 12.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # rst_n is asserted without a clock and released through synchronizers in each domain. The bound keeps its arrival at
 # every synchronizer and SPI register within one core cycle, so a release is seen by all of them in the same cycle.
@@ -75,9 +70,8 @@ set_max_delay 7.2727 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # irq is valid at the pin within one core period of the edge that sets it, as the interface document gives.
-set core_board [at_mean_arrival core_clk]
-set_output_delay {*}$core_board -max 0.0 [get_ports irq]
-set_output_delay {*}$core_board -min 0.0 [get_ports irq]
+set_output_delay -clock core_clk -max 0.0 [get_ports irq]
+set_output_delay -clock core_clk -min 0.0 [get_ports irq]
 
 # CROSSINGS
 # The FIFO write pointer crosses in Gray code through two-flop synchronizers, and a word is read only after its

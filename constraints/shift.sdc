@@ -22,19 +22,21 @@ set_case_analysis 1 [get_ports scan_en]
 set_input_transition 0.5 [all_inputs]
 set_load 10.0 [get_ports {dac_data[*] dac_clk kick_blank spi_miso irq}]
 
-# Port budgets count from the registers' mean clock arrival, once the tree is built.
-source /opt/signoff/sdc.tcl
-
 # The tester drives every input 10 ns after the core_clk edge and strobes every output 10 ns before the next one.
 set tester_inputs [get_ports {adc_data[*] adc_ovr llrf_data[*] llrf_strobe llrf_turn spi_mosi spi_cs_n}]
-set tester [at_mean_arrival core_clk]
-set_input_delay {*}$tester -max 10.0 $tester_inputs
-set_input_delay {*}$tester -min 0.0 $tester_inputs
+set_input_delay -clock core_clk -max 10.0 $tester_inputs
+set_input_delay -clock core_clk -min 0.0 $tester_inputs
 set tester_outputs [get_ports {dac_data[*] dac_clk kick_blank spi_miso irq}]
-set_output_delay {*}$tester -max 10.0 $tester_outputs
-set_output_delay {*}$tester -min 0.0 $tester_outputs
+set_output_delay -clock core_clk -max 10.0 $tester_outputs
+set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
 # In test mode rst_n reaches every register directly through the reset bypass. The tester releases it at least half a
 # shift period before the first clock edge, which is the bound.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# No chain crosses a domain, and with scan_en high every flop loads its scan input, so the functional paths between
+# the three clocks carry no shifted data in this mode.
+set_false_path -from [get_clocks core_clk] -to [get_clocks {adc_clk spi_sck}]
+set_false_path -from [get_clocks adc_clk] -to [get_clocks {core_clk spi_sck}]
+set_false_path -from [get_clocks spi_sck] -to [get_clocks {core_clk adc_clk}]

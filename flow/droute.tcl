@@ -16,7 +16,15 @@ check_placement
 # Detailed routing is most of the flow's time and the only stage that scales, so it takes 14 of the 15 cores.
 set_thread_count 14
 file mkdir build/flow/reports
-detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# After ten rounds the violations fell by about 10 a round while a round took seven minutes (runs record 07), so the
+# router stops there and the rest is left to an ECO.
+detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
+
+# Long Metal4 runs from the ADC pads broke the antenna ratio on 149 nets in the first routed database, after global
+# routing had found none. Diodes are added where the routed wires break it and the router runs again.
+if {[repair_antennas -ratio_margin 30]} {
+    detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
+}
 check_antennas -report_file build/flow/reports/antennas.rpt
 
 write_db build/flow/route.odb

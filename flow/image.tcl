@@ -11,4 +11,4 @@ gui::set_display_controls "Instances/*" visible true
 # save_image fails on a whole chip unless it is given the area.
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 700 $picture
+save_image -area $area -width 400 $picture

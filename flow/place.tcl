@@ -38,8 +38,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30 20} -density $place_density
 
-# SCAN CHAINS
-source flow/stitch.tcl
 
 # BUFFER CLEANUP
 # The timing-driven pass leaves chains of sg13g2_buf_1 from its rebuffering at early overflow, when the cells were
@@ -116,6 +114,11 @@ foreach pad [$block getInsts] {
     puts "east output [$pad getName]: [llength $chain] cells at c2p"
 }
 global_connect
+
+# SCAN CHAINS
+# The chains are stitched once the DAC registers sit at their pads, so that no chain runs back into the core from
+# the east edge.
+source flow/stitch.tcl
 
 # ELECTRICAL AND TIMING REPAIR
 # The datapath's stage counters fan out to multipliers beside SRAM strips up to a millimetre apart. Setup repair runs
