@@ -149,9 +149,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set unannotated {}
     foreach line [lrange [split $report "\n"] 1 end] {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string trim $line]]]
-        if {$pin ne "" && [get_property $pin clocks] ne ""} {
-            lappend unannotated [get_full_name $pin]
-        }
+        if {$pin eq "" || [get_property $pin clocks] eq ""} continue
+        # the tree builder's dummy loads drive no net, so they have no parasitics to annotate
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+        lappend unannotated [get_full_name $pin]
     }
     if {[llength $unannotated] > 0} {
         stop "$::env(SPEF) leaves [llength $unannotated] clock drivers unannotated, such as [lindex $unannotated 0]"
