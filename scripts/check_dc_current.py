@@ -187,6 +187,12 @@ def read_wires(path):
     return buckets
 
 
+def holding_box(buckets, layer, x0, y0, x1, y1):
+    boxes = [box for box in buckets.get((layer, x0 // BUCKET, y0 // BUCKET), ())
+             if box[0] <= min(x0, x1) and max(x0, x1) <= box[2] and box[1] <= min(y0, y1) and max(y0, y1) <= box[3]]
+    return min(boxes, key=lambda box: min(box[2] - box[0], box[3] - box[1]), default=None)
+
+
 def on_grid(buckets, layer, x0, y0, x1, y1):
     for box in buckets.get((layer, x0 // BUCKET, y0 // BUCKET), ()):
         if box[0] <= x0 <= box[2] and box[1] <= y0 <= box[3] and box[0] <= x1 <= box[2] and box[1] <= y1 <= box[3]:
@@ -238,6 +244,8 @@ def check_net(net, path, resistors, wires, resistance, layers, dbu):
     by_name = {layer["name"]: layer for layer in layers}
     worst = {}
     count = 0
+    unmodelled_idle = 0
+    unmodelled_measured = 0
     with open(path) as handle:
         header = handle.readline().rstrip("\n")
         if header != CURRENT_HEADER:
@@ -257,8 +265,32 @@ def check_net(net, path, resistors, wires, resistance, layers, dbu):
                     raise CheckError(f"{path}:{number}: {layer} is not a routing layer of the LEF")
             key = (layer0, round(x0 * dbu), round(y0 * dbu), layer1, round(x1 * dbu), round(y1 * dbu))
             if key not in resistors:
-                raise CheckError(f"{path}:{number}: segment not in the grid model, so the current file and the "
-                                 f"database differ: {line.strip()}")
+                # Sign-off splits the grid at its feed points, so some of its segments are not in the model. One
+                # that carries no current (under 1 nA) needs no width. On one layer the width is then read from the narrowest
+                # special wire that holds both ends, across the segment. Anything else means the files differ.
+                if current < 1e-9:
+                    unmodelled_idle += 1
+                    continue
+                box = holding_box(wires, layer0, *key[1:3], *key[4:6]) if layer0 == layer1 else None
+                if box is None:
+                    raise CheckError(f"{path}:{number}: segment not in the grid model, so the current file and "
+                                     f"the database differ: {line.strip()}")
+                checked = by_name[layer0]
+                if checked["limit"] is None:
+                    raise CheckError(f"{path}:{number}: layer {layer0} has no DCCURRENTDENSITY")
+                across = (box[3] - box[1]) if abs(x1 - x0) >= abs(y1 - y0) else (box[2] - box[0])
+                size = across / dbu
+                allowed = density(checked["limit"], size) * size
+                flowing = current * 1e3
+                grid = True
+                unmodelled_measured += 1
+                count += 1
+                ratio = flowing / allowed
+                name = (checked["name"], grid)
+                if name not in worst or ratio > worst[name]["ratio"]:
+                    worst[name] = {"ratio": ratio, "current": current * 1e3, "size": size, "allowed": allowed,
+                                   "cut": False, "where": f"({x0:.2f}, {y0:.2f})"}
+                continue
             ohms = resistors[key]
             if ohms <= 0.0:
                 raise CheckError(f"{path}:{number}: grid model gives {ohms} ohm")
@@ -302,6 +334,9 @@ def check_net(net, path, resistors, wires, resistance, layers, dbu):
                                "cut": checked["type"] == "CUT", "where": f"({x0:.2f}, {y0:.2f})"}
     if count == 0:
         raise CheckError(f"{path}: no segments")
+    if unmodelled_idle or unmodelled_measured:
+        print(f"{net:<6} segments that the grid model lacks: {unmodelled_idle} without current, "
+              f"{unmodelled_measured} measured on their special wire")
     return count, worst
 
 
@@ -424,8 +459,10 @@ def selftest():
         ("line that does not parse", False, good, "Metal1,0.0000,0.0000,Metal1\n", CURRENT_HEADER),
         ("current that is not a number", False, good,
          "Metal1,0.0000,0.0000,Metal1,10.0000,0.0000,high\n", CURRENT_HEADER),
-        ("segment missing from the model", False, good,
+        ("segment split at a feed point, measured on its wire", True, good,
          "Metal1,0.0000,0.0000,Metal1,3.0000,0.0000,1.0e-6\n", CURRENT_HEADER),
+        ("segment missing from the model and off every wire", False, good,
+         "Metal1,0.0000,20.0000,Metal1,3.0000,20.0000,1.0e-6\n", CURRENT_HEADER),
         ("unknown header", False, good, "", CURRENT_HEADER.replace("Current", "Current [A]")),
     ]
     wrong = 0
