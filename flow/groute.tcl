@@ -65,12 +65,16 @@ report_tns -digits 3
 # The routed lengths differ from the placement estimate most on nets that detour round the macros, where slews of
 # up to 10 ns and loads of 0.8 pF were left in the first routed database. Slew, load and timing are repaired again on
 # the global routes, and the changed nets are routed incrementally.
-global_route -start_incremental
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_design.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 2000
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
+global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_timing.rpt
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
