@@ -36,7 +36,10 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # No chain crosses a domain, and with scan_en high every flop loads its scan input, so the functional paths between
-# the three clocks carry no shifted data in this mode.
-set_false_path -from [get_clocks core_clk] -to [get_clocks {adc_clk spi_sck}]
-set_false_path -from [get_clocks adc_clk] -to [get_clocks {core_clk spi_sck}]
-set_false_path -from [get_clocks spi_sck] -to [get_clocks {core_clk adc_clk}]
+# the three clocks carry no shifted data in this mode. They keep a bound of one shift period and no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {adc_clk spi_sck}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks {core_clk spi_sck}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks {core_clk adc_clk}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {adc_clk spi_sck}]
+set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks {core_clk spi_sck}]
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks {core_clk adc_clk}]

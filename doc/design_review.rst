@@ -81,8 +81,9 @@ First review
      - The south tier with four macro columns does not fit the core width.
      - serious
      - Delay and map move to the north tier beside coef C.
-     - floorplan run (runs record 02)
-     - closed: channels of 150 um
+     - floorplan run (runs record 02), first routed database (runs record 07)
+     - closed: the macros fit; the channels were sized by their lanes before
+       routing (runs record 06)
    * - 9
      - The sizing rule picks 16 taps and nine SRAMs.
      - serious
@@ -95,8 +96,9 @@ First review
        macro grid reaches none of them.
      - serious
      - Vertical TopMetal1 straps with stacked vias from Metal4.
-     - ``check_power_grid`` on every SRAM supply pin in the power grid stage
-     - closed: all 24 pins reached
+     - ``check_power_grid`` on every SRAM supply pin in the power grid stage,
+       sign-off's grid and drop checks
+     - closed: all 24 pins reached; static drop 0.36% in runs record 07
    * - 11
      - Kicks resume on a partly empty history after a datapath reset.
      - moderate
@@ -123,14 +125,18 @@ First review
      - The offset is stated per corner and one delay cell is budgeted per SRAM
        input.
      - skew and hold-buffer scripts on the first clock tree
-     - open: no clock tree yet
+     - open: hold buffers 1.54% of the cell area, but ``core_clk`` skew is
+       0.918 ns at the slow corner and the SRAM taps land from 0.58 ns early
+       to 0.17 ns late (runs records 06 and 07)
    * - 15
      - The die height leaves no room for the fillers that supply pads need.
      - moderate
      - The height is derived with the fillers that the first pad-ring DRC
        asks for.
-     - DRC of the first pad ring (runs record 02)
-     - closed: no junction needed a filler
+     - DRC of the first pad ring (runs record 02), DRC of the first GDS (runs
+       record 07)
+     - closed: no junction needed a filler, and no rule fired at a pad
+       junction in the whole chip
 
 Second review
 -------------

@@ -63,18 +63,13 @@ report_tns -digits 3
 
 # REPAIR ON ROUTED WIRES
 # The routed lengths differ from the placement estimate most on nets that detour round the macros, where slews of
-# up to 10 ns and loads of 0.8 pF were left in the first routed database. Slew, load and timing are repaired again on
-# the global routes, and the changed nets are routed incrementally.
+# up to 10 ns and loads of 0.8 pF were left in the first routed database. Slew and load are repaired again on the
+# global routes, and the changed nets are routed incrementally. Timing repair on CUGR's routes stopped with RSZ-0074
+# (a net whose route reaches one of its two pins), in an increment and after one, so it waits for an ECO.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 2000
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_timing.rpt
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

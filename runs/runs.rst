@@ -1,11 +1,17 @@
 Runs
 ====
 
+The RTL is frozen as it stood for run 07. The outline derived from that pass
+(die 1,768 x 3,040 um, core 1,027.7 x 2,298.2 um) is in the specification's
+floorplan section.
+
 Each row is a run that reached the stage named. Slack is at the slow corner
-with ideal clocks, 5% derate and 0.22 ns setup uncertainty, from
-``build/flow/reports/timing_place.rpt``. Hold is the worst hold slack with
-ideal clocks, before any hold repair. Overflow and DRC are blank until global
-and detailed routing run. Area is the placed standard-cell area.
+with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
+``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
+any hold repair. Record 06 gives the clock tree stage's own figures with
+placement parasitics, and record 07 sign-off's on the extracted routed layout
+(hold there is the worst of both modes). Overflow is global routing's, DRC the
+detailed router's violations left. Area is the placed standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +61,21 @@ and detailed routing run. Area is the placed standard-cell area.
      -
      -
      - 642,718
+   * - 06
+     - ``27b9877``
+     - clock tree, trial global routes
+     - -0.173
+     - -1.18
+     - +0.050
+     - 5,903 (trial, before the channel split)
+     -
+     -
+   * - 07
+     - ``5511b90``
+     - detailed routing, GDS, whole sign-off
+     - -11.204
+     - -419.8
+     - -1.302
+     - 568
+     - 328
+     - 725,408

@@ -61,10 +61,16 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# The core is sized for the cells after the clock tree and repair, so a placed database may only lie below the
+# target by what those add (about 4 points in the first full pass), and a routed one must meet it.
 set utilization [expr {$cell_area / $core_area}]
-result utilization [expr {abs($utilization - $spec_utilization) <= $utilization_tolerance && $unplaced == 0}] \
-    [format "%.1f%% of %.0f um2 (%.0f%% +/- %.0f points), %d unplaced" [expr {100 * $utilization}] $core_area \
-        [expr {100 * $spec_utilization}] [expr {100 * $utilization_tolerance}] $unplaced]
+set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+set lowest [expr {$spec_utilization - $utilization_tolerance - ($routed ? 0.0 : 0.04)}]
+result utilization [expr {$utilization >= $lowest && $utilization <= $spec_utilization + $utilization_tolerance
+        && $unplaced == 0}] \
+    [format "%.1f%% of %.0f um2 (%.0f%% +/- %.0f points%s), %d unplaced" [expr {100 * $utilization}] $core_area \
+        [expr {100 * $spec_utilization}] [expr {100 * $utilization_tolerance}] \
+        [expr {$routed ? "" : ", 4 more below before the tree"}] $unplaced]
 
 # MACROS
 # Each macro stands upright, lies in the core, is covered by a blockage reaching at least a halo beyond it, has no
@@ -189,9 +195,11 @@ set routed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     incr routed
-    foreach box [[$net getWire] getGeometry] {
-        set layer [$box getTechLayer]
-        if {[$layer getRoutingLevel] > $top_level} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             lappend above [$net getName]
             break
         }

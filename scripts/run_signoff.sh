@@ -60,7 +60,7 @@ step clock_targets clocks
 step hold_buffer_area hold_buffers
 step dc_current python3 scripts/check_dc_current.py "$signoff_dir/ir" "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef" \
     --db build/flow/final.odb --work build/checks/dc_current
-step floorplan env CHECK_DB=build/flow/final.odb openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl
+step floorplan env CHECK_DB=build/flow/final.odb CHECK_STAGE=final openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
