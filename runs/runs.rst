@@ -3,7 +3,8 @@ Runs
 
 The RTL is frozen as it stood for run 07. The outline derived from that pass
 (die 1,768 x 3,040 um, core 1,027.7 x 2,298.2 um) is in the specification's
-floorplan section.
+floorplan section. ``runs/signoff.csv`` holds the main figures of run 07, as
+``signoff run --record`` wrote them.
 
 Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
