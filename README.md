@@ -80,7 +80,7 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PD
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set, about 15 minutes on 8 threads: model checks, the four-state check, sign-off's lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database and the floorplan and chain check; ends with a pass/fail count |
+| `make test` | the CI set, about 12 minutes on 8 threads: model checks, the four-state check, sign-off's lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database and the floorplan and chain check; ends with a pass/fail count |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make droute`, `make final`, `make gds` | the flow stages, each rerun when its inputs' content changes; databases in `build/flow/` |
 | `make signoff` | every stage to GDS, then `signoff run` with every check and the project's own checks (`scripts/run_signoff.sh`); its failures are the next work |
 | `make synth-sizes` | the core synthesized at 8, 12 and 16 taps |
