@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
+export FLOW_DIR
 THREADS := 8
 RTL ?= $(sort $(wildcard rtl/*.v))
 

@@ -2,10 +2,10 @@ source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/libraries.tcl
 
-read_db build/flow/place.odb
+read_db $::flow_dir/place.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-read_sdc build/flow/place.sdc
+read_sdc $::flow_dir/place.sdc
 set block [ord::get_db_block]
 
 # SRAM CLOCKS OFF THE TREE
@@ -129,7 +129,7 @@ foreach pin $sram_clock_pins {
 # PORT BUDGETS
 # The SDC is read again now that the tree exists, so that the port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
-read_sdc build/flow/place.sdc
+read_sdc $::flow_dir/place.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 3
@@ -171,8 +171,8 @@ if {[llength $chained]} {
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
-file mkdir build/flow/reports
-set hold_list [open build/flow/reports/hold_buffers.txt w]
+file mkdir $::flow_dir/reports
+set hold_list [open $::flow_dir/reports/hold_buffers.txt w]
 set hold_count 0
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -193,4 +193,4 @@ report_tns -digits 3
 report_clock_skew -digits 3
 report_design_area
 
-write_db build/flow/cts.odb
+write_db $::flow_dir/cts.odb

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/flow/grt.odb
+read_db $::flow_dir/grt.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
@@ -15,16 +15,16 @@ check_placement
 # DETAILED ROUTING
 # Detailed routing is most of the flow's time and the only stage that scales, so it takes 14 of the 15 cores.
 set_thread_count 14
-file mkdir build/flow/reports
+file mkdir $::flow_dir/reports
 # After ten rounds the violations fell by about 10 a round while a round took seven minutes (runs record 07), so the
 # router stops there and the rest is left to an ECO.
-detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $::flow_dir/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
 
 # Long Metal4 runs from the ADC pads broke the antenna ratio on 149 nets in the first routed database, after global
 # routing had found none. Diodes are added where the routed wires break it and the router runs again.
 if {[repair_antennas -ratio_margin 30]} {
-    detailed_route -output_drc build/flow/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $::flow_dir/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
 }
-check_antennas -report_file build/flow/reports/antennas.rpt
+check_antennas -report_file $::flow_dir/reports/antennas.rpt
 
-write_db build/flow/route.odb
+write_db $::flow_dir/route.odb

@@ -1,11 +1,11 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/flow/route.odb
+read_db $::flow_dir/route.odb
 check_placement
 check_antennas
 report_design_area
 
-write_db build/flow/final.odb
-write_def build/flow/final.def
-write_verilog build/flow/final.v
+write_db $::flow_dir/final.odb
+write_def $::flow_dir/final.def
+write_verilog $::flow_dir/final.v

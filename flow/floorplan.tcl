@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_verilog build/flow/synth.v
+read_verilog $::flow_dir/synth.v
 link_design tfb_chip
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -139,4 +139,4 @@ foreach edge {n e s w} {
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $pad_names
 remove_io_rows
 
-write_db build/flow/floorplan.odb
+write_db $::flow_dir/floorplan.odb

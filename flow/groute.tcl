@@ -1,11 +1,11 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/flow/cts.odb
+read_db $::flow_dir/cts.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set ::clock_tree_built 1
-read_sdc build/flow/place.sdc
+read_sdc $::flow_dir/place.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -48,12 +48,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-file mkdir build/flow/reports
+file mkdir $::flow_dir/reports
 # Global routing counts no Metal5 track over most of the SRAMs, where the strap via stacks land on Metal5, and
 # FastRoute's overflow there stayed near 1,800 from ten rounds to more than a hundred. CUGR routes the same database
 # in seconds with a third of that overflow. The detailed router sees the real tracks between the stacks, and the
 # overflow left is recorded.
-global_route -use_cugr -allow_congestion -congestion_report_file build/flow/reports/congestion.rpt \
+global_route -use_cugr -allow_congestion -congestion_report_file $::flow_dir/reports/congestion.rpt \
     -verbose
 
 estimate_parasitics -global_routing
@@ -69,7 +69,7 @@ report_tns -digits 3
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_design.rpt
+global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_design.rpt
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -83,4 +83,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_db build/flow/grt.odb
+write_db $::flow_dir/grt.odb

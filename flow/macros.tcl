@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/flow/floorplan.odb
+read_db $::flow_dir/floorplan.odb
 set block [ord::get_db_block]
 
 # SRAMS BY ROLE
@@ -123,4 +123,4 @@ foreach {name left right} {
     puts [format "%-28s %7.2f um" $name $width]
 }
 
-write_db build/flow/macros.odb
+write_db $::flow_dir/macros.odb

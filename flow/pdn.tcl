@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/flow/scan.odb
+read_db $::flow_dir/scan.odb
 
 # SUPPLY NETS
 # Cell rails, pad buses and SRAM bars join their nets here, after scan replacement, which fails on connected rails.
@@ -254,4 +254,4 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM supply pins reached from the pads: $sram_pins"
 
-write_db build/flow/pdn.odb
+write_db $::flow_dir/pdn.odb

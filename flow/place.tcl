@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/flow/pdn.odb
+read_db $::flow_dir/pdn.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
@@ -12,7 +12,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # that the scan enable net is buffered like any other and the shift paths between flops get hold repair. The timing
 # stage reads the whole file.
 set source [open constraints/func.sdc]
-set placement_sdc [open build/flow/place.sdc w]
+set placement_sdc [open $::flow_dir/place.sdc w]
 foreach line [split [read $source] \n] {
     if {[regexp {^(create_generated_clock|set_output_delay|set_multicycle_path) .*dac_clk} $line]} continue
     if {[regexp {^set_case_analysis .*scan_en} $line]} continue
@@ -20,7 +20,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $placement_sdc
-read_sdc build/flow/place.sdc
+read_sdc $::flow_dir/place.sdc
 
 # GLOBAL PLACEMENT
 # A timing-driven run on the unbuffered netlist stops in the resizer's rebuffering of the 2,000-load reset nets
@@ -149,4 +149,4 @@ foreach inst $east_cells {
     puts [format "%-50s %8.1f %8.1f" [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
-write_db build/flow/place.odb
+write_db $::flow_dir/place.odb

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/flow/macros.odb
+read_db $::flow_dir/macros.odb
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
@@ -34,4 +34,4 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $replaced, enable on [$scan_en_net getName]"
 
-write_db build/flow/scan.odb
+write_db $::flow_dir/scan.odb

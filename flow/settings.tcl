@@ -1,5 +1,8 @@
 # THREADS
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]   ;# experiments in other folders may use fewer
+
+# FOLDER
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 
 # PAD RING
 set pad_pitch 80.0                  ;# sg13g2 I/O cell width

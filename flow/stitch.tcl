@@ -133,8 +133,8 @@ foreach chain $chains {
 set keyed [lsort -integer -index 0 $keyed]
 
 # STITCHING
-file mkdir build/flow/reports
-set report [open build/flow/reports/scan_chains.txt w]
+file mkdir $::flow_dir/reports
+set report [open $::flow_dir/reports/scan_chains.txt w]
 foreach entry $keyed bit_entry $bits {
     lassign [lindex $entry 1] domain flops
     set bit [lindex $bit_entry 1]

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/flow/place.odb
+read_db $::flow_dir/place.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -28,14 +28,14 @@ foreach side {max min} {
 }
 
 # REPORTS
-set report build/flow/reports/timing_place.rpt
+set report $::flow_dir/reports/timing_place.rpt
 report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 check_setup -verbose >> $report
 
-set endpoints build/flow/reports/worst_endpoints.rpt
+set endpoints $::flow_dir/reports/worst_endpoints.rpt
 set out [open $endpoints w]
 foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
     set slack [get_property $path slack]
