@@ -172,11 +172,13 @@ Second review
      - A harmonic change misdirects or drops the kicks held in the turn
        delay.
      - serious
-     - Next offsets apply with the harmonic at the turn start, and the epoch
-       bit keeps old words from reaching another bunch. Kicks written before
-       the change are blanked rather than delivered.
-     - bench ``harmonic``
-     - open: up to one offset of kicks is lost at each change
+     - Next offsets apply with the harmonic at the turn start. A kick written
+       before the change is read at the old slot that ``MAP_RATIO`` gives, in
+       the old epoch, and a rise in harmonic moves the new kicks to the other
+       half of the delay SRAM, so no old word is overwritten before its read.
+     - bench ``harmonic_up``, ``harmonic_down``; model unit tests
+     - fixed in RTL and model, bench ``harmonic`` passes with the kicks carried
+       through both changes; ``harmonic_up`` and ``harmonic_down`` not yet run
    * - S4
      - A forced read parity cannot make latency repeat after ``rst_n``.
      - serious

@@ -161,12 +161,14 @@ and ignore writes.
      - ``MAP_RATIO``
      - RW
      - 0x0100
-     - [9:0] 256 * h_old / h_new
+     - [9:0] 256 * h_old / h_new; write it before ``CTRL.ARM`` and leave it
+       until the change turn has ended
    * - 0x07
      - ``MAP_BANK``
      - RW
      - 0x0000
-     - [0] active map bank; [1] epoch (read only)
+     - [0] active map bank; [1] epoch (read only); [2] delay half of the
+       epoch (read only)
    * - 0x08
      - ``KICK_OFFSET_INT``
      - RW
@@ -278,6 +280,10 @@ other address, a write to ``SRAM_STREAM`` does not advance the frame's address,
 so the words of a frame all go to it. A map of 256 entries therefore takes
 4,104 ``spi_sck`` cycles, 205 us at 20 MHz.
 
+The delay word of slot ``s`` is at address ``s ^ (128 * MAP_BANK[2])``. After a
+harmonic change the words of the last old turn stay at the address that the
+old epoch's half gave them.
+
 In a 16-tap build the fourth history SRAM has no target. Only the sweep and
 the datapath write it.
 
@@ -308,6 +314,13 @@ Meeting requests
    * - harmonic change in mid-turn
      - Nothing changes until the next turn start, where all armed values apply
        together. Arming again before that only rewrites the next values.
+   * - harmonic change with kicks in the turn delay
+     - Kicks written before the change are still delivered. A new slot that
+       continues an old slot gets that slot's kick, so at 128 to 256 new slots
+       ``2j`` and ``2j + 1`` both get the kick of old slot ``j``, and at 256 to
+       128 new slot ``s`` gets the kick of old slot ``2s``. Outside the offsets
+       and changes that the specification names (section Turn delay), some
+       kicks of the last old turn can end as tag misses.
    * - map write to the active bank
      - It applies from the next bucket that reads the entry; software must not
        do this during traffic.

@@ -57,6 +57,8 @@ module tfb_core #(
     wire [9:0]             map_ratio;
     wire                   map_bank;
     wire                   epoch;
+    wire                   delay_half;
+    wire                   delay_half_old;
     wire [7:0]             kick_offset_int;
     wire [15:0]            kick_offset_frac;
     wire [3:0]             offset_turns;
@@ -124,6 +126,8 @@ module tfb_core #(
         .map_ratio              (map_ratio),
         .map_bank               (map_bank),
         .epoch                  (epoch),
+        .delay_half             (delay_half),
+        .delay_half_old         (delay_half_old),
         .kick_offset_int        (kick_offset_int),
         .kick_offset_frac       (kick_offset_frac),
         .offset_turns           (offset_turns),
@@ -291,6 +295,8 @@ module tfb_core #(
     wire [7:0]  kick_read_slot;
     wire [3:0]  kick_read_tag;
     wire [5:0]  kick_read_fraction;
+    wire        kick_read_old;
+    wire [7:0]  kick_read_old_slot;
 
     tfb_llrf_rx u_llrf_rx (
         .core_clk        (core_clk),
@@ -339,6 +345,8 @@ module tfb_core #(
         .kick_read_slot        (kick_read_slot),
         .kick_read_tag         (kick_read_tag),
         .kick_read_fraction    (kick_read_fraction),
+        .kick_read_old         (kick_read_old),
+        .kick_read_old_slot    (kick_read_old_slot),
         .cmd_request           (request_tracker),
         .cmd_write             (sram_write),
         .cmd_target            (sram_target),
@@ -449,32 +457,36 @@ module tfb_core #(
     wire [15:0] functional_dac_data;
 
     tfb_turn_delay u_turn_delay (
-        .core_clk         (core_clk),
-        .core_rst_n       (core_rst_n),
-        .scan_en          (scan_en),
-        .datapath_reset   (datapath_reset),
-        .sweep_active     (sweep_active),
-        .sweep_address    (sweep_address),
-        .kick_write_valid (kick_write_valid),
-        .kick_write_slot  (kick_write_slot),
-        .kick_write_value (kick_write_value),
-        .kick_write_tag   (kick_write_tag),
-        .kick_write_epoch (kick_write_epoch),
-        .kick_read_valid  (kick_read_valid),
-        .kick_read_slot   (kick_read_slot),
-        .kick_read_tag    (kick_read_tag),
-        .epoch            (epoch),
-        .blank            (blank_delay[3]),
-        .kick_value       (kick_value),
-        .event_tag_miss   (event_tag_miss),
-        .cmd_request      (request_turn_delay),
-        .cmd_write        (sram_write),
-        .cmd_target       (sram_target),
-        .cmd_address      (sram_address),
-        .cmd_map_bank     (sram_map_bank),
-        .cmd_write_data   (sram_write_data),
-        .cmd_done         (done_turn_delay),
-        .cmd_read_data    (read_turn_delay)
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .scan_en            (scan_en),
+        .datapath_reset     (datapath_reset),
+        .sweep_active       (sweep_active),
+        .sweep_address      (sweep_address),
+        .kick_write_valid   (kick_write_valid),
+        .kick_write_slot    (kick_write_slot),
+        .kick_write_value   (kick_write_value),
+        .kick_write_tag     (kick_write_tag),
+        .kick_write_epoch   (kick_write_epoch),
+        .kick_read_valid    (kick_read_valid),
+        .kick_read_slot     (kick_read_slot),
+        .kick_read_tag      (kick_read_tag),
+        .kick_read_old      (kick_read_old),
+        .kick_read_old_slot (kick_read_old_slot),
+        .epoch              (epoch),
+        .delay_half         (delay_half),
+        .delay_half_old     (delay_half_old),
+        .blank              (blank_delay[3]),
+        .kick_value         (kick_value),
+        .event_tag_miss     (event_tag_miss),
+        .cmd_request        (request_turn_delay),
+        .cmd_write          (sram_write),
+        .cmd_target         (sram_target),
+        .cmd_address        (sram_address),
+        .cmd_map_bank       (sram_map_bank),
+        .cmd_write_data     (sram_write_data),
+        .cmd_done           (done_turn_delay),
+        .cmd_read_data      (read_turn_delay)
     );
 
     tfb_out_interp u_out_interp (

@@ -19,6 +19,8 @@ module tfb_regs #(
     output wire [9:0]             map_ratio,
     output wire                   map_bank,
     output wire                   epoch,
+    output wire                   delay_half,
+    output wire                   delay_half_old,
     output wire [7:0]             kick_offset_int,
     output wire [15:0]            kick_offset_frac,
     output wire [3:0]             offset_turns,
@@ -177,6 +179,8 @@ module tfb_regs #(
     reg [9:0]  map_ratio_reg;
     reg        map_bank_reg;
     reg        epoch_reg;
+    reg        delay_half_reg;              // delay address bit 7, current epoch
+    reg        delay_half_old_reg;          // and the epoch before
     reg [7:0]  kick_offset_int_reg;
     reg [15:0] kick_offset_frac_reg;
     reg [3:0]  offset_turns_reg;
@@ -192,6 +196,8 @@ module tfb_regs #(
             map_ratio_reg <= 10'h100;
             map_bank_reg <= 1'b0;
             epoch_reg <= 1'b0;
+            delay_half_reg <= 1'b0;
+            delay_half_old_reg <= 1'b0;
             kick_offset_int_reg <= 8'd0;
             kick_offset_frac_reg <= 16'd0;
             offset_turns_reg <= 4'd0;
@@ -208,6 +214,8 @@ module tfb_regs #(
                 offset_turns_reg <= next_offset_turns_reg;
                 map_bank_reg <= !map_bank_reg;
                 epoch_reg <= !epoch_reg;
+                delay_half_reg <= delay_half_reg ^ (next_harmonic_reg > harmonic_reg);
+                delay_half_old_reg <= delay_half_reg;
             end else begin
                 if (write_harmonic) begin
                     harmonic_reg <= bus_write_data[7:0];
@@ -253,6 +261,8 @@ module tfb_regs #(
     assign map_ratio = map_ratio_reg;
     assign map_bank = map_bank_reg;
     assign epoch = epoch_reg;
+    assign delay_half = delay_half_reg;
+    assign delay_half_old = delay_half_old_reg;
     assign kick_offset_int = kick_offset_int_reg;
     assign kick_offset_frac = kick_offset_frac_reg;
     assign offset_turns = offset_turns_reg;
@@ -375,7 +385,7 @@ module tfb_regs #(
             ADDRESS_HARMONIC: read_value = {8'd0, harmonic_reg};
             ADDRESS_NEXT_HARMONIC: read_value = {8'd0, next_harmonic_reg};
             ADDRESS_MAP_RATIO: read_value = {6'd0, map_ratio_reg};
-            ADDRESS_MAP_BANK: read_value = {14'd0, epoch_reg, map_bank_reg};
+            ADDRESS_MAP_BANK: read_value = {13'd0, delay_half_reg, epoch_reg, map_bank_reg};
             ADDRESS_KICK_OFFSET_INT: read_value = {8'd0, kick_offset_int_reg};
             ADDRESS_KICK_OFFSET_FRAC: read_value = kick_offset_frac_reg;
             ADDRESS_OFFSET_TURNS: read_value = {12'd0, offset_turns_reg};

@@ -48,6 +48,8 @@ module tfb_tracker #(
     output reg  [7:0]   kick_read_slot,
     output reg  [3:0]   kick_read_tag,
     output reg  [5:0]   kick_read_fraction,
+    output reg          kick_read_old,      // kick turn before the last change
+    output wire [7:0]   kick_read_old_slot, // combinational in t0+4
 
     // SRAM command port, target 2
     input  wire         cmd_request,
@@ -168,6 +170,7 @@ module tfb_tracker #(
     wire apply_now = start_now & step_arm;
 
     reg  change_turn;
+    reg  [1:0] turns_since_change;          // 2: no change in this turn or the last
     reg  bucket_stage2;                     // t0+2
     reg  bucket_stage3;
     reg  bucket_stage4;
@@ -180,6 +183,7 @@ module tfb_tracker #(
             b <= 8'd0;
             turn <= 16'd0;
             change_turn <= 1'b0;
+            turns_since_change <= 2'd2;
             turn_start <= 1'b0;
             change_apply <= 1'b0;
             event_change_done <= 1'b0;
@@ -195,6 +199,7 @@ module tfb_tracker #(
             b <= 8'd0;
             turn <= 16'd0;
             change_turn <= 1'b0;
+            turns_since_change <= 2'd2;
             turn_start <= 1'b0;
             change_apply <= 1'b0;
             event_change_done <= 1'b0;
@@ -211,6 +216,11 @@ module tfb_tracker #(
                 b <= 8'd0;
                 turn <= turn + 16'd1;
                 change_turn <= step_arm;
+                if (step_arm) begin
+                    turns_since_change <= 2'd0;
+                end else if (turns_since_change != 2'd2) begin
+                    turns_since_change <= turns_since_change + 2'd1;
+                end
             end else if (crossing) begin
                 b <= b + 8'd1;
             end
@@ -412,6 +422,37 @@ module tfb_tracker #(
     assign cmd_done = command_stage2;
     assign cmd_read_data = {112'd0, map_word & {16{command_read2}}};
 
+    // LAST CHANGE
+    // The ratio is taken one cycle after the tag, at t0+2 of the change
+    // sample, so that a kicker read of the sample before still sees the ratio
+    // of its own turn at t0+4.
+    reg  [3:0] change_tag;                  // turn[3:0] of the change turn
+    reg  [9:0] change_ratio;
+    wire       change_tag_clk;
+    wire       change_ratio_clk;
+
+    tfb_clock_gate u_change_tag_gate (
+        .clk         (core_clk),
+        .enable      (apply_now),
+        .test_enable (scan_en),
+        .gated_clk   (change_tag_clk)
+    );
+
+    tfb_clock_gate u_change_ratio_gate (
+        .clk         (core_clk),
+        .enable      (change_apply),
+        .test_enable (scan_en),
+        .gated_clk   (change_ratio_clk)
+    );
+
+    always @(posedge change_tag_clk) begin
+        change_tag <= turn[3:0] + 4'd1;
+    end
+
+    always @(posedge change_ratio_clk) begin
+        change_ratio <= map_ratio;
+    end
+
     // KICKER OFFSET DIVIDERS
     // KICK_OFFSET_INT mod h and its quotient mod 16 are formed continuously
     // from the registers in two stages, once for the active set and once for
@@ -538,6 +579,8 @@ module tfb_tracker #(
     reg  [25:0] kick_product_low;
     /* verilator lint_on UNUSEDSIGNAL */
     reg  [3:0]  kick_turn_base;
+    reg  [3:0]  kick_change_base;           // kick_turn_base - change_tag
+    reg         kick_window;                // a change in this turn or the last
     reg  [8:0]  kick_h1;
     reg  [10:0] kick_h3;
     reg  [11:0] kick_h5;
@@ -555,6 +598,8 @@ module tfb_tracker #(
         kick_product_high <= kick_distance * step_reciprocal[19:10];
         kick_product_low <= kick_distance * step_reciprocal[9:0];
         kick_turn_base <= turn[3:0] - kick_quotient - kick_turns;
+        kick_change_base <= turn[3:0] - kick_quotient - kick_turns - change_tag;
+        kick_window <= (turns_since_change != 2'd2);
         kick_h1 <= kick_h;
         kick_h3 <= h_times3;
         kick_h5 <= h_times5;
@@ -605,6 +650,7 @@ module tfb_tracker #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0] slot_reduced = base_wide - slot_correction;
     wire [25:0] kick_product = kick_product_high + {10'd0, kick_product_low[25:10]};
+    wire [3:0]  kick_change_turns = kick_change_base + turn_correction;
     /* verilator lint_on UNUSEDSIGNAL */
     wire        kick_clk4;
 
@@ -619,6 +665,16 @@ module tfb_tracker #(
         kick_read_slot <= slot_reduced[7:0];
         kick_read_tag <= kick_turn_base + turn_correction;
         kick_read_fraction <= clamp_fraction(kick_product[25:14]);
+        kick_read_old <= kick_window & kick_change_turns[3];
     end
+
+    // OLD SLOT (t0+4)
+    // A kick written before the last change sits at the slot that the old
+    // harmonic gave its bunch, (slot * MAP_RATIO) >> 8.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [17:0] old_product = kick_read_slot * change_ratio;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign kick_read_old_slot = old_product[15:8];
 
 endmodule

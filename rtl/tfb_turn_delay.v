@@ -20,7 +20,11 @@ module tfb_turn_delay (
     input  wire         kick_read_valid,
     input  wire [7:0]   kick_read_slot,
     input  wire [3:0]   kick_read_tag,
+    input  wire         kick_read_old,      // read at the old slot in the old epoch
+    input  wire [7:0]   kick_read_old_slot,
     input  wire         epoch,
+    input  wire         delay_half,         // address bit 7 in the current epoch
+    input  wire         delay_half_old,     // and in the one before
     input  wire         blank,              // blanking of the kicker sample, at t0+7
     output reg  [15:0]  kick_value,         // at t0+8, zero unless the word matched
     output reg          event_tag_miss,     // pulse at t0+8
@@ -68,6 +72,13 @@ module tfb_turn_delay (
     wire command_go = command_pending & ~read_go & ~write_go & ~sweep_go;
     wire access_go = read_go | write_go | sweep_go | command_go;
 
+    // DATAPATH ADDRESSES
+    wire [7:0] read_slot = kick_read_old ? kick_read_old_slot : kick_read_slot;
+    wire       read_half = kick_read_old ? delay_half_old : delay_half;
+    wire       write_half = (kick_write_epoch == epoch) ? delay_half : delay_half_old;
+    wire [7:0] read_address = {read_slot[7] ^ read_half, read_slot[6:0]};
+    wire [7:0] write_address = {kick_write_slot[7] ^ write_half, kick_write_slot[6:0]};
+
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             command_pending <= 1'b0;
@@ -105,9 +116,9 @@ module tfb_turn_delay (
     // a swept word is all zero, so its valid bit is clear
     always @(posedge access_clk) begin
         if (read_go) begin
-            sram_address <= kick_read_slot;
+            sram_address <= read_address;
         end else if (write_go) begin
-            sram_address <= kick_write_slot;
+            sram_address <= write_address;
         end else if (sweep_go) begin
             sram_address <= sweep_address;
         end else begin
@@ -188,7 +199,7 @@ module tfb_turn_delay (
     always @(posedge core_clk) begin
         if (read_go) begin
             tag_stage5 <= kick_read_tag;
-            epoch_stage5 <= epoch;
+            epoch_stage5 <= epoch ^ kick_read_old;
         end
         if (read_stage5) begin
             tag_stage6 <= tag_stage5;
