@@ -7,12 +7,12 @@ THREADS := 8
 RTL ?= $(sort $(wildcard rtl/*.v))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(abspath $(RTL))"
+       WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(RTL)"
 ORFS_RESULTS = $(CURDIR)/$(FLOW_DIR)/orfs/results/ihp-sg13g2
 OPENROAD = /usr/bin/time -f "%e s, %M kB" openroad -no_init -threads $(THREADS) -exit
 STAGE_SCRIPTS = flow/settings.tcl flow/libraries.tcl
 
-.PHONY: test synth synth-sizes floorplan place timing-place cts groute droute final gds signoff check-floorplan image clean FORCE
+.PHONY: test synth synth-sizes floorplan place timing-place cts groute droute eco final gds signoff check-floorplan image clean FORCE
 
 # TESTS
 # The whole CI set: model checks, sign-off's function checks, the flow through global placement, the early
@@ -27,6 +27,7 @@ timing-place: $(FLOW_DIR)/reports/timing_place.rpt
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/grt.odb
 droute: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -50,7 +51,7 @@ $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/macros.odb flow/scan.tcl constraints/func.sd
 	$(stamp)
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.odb flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
@@ -58,17 +59,22 @@ $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/groute.tcl $(STAGE_SCRIPTS) FORC
 	$(stamp)
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/droute.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb flow/eco.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/place.odb flow/timing.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 
 # SYNTHESIS
+# The sources are named relative to the project's root, so that no name or attribute of the netlist depends on the
+# checkout's folder. Yosys names the results of inlined functions after their file and line, and those names are
+# shortened to the function and its number, because SPEF annotation warns on them.
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
 	$(ORFS) FLOW_VARIANT=chip clean_synth
 	/usr/bin/time -f "%e s, %M kB" $(ORFS) FLOW_VARIANT=chip $(ORFS_RESULTS)/tfb_chip/chip/1_2_yosys.v \
 	    > $(FLOW_DIR)/synth.log 2>&1
-	cp $(ORFS_RESULTS)/tfb_chip/chip/1_2_yosys.v $@
+	sed -E 's/\$$func\$$[^ :]*:[0-9]+\$$([0-9]+)\.\$$/_func\1_/g' $(ORFS_RESULTS)/tfb_chip/chip/1_2_yosys.v > $@
 	tail -1 $(FLOW_DIR)/synth.log
 
 # The core alone at each FIR_TAPS setting. The count without buffers is the one that matters, because the
@@ -116,6 +122,9 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1
 	tail -1 $(FLOW_DIR)/droute.log
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
+	tail -1 $(FLOW_DIR)/eco.log
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 	$(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1
 	tail -1 $(FLOW_DIR)/finish.log
@@ -148,3 +157,5 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+include flow/handoff.mk
