@@ -67,7 +67,8 @@
       "+test=spi",
       "+test=resets +verilator+rand+reset+2",
       "+test=dpreset",
-      "+test=slip"
+      "+test=slip",
+      "+test=harmonic_kicks"
     ]
   },
   "spec": "doc/specification.rst",

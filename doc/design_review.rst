@@ -176,9 +176,10 @@ Second review
        before the change is read at the old slot that ``MAP_RATIO`` gives, in
        the old epoch, and a rise in harmonic moves the new kicks to the other
        half of the delay SRAM, so no old word is overwritten before its read.
-     - bench ``harmonic_up``, ``harmonic_down``; model unit tests
-     - fixed in RTL and model, bench ``harmonic`` passes with the kicks carried
-       through both changes; ``harmonic_up`` and ``harmonic_down`` not yet run
+     - bench ``harmonic_kicks`` (128 to 256 and 256 to 128, with 116 and 57
+       kicks in flight that must be used after the change); model unit tests
+     - closed on RTL: ``harmonic`` and ``harmonic_kicks`` pass; the RTL before
+       the fix fails ``harmonic_kicks`` with 20 misses
    * - S4
      - A forced read parity cannot make latency repeat after ``rst_n``.
      - serious

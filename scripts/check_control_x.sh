@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 root=$PWD
-out=$root/build/control_x
+out=${CONTROL_X_OUT:-$root/build/control_x}
 bench=$root/tb/tfb_control_x.sv
 limit=300
 
@@ -118,10 +118,14 @@ fi
 # SELF-TEST
 # Each bad copy drops one reset behind a control output. The copy of STATUS
 # stays X, which reaches irq once IRQ_MASK is set and spi_miso when STATUS is
-# read. Without its reset the divider stays X on dac_clk.
+# read. Without its reset the divider stays X on dac_clk. The DAC registers
+# without theirs are X only until the first dac_clk fall after release, so
+# they show only while rst_n is low or in the first few core edges after it.
 mutants=(
     "sticky|tfb_regs.v|sticky <= 5'd0;"
     "dac_clk|tfb_out_interp.v|dac_clk <= 1'b0;"
+    "kick_blank|tfb_out_interp.v|kick_blank <= 1'b1;"
+    "dac_data|tfb_out_interp.v|dac_data <= 16'd0;"
 )
 
 selftest_ok=1
