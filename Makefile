@@ -53,7 +53,7 @@ $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/scan.odb flow/pdn.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/pdn.odb flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb flow/cts.tcl flow/clock_trunk.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/cts.odb flow/groute.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)

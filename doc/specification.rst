@@ -90,8 +90,9 @@ A harmonic change is armed by writing ``NEXT_HARMONIC``, ``NEXT_KICK_OFFSET``,
 ``NEXT_OFFSET_TURNS`` and ``MAP_RATIO`` and then setting ``CTRL.ARM``. It takes
 effect at the next turn start. In that crossing ``HARMONIC``, ``KICK_OFFSET``
 and ``OFFSET_TURNS`` take the next values, ``MAP_BANK`` flips, the epoch bit
-toggles, ``CTRL.ARM`` clears and ``STATUS.CHANGE_DONE`` is set. The turn that
-begins there is the change turn.
+toggles, the new epoch gets its delay half (section Turn delay), ``CTRL.ARM``
+clears and ``STATUS.CHANGE_DONE`` is set. The turn that begins there is the
+change turn.
 
 On every turn but the change turn, slot ``s`` reads and writes its home row
 ``map[s]`` in the active bank. On the change turn, slot ``s`` continues the old
@@ -113,6 +114,10 @@ earlier. Wider spacing only adds margin. The two cases in use are:
   are safe, since rows 128 to 255 are free at harmonic 128.
 - 256 to 128 (``MAP_RATIO = 512``): new slot ``s`` reads old row ``map[2s]``.
   Making that row its home is safe, since the slot reads it before it writes it.
+
+Kicks already held in the turn delay keep the old numbering. A kick written
+before the change is read at the old slot ``(slot * MAP_RATIO) >> 8``, the
+slot whose history the bunch continues (section Kicker).
 
 Resampler
 ~~~~~~~~~
@@ -149,7 +154,8 @@ that a harmonic change shares between slots.
 Turn delay
 ~~~~~~~~~~
 
-Each kick is written to word ``b`` of the delay SRAM::
+Each kick is written to word ``b ^ (128 * half)`` of the delay SRAM, where
+``half`` is the delay half of the epoch that the kick carries::
 
     [15:0]  kick
     [19:16] tag = turn mod 16
@@ -160,6 +166,28 @@ Each kick is written to word ``b`` of the delay SRAM::
 A kick from a crossing at sample ``n`` is visible to a kicker read at sample
 ``n + 7`` or later and is not visible to one at ``n + 6`` or earlier
 (``WRITE_SAMPLES = 7``).
+
+After ``rst_n`` both epochs have half 0. At a harmonic change the new epoch
+takes the half of the old epoch, inverted when the new harmonic is larger than
+the old one (``NEXT_HARMONIC > HARMONIC``). ``MAP_BANK[2]`` reads the half of
+the current epoch. The datapath reset keeps both halves, as it keeps the epoch.
+
+The half keeps the new slots of the change turn off the words that the kicker
+still has to read. We take an offset that is valid at the new harmonic, one at
+which the kicker reads every word before the next pass of its slot writes it.
+An old word is then overwritten only after every new slot that continues its
+slot has read it, in two cases:
+
+- The new harmonic is at most the old one, and the half stays. New slot ``s``
+  overwrites old slot ``s``, which only new slots up to ``s`` read. This covers
+  256 to 128.
+- The old harmonic is at most 128 and the new one at most 128 larger, and the
+  half is inverted. New slots 0 to 127 write the half that the old harmonic
+  left free, and new slot ``j + 128`` overwrites old slot ``j``, which only new
+  slots up to ``j + 128`` read. This covers 128 to 256.
+
+In other changes some kicks of the last old turn can be overwritten first, and
+their reads end as tag misses.
 
 Kicker
 ~~~~~~
@@ -178,11 +206,38 @@ the tracker's step for the sample) and the offset
     while slot >= h:  slot -= h, kturn += 1
     fk    = min(63, ((inc - rk)[31:16] * recip) >> 24)
 
-At a kicker crossing, delay word ``slot`` is read. Its kick ``K`` is used when
-the word is valid, its tag equals ``(kturn - OFFSET_TURNS) mod 16`` and its
-epoch equals the current epoch. Otherwise ``K = 0``, and when the outputs are
-not blanked ``STATUS.TAG_MISS`` is set. Words written before a harmonic change
-carry the old epoch, so they are never used after it.
+At a kicker crossing the kicker looks for the kick of turn
+``tk = (kturn - OFFSET_TURNS) mod 16``. The read is an old read when the
+crossing falls in the change turn or in the turn after it and
+``(tk - tc) mod 16 >= 8``, where ``tc`` is ``turn mod 16`` of the change turn.
+An old read looks where the kick was written before the change::
+
+    old read:   s_read = (slot * R) >> 8,   e = 1 - epoch
+    otherwise:  s_read = slot,              e = epoch
+    word = delay word s_read ^ (128 * half(e))
+
+``R`` is ``MAP_RATIO`` as it stood at the change and ``half(e)`` is the delay
+half of epoch ``e`` (section Turn delay). The kick ``K`` is used when the word
+is valid, its tag equals ``tk`` and its epoch equals ``e``. Otherwise
+``K = 0``, and when the outputs are not blanked ``STATUS.TAG_MISS`` is set.
+After ``rst_n`` or the datapath reset no read is an old read until the next
+change.
+
+Across a change, ``slot``, ``kturn`` and ``tk`` come from the new harmonic and
+the new offsets from the change sample on, and the old slot follows the map:
+
+- 128 to 256: new slots ``2j`` and ``2j + 1`` of the last old turn both get
+  the kick of old slot ``j``, each placed at its own ``fk``.
+- 256 to 128: new slot ``s`` gets the kick of old slot ``2s``. The kick of old
+  slot ``2s + 1`` is never used, as its history is not continued either.
+- With ``OFFSET_TURNS = 1`` every read of the change turn whose ``kturn`` is
+  the change turn or earlier is an old read.
+- A word written two changes back carries the current epoch and fails the
+  check.
+
+When the old and new offsets put the kicker at the same place, every bunch is
+kicked once per pass through the change, in the two cases of section Turn
+delay.
 
 A kick reaches its bunch in the same pass when ``OFF`` is at least
 ``(D + WRITE_SAMPLES) * inc``, that is 8.5 buckets at the maximum rate
@@ -525,41 +580,161 @@ tier 3 x 118.8 = 356 um. Signals route on Metal2 to Metal5.
 Clock tree
 ----------
 
-``core_clk`` enters at the centre of the north edge. The tree is OpenROAD's
-H-tree from the pad, with clusters of at most eight sinks because the kit's
-fanout limit of 8 binds clock nets too. Each falling-edge flop takes the clock
-through an inverter of its own beside it. The plan's own trunk down
-the core's centre line is not built. Insertion delay stays within 3.5 ns from
-the pad and skew within 0.6 ns over all flops and SRAM clock pins at both
-corners.
+``core_clk`` enters at the centre of the north edge and runs down the core's
+centre line on a trunk of seven ``sg13g2_buf_16``, one every 244 um, from just
+inside the north edge to the top of the south tier. The trunk feeds two taps in
+each region, one for the region's registers and one for its clock gates and
+falling-edge inverters. OpenROAD's tree builder works only below the taps, with
+clusters of at most eight sinks, because the kit's fanout limit of 8 binds
+clock nets too. Each falling-edge flop takes the clock through an inverter of
+its own, which is treated like a clock gate.
 
-The SRAM clock pins are placed early on purpose, by about 0.25 ns before the
-flops' mean arrival at the slow corner. The offset is built from cell delays,
-so it shrinks to about 0.12 ns at the fast corner. It adds to the SRAM read
-paths' setup slack (about 1.0 ns without it at the slow corner) and covers part
-of the SRAM input hold, which is 0.85 ns on address and 1.03 ns on data pins at
-the slow corner and about 0.34 ns at the fast one. The rest needs about one
-delay cell (``sg13g2_dlygate4sd3_1``, 16.3 um2) on each of about 505 SRAM
-inputs, some 8,250 um2 or 1.8% of the cell area, against the 8% allowed for
-hold buffers.
+.. list-table::
+   :header-rows: 1
 
-The SRAM clock pins are left off the tree while it is built. Each then gets a
-``sg13g2_buf_8`` at its pin, fed from the branch of the ungated ``core_clk``
-tree (within 600 um, with room under the fanout limit) whose arrival comes
-closest to the 0.25 ns lead. The choice is made three times from measured
-delays, and the best one stays.
+   * - region
+     - register tap (um)
+     - trunk stage
+     - registers on the tap
+     - gates and inverters
+   * - north tier
+     - 883, 2266
+     - 1
+     - 119
+     - 12
+   * - middle band, north half
+     - 883, 1691
+     - 3
+     - 381
+     - 18
+   * - middle band, south half
+     - 883, 1347
+     - 5
+     - 524
+     - 12
+   * - south tier, east channel
+     - 1091, 1184
+     - 6
+     - 12
+     - 15
 
-``adc_clk`` and ``spi_sck`` have small trees of their own. The ``dac_clk``
-divider and the DAC registers sit beside the east pads.
+The west channel of the south tier holds too few registers for a tap of its
+own, since any region with fewer than eight registers joins the nearest one.
+The registers behind the gates (about 2,800 of the 3,814) are not counted in
+the table.
+
+A gate's registers arrive 0.45 to 0.95 ns after its clock pin at the slow
+corner, so the gates need their clock that much earlier than the registers
+beside them. Every gate is moved to the centre of its registers before the
+tree is built, and the gate taps reach the gates through a tree of their own.
+Every register group is then brought to one target arrival by a chain of
+buffers and delay cells:
+
+* between the trunk and each register tap (the region's pad),
+* between each gate's leaf of the gate tree and its clock pin,
+* from the nearest trunk stage to each SRAM clock pin.
+
+The target is the later of the slowest region's mean and the earliest arrival
+at which every gate's registers can be reached with one buffer ahead of the
+gate. The FIR operand gate sets it at 2.72 ns from the pad's ``p2c`` pin at
+the slow corner, because its clock reaches it at 1.68 ns and its registers lie
+0.95 ns further on. Insertion therefore stays near 2.8 ns, within the 3.5 ns
+limit. The chains are chosen from measured slow-corner arrivals and kept when
+they land within 25 ps. Larger misses are rebuilt, and smaller ones change one
+cell in place, because a rebuilt chain can be legalized up to 170 um away in
+the crowded channels.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins run 0.25 ns ahead of the registers' mean at the slow
+corner. The lead adds to the SRAM read paths' setup slack (about 1.0 ns
+without it) and lowers the SRAM input hold, which is 0.85 ns on address and
+1.03 ns on data pins at the slow corner and about 0.34 ns at the fast one. The
+lead is built from cell delays like the trees it is measured against, so it
+shrinks to between 0.09 and 0.18 ns at the fast corner. It costs no hold at the
+SRAM outputs, whose clock-to-output delay is about 1.85 ns even at the fast
+corner. The rest of the input hold is repaired with delay cells, and all hold
+buffers stay under 8% of the cell area.
+
+Skew budget
+~~~~~~~~~~~
+
+Skew is counted over every flop and SRAM clock pin of ``core_clk``, from the
+pad's ``p2c`` pin, without derates. We aim at 0.45 ns at the slow corner after
+the tree, so that routing and extraction keep 0.15 ns of the 0.6 ns limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - slow corner (ns)
+   * - SRAM lead below the registers' mean
+     - 0.25
+   * - registers above their mean (region trees about 0.17 ns wide, chain
+       tolerance 25 ps)
+     - 0.15
+   * - miss of an SRAM chain
+     - 0.05
+   * - skew after the tree
+     - 0.45
+   * - routing and extraction
+     - 0.15
+   * - limit
+     - 0.60
+
+At the fast corner every share shrinks with the cell delays, so the slow corner
+binds.
+
+``adc_clk`` and ``spi_sck`` have small trees of their own from their pads, built
+by the tree builder. The ``dac_clk`` divider and the DAC registers sit beside
+the east pads.
 
 Power
 -----
 
 The core ring is on TopMetal1 and TopMetal2. The grid is the Metal1 cell rails
-with straps on Metal5, TopMetal1 and TopMetal2. Turned SRAMs have their Metal4
-supply bars running horizontally, parallel to the Metal5 straps, so vertical
-TopMetal1 straps cross them with stacked vias from Metal4, one strap of each
-net every 30 um. Closer straps left no Metal5 track over the macros to the
-global router, because each strap stacks a via at every bar. The core is fed only
-through its five VDD/VSS pad pairs, and the static drop stays within 3% of each
-rail (36 mV) at the workload's power.
+with straps on Metal5, TopMetal1 and TopMetal2. The core is fed only through its
+five VDD/VSS pad pairs, and the static drop stays within 3% of each rail
+(36 mV) at the workload's power.
+
+SRAM supply
+~~~~~~~~~~~
+
+A turned SRAM has its Metal4 supply bars running east to west, parallel to the
+Metal5 straps. The bars are 2.81 um wide and repeat every 11.24 um, with VSS at
+9.88 um and VDD (with ``VDDARRAY`` on the same line) at 15.5 um from the macro's
+lower edge in either turned orientation. The macros block Metal1 to Metal4, so
+Metal5 is the only signal layer over them.
+
+In the first full pass, TopMetal1 straps crossed every bar and dropped a via
+stack through Metal5 at each crossing. The stacks stood over half of the
+macro's height at every strap, so global routing saw almost no Metal5 capacity
+over the macros, nets detoured round them with slews up to 10 ns, and the
+detailed router left 306 Metal5 shorts against the stacks.
+
+The grid now lays a Metal5 strap on every third pair of bars, 2.81 um wide and
+33.72 um apart, over the full macro width, joined to its bars by Via4 arrays.
+The TopMetal1 straps (2.2 um, one of each net every 30 um) land on these Metal5
+straps only. Each pair of straps takes 8.4 um of every 33.72 um, so three
+quarters of the Metal5 tracks over the macros stay free for signals. The bars
+between straps are joined inside the macro, since a supply pin's ports are one
+net in its abstract.
+
+The whole chip draws 38.4 mW at the workload (runs record 07), about 32 mA
+from VDD, so a single SRAM's share through its 7 to 23 strap pairs is far below
+the straps' current limit. The drop analysis and the DC current check of every
+routed run measure each strap.
+
+Pad straps
+~~~~~~~~~~
+
+Each VDD and VSS pad joins its ring through a strap of up to 60 um across the
+pad. TopMetal1 and TopMetal2 wider than 30 um need slits, so a strap wider than
+28 um is laid as two strips with a 5 um gap. Each strip's end over the pad is
+a pin of the net and a source point of the drop analysis.
+
+The pads' ``iovdd`` and ``iovss`` buses join by abutment. A TopMetal1 wire lies
+on each bus row along each edge, over the cells' own bus shapes, so that the
+I/O supplies can be traced from their own pads. The wires add no shape to the
+GDS.

@@ -9,8 +9,8 @@ read_sdc $::flow_dir/place.sdc
 set block [ord::get_db_block]
 
 # SRAM CLOCKS OFF THE TREE
-# The SRAM clock pins are hung on the finished tree at an earlier point of their own, so the tree builder must not
-# balance them with the flops.
+# The SRAM clock pins get branches of their own once the tree is built, so the tree builder must not balance them
+# with the flops.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -19,111 +19,125 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# CLOCK TREES
-# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold eight sinks at most.
+# TRUNK AND TAPS
+# The trunk, its taps and the branch tuning are in their own file. Falling-edge flops get an inverter each first, so
+# that every inverter is balanced like a clock gate.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# SRAM CLOCK TAPS
-# Each SRAM gets a buffer at its clock pin, fed from the tree net whose arrival puts the pin the specification's
-# 0.25 ns ahead of the flops' mean at the slow corner. Only the ungated core_clk tree qualifies. The buffer and wire
-# delay behind the tap is first guessed, then measured and the tap chosen again, twice. Only nets with room under the
-# fanout limit and a driver within 600 um qualify, which leaves out most leaf nets.
-set sram_lead 0.25
-proc rise_arrival {pin_name} {
-    return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-set flop_arrivals {}
-foreach pin [all_registers -rise_clock core_clk -clock_pins -edge_triggered] {
-    lappend flop_arrivals [get_property $pin arrival_max_rise]
-}
-set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-puts [format "core_clk flops: %d, mean arrival %.3f ns" [llength $flop_arrivals] $flop_mean]
-
-set tree_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
-    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    if {![string match *core_clk_in* [$net getName]]} continue
-    lappend tree_nets $net
-}
-
-set tap_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set taps {}
-foreach pin $sram_clock_pins {
-    set inst [$pin getInst]
-    set name [$inst getName]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    $pin connect $net
-    set buffer [odb::dbInst_create $block $tap_buffer ${name}_clock_tap]
-    [$buffer findITerm X] connect $net
-    set box [$pin getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    dict set taps $pin [list $buffer 0.2]
-}
-
-set best_tap {}
-foreach pass {guess measured again} {
-    foreach pin $sram_clock_pins {
-        lassign [dict get $taps $pin] buffer behind
-        set box [$pin getBBox]
-        set best {}
-        foreach net $tree_nets {
-            set driver [$net getFirstOutput]
-            set loads [expr {[llength [$net getITerms]] - 1}]
-            set input [$buffer findITerm A]
-            if {[$input getNet] ne $net && $loads >= 8} continue
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-            if {$distance > [ord::microns_to_dbu 600]} continue
-            set arrival [rise_arrival [[$driver getInst] getName]/X]
-            set error [expr {abs($arrival + $behind - ($flop_mean - $sram_lead))}]
-            if {$best eq {} || $error < [lindex $best 0]} {
-                set best [list $error $net $arrival]
-            }
-        }
-        if {$best eq {}} { error "no clock tree net within 600 um of [[$pin getInst] getName]" }
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [lindex $best 1]
-        dict set taps $pin [list $buffer $behind [lindex $best 2]]
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    foreach pin $sram_clock_pins {
-        lassign [dict get $taps $pin] buffer behind tap_arrival
-        set arrival [rise_arrival [[$pin getInst] getName]/A_CLK]
-        dict set taps $pin [list $buffer [expr {$arrival - $tap_arrival}] $tap_arrival]
-        set miss [expr {abs($flop_mean - $arrival - $sram_lead)}]
-        if {![dict exists $best_tap $pin] || $miss < [lindex [dict get $best_tap $pin] 0]} {
-            dict set best_tap $pin [list $miss [[$buffer findITerm A] getNet]]
-        }
-        puts [format "%s pass %-8s tap %-30s arrival %.3f ns, %.3f ns ahead of the flops" [[$pin getInst] getName] \
-            $pass [[[$buffer findITerm A] getNet] getName] $arrival [expr {$flop_mean - $arrival}]]
-    }
-}
-
-# the best of the three passes stays
-foreach pin $sram_clock_pins {
-    set input [[lindex [dict get $taps $pin] 0] findITerm A]
-    $input disconnect
-    $input connect [lindex [dict get $best_tap $pin] 1]
-}
+source flow/clock_trunk.tcl
 detailed_placement
-estimate_parasitics -placement
+
+# LEAF TREES
+# Only the nets below the taps get trees, and a gate's own net is built only if it is listed. The names go in as one
+# string, because list quoting of the escaped brackets hides them from the tree builder. The kit's fanout limit of 8
+# binds clock nets too, so leaf clusters hold eight sinks at most.
+set tree_nets {}
+foreach tap [concat [dict values $clock_taps] [dict values $gate_taps]] {
+    append tree_nets " [[[$tap findITerm X] getNet] getName]"
+}
+foreach gate $clock_gates {
+    append tree_nets " [[gate_output $gate] getName]"
+}
+append tree_nets " adc_clk_in spi_sck_in"
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 -repair_clock_nets
+set_propagated_clock [all_clocks]
+refresh_timing
+
+# TARGET
+# The registers' target is the later of two: the slowest region's mean, and the earliest time at which every gate's
+# registers can be reached with at least one buffer ahead of the gate.
+set pad_name [[$pad_pin getInst] getName]
+set clock_origin [dict create rise [get_property [get_pins $pad_name/p2c] arrival_max_rise] \
+    fall [get_property [get_pins $pad_name/p2c] arrival_max_fall]]
+set region_flops [region_registers]
+set flop_target 0.0
+dict for {region flops} $region_flops {
+    set flop_target [expr {max($flop_target, [group_latency $flops 0])}]
+}
+set gate_groups [dict create]
+foreach gate $clock_gates {
+    set falling [is_inverter $gate]
+    set input [$gate findITerm [expr {$falling ? "A" : "CLK"}]]
+    set members [gate_members $gate]
+    set input_latency [latency $input 0]
+    set delay [expr {[group_latency $members $falling] - $input_latency}]
+    dict set gate_groups $gate [list $input $members $falling]
+    set flop_target [expr {max($flop_target, $input_latency + [chain_delay sg13g2_buf_2] + $delay)}]
+    puts [format "gate %-52s clock at %.3f ns, registers %.3f ns later" [$gate getName] $input_latency $delay]
+}
+puts [format "register target %.3f ns from the pad" $flop_target]
+
+# REGION PADS
+# A chain between the trunk and each register tap brings the region's registers to the target. Only registers hang
+# below these taps, so the pads move nothing else.
+dict for {region tap} $clock_taps {
+    set input [$tap findITerm A]
+    branch_add clock_pad_$region [$input getNet] $input $flop_target \
+        "group_latency \[dict get \$region_flops $region\] 0" \
+        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 6 {}
+}
+
+# GATE BRANCHES
+# Each gate and falling-edge inverter takes a chain between its leaf of the gate tree and its clock pin, so that its
+# registers come out at the target.
+set gate_index 0
+dict for {gate group} $gate_groups {
+    lassign $group input members falling
+    branch_add clock_gate_[incr gate_index] [$input getNet] $input $flop_target "group_latency {$members} $falling" \
+        {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 5 sg13g2_buf_2
+}
+refresh_timing
+tune_branches 8
+
+# SRAM BRANCHES
+# Each SRAM clock pin comes from the nearest trunk stage that has room under the fanout limit, through wire buffers
+# and delay cells, and runs the specification's lead ahead of the registers' mean at the slow corner. The mean is
+# measured again once the pads and gates are tuned. The lead is built from cell delays like the trees that it is
+# measured against, so it shrinks with them at the fast corner.
+set sram_lead 0.25
+set register_latencies {}
+dict for {region flops} $region_flops {
+    lappend register_latencies {*}[lmap iterm $flops {latency $iterm 0}]
+}
+dict for {gate group} $gate_groups {
+    lassign $group input members falling
+    lappend register_latencies {*}[lmap iterm $members {latency $iterm $falling}]
+}
+set register_mean [mean $register_latencies]
+puts [format "registers' mean %.3f ns from the pad, target %.3f ns" $register_mean $flop_target]
+
+set sram_index 0
 foreach pin $sram_clock_pins {
-    set arrival [rise_arrival [[$pin getInst] getName]/A_CLK]
-    puts [format "%s final tap %-30s arrival %.3f ns, %.3f ns ahead of the flops" [[$pin getInst] getName] \
-        [[lindex [dict get $best_tap $pin] 1] getName] $arrival [expr {$flop_mean - $arrival}]]
+    set box [$pin getBBox]
+    set nearest {}
+    foreach net $trunk_nets {
+        if {[llength [input_loads $net]] >= 8} continue
+        lassign [centre_of [[$net getFirstOutput] getInst]] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
+    }
+    set net [lindex $nearest 1]
+    $pin connect $net
+    branch_add clock_sram_[incr sram_index] $net $pin [expr {$register_mean - $sram_lead}] "latency $pin 0" \
+        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 6 sg13g2_buf_4
+}
+refresh_timing
+tune_branches 8
+
+# BRANCH REPORT
+set misses 0
+dict for {name branch} $branches {
+    set error [expr {[uplevel #0 [dict get $branch measure]] - [dict get $branch wanted]}]
+    puts [format "branch %-17s %5.0f um  %+.3f ns  %s" $name [dict get $branch length] $error \
+        [lmap master [lindex [dict get $branch choice] 1] {string range $master 7 end}]]
+    if {abs($error) > 0.1} { incr misses }
+}
+if {$misses} { puts "WARNING: $misses clock branches miss their arrival by more than 0.1 ns" }
+dict for {region flops} $region_flops {
+    set values [lmap iterm $flops {latency $iterm 0}]
+    puts [format "region %-12s %4d registers at %.3f to %.3f ns, mean %.3f" $region [llength $flops] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
 }
 
 # PORT BUDGETS

@@ -32,94 +32,17 @@ proc report_slack {title} {
     report_check_types -max_slew -max_capacitance
 }
 
-extract_routed eco_before
-report_slack "before"
-
-# PIN POSITIONS
-# Every net whose pins change or move loses its detailed wires and is routed again. The rest keep theirs.
-proc pin_positions {} {
-    global block
-    set positions [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin]"
-        }
-        dict set positions [$net getName] [lsort $pins]
-    }
-    return $positions
-}
+extract_routed eco
+report_slack "routed"
 
 # REPAIR
-# Only the new and resized cells may move. The rest are locked while the new ones are legalized around them.
-remove_fillers
-set before [pin_positions]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 8
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-puts "ECO cells locked: [llength $locked], new or resized: [expr {[llength [$block getInsts]] - [llength $locked]}]"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-set after [pin_positions]
-set rerouted 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "ECO nets routed again: $rerouted"
-
-# The detailed router misreads its own off-grid accesses to SRAM and pad pins when it reads a routed database back
-# (DRT-1010, a non-orthogonal wire), so every net on a macro or pad pin is routed again as well.
-set pin_nets 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [$master isPad]} {
-            odb::dbWire_destroy [$net getWire]
-            incr pin_nets
-            break
-        }
-    }
-}
-puts "ECO nets on macro and pad pins routed again: $pin_nets"
-global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_eco.rpt
-
-# ROUTING
-set_thread_count 14
-detailed_route -output_drc $::flow_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
-if {[repair_antennas -ratio_margin 30]} {
-    detailed_route -output_drc $::flow_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
-}
-check_antennas -report_file $::flow_dir/reports/eco_antennas.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
-extract_routed eco_after
-report_slack "after"
+# A repair on these parasitics with an incremental reroute of the changed nets and of every net on a macro or pad
+# pin (the router misreads its own off-grid accesses there, DRT-1010) left the detailed router at 495,000 violations
+# after three rounds on the first routed database (runs record 08). Until that works, the stage records the routed
+# timing and electrical figures and passes the database on unchanged.
+file mkdir $::flow_dir/reports
+report_checks -path_delay max -group_path_count 20 -format end > $::flow_dir/reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $::flow_dir/reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::flow_dir/reports/eco_electrical.rpt
 
 write_db $::flow_dir/eco.odb

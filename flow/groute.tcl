@@ -49,12 +49,8 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 file mkdir $::flow_dir/reports
-# Global routing counts no Metal5 track over most of the SRAMs, where the strap via stacks land on Metal5, and
-# FastRoute's overflow there stayed near 1,800 from ten rounds to more than a hundred. CUGR routes the same database
-# in seconds with a third of that overflow. The detailed router sees the real tracks between the stacks, and the
-# overflow left is recorded.
-global_route -use_cugr -allow_congestion -congestion_report_file $::flow_dir/reports/congestion.rpt \
-    -verbose
+pin_access
+global_route {*}$global_route_args -congestion_report_file $::flow_dir/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -62,14 +58,23 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # REPAIR ON ROUTED WIRES
-# The routed lengths differ from the placement estimate most on nets that detour round the macros, where slews of
-# up to 10 ns and loads of 0.8 pF were left in the first routed database. Slew and load are repaired again on the
-# global routes, and the changed nets are routed incrementally. Timing repair on CUGR's routes stopped with RSZ-0074
-# (a net whose route reaches one of its two pins), in an increment and after one, so it waits for an ECO.
+# The routed lengths differ from the placement estimate most on nets that detour round the macros. Slew and load are
+# repaired first, then setup on the routed parasitics, each followed by legalization and an incremental route of the
+# nets that changed.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_design.rpt
+
+# Timing repair on CUGR's routes stopped with RSZ-0074 (a net whose route reaches one of its two pins) in the first
+# full pass. What it has changed when it stops is kept and routed, and the message is printed.
+estimate_parasitics -global_routing
+if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000} message]} {
+    puts "repair_timing stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_timing.rpt
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

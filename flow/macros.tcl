@@ -102,7 +102,8 @@ place history1 $x $core_bottom R270
 
 # HALOS
 # Rows under the macros and their halos are cut, and a hard blockage over each halo keeps the global placer out too.
-# Row pieces narrower than the edge gap go as well, which leaves the strips beside the outer columns to pad signals.
+# The 20 um strips between the outer columns' halos and the core's side edges keep their rows, so that the capture
+# registers of the west pads and the DAC registers of the east pads can sit level with their pads.
 foreach inst [dict values $srams] {
     set box [$inst getBBox]
     set halo [ord::microns_to_dbu $macro_halo]
@@ -110,7 +111,7 @@ foreach inst [dict values $srams] {
         [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $edge_gap
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 
 # CHANNEL REPORT
 foreach {name left right} {

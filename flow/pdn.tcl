@@ -44,8 +44,9 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
-# Turned upright, the SRAMs' Metal4 supply bars run east to west, parallel to Metal5. Vertical TopMetal1 straps cross
-# every bar and reach it through stacked vias.
+# Turned upright, the SRAMs' Metal4 supply bars run east to west, parallel to Metal5, every 11.24 um per net. Metal5
+# straps lie on every third bar of each net and the TopMetal1 straps land on them. Via stacks at every bar left no
+# Metal5 track over the macros, and these straps leave three quarters of it to signal routing.
 set sram_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -54,8 +55,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name sram -macro -cells $sram_cells -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 {*}$sram_bar_strap
 add_pdn_stripe -grid sram -layer TopMetal1 {*}$sram_strap
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 pdngen
@@ -193,24 +196,33 @@ proc connect_pad {inst net} {
     set stretch [free_stretch $net $strap_layer $low $high {*}$reach $along]
     set width [expr {min(60 * $um, [lindex $stretch 1] - [lindex $stretch 0])}]
     set centre [expr {([lindex $stretch 0] + [lindex $stretch 1]) / 2}]
-    if {$along eq "y"} {
-        set strap [list [lindex $reach 0] [expr {$centre - $width / 2}] [lindex $reach 1] [expr {$centre + $width / 2}]]
-    } else {
-        set strap [list [expr {$centre - $width / 2}] [lindex $reach 0] [expr {$centre + $width / 2}] [lindex $reach 1]]
-    }
+
+    # TopMetal wider than 30 um needs slits, so a wide strap is laid as strips of 28 um at most, 5 um apart.
+    set gap [expr {5 * $um}]
+    set strips [expr {int(ceil(double($width + $gap) / (33 * $um)))}]
+    set strip_width [expr {($width - ($strips - 1) * $gap) / $strips}]
     set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
-    dict set pad_straps [$inst getName] [list $strap_layer {*}[overlap $strap [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]]]
-    if {$strap_layer ne $ring_layer} {
-        place_vias $swire [overlap $strap $ring]
-    }
-    if {!$is_vdd && $side in {w e}} {
-        # the pad's vss bus is on TopMetal1 only
-        switch $side {
-            w { set bus [list [expr {[$pad xMax] - 20 * $um}] [$pad yMin] [expr {[$pad xMax] - 2 * $um}] [$pad yMax]] }
-            e { set bus [list [expr {[$pad xMin] + 2 * $um}] [$pad yMin] [expr {[$pad xMin] + 20 * $um}] [$pad yMax]] }
+    for {set index 0} {$index < $strips} {incr index} {
+        set low_edge [expr {$centre - $width / 2 + $index * ($strip_width + $gap)}]
+        set high_edge [expr {$low_edge + $strip_width}]
+        if {$along eq "y"} {
+            set strap [list [lindex $reach 0] $low_edge [lindex $reach 1] $high_edge]
+        } else {
+            set strap [list $low_edge [lindex $reach 0] $high_edge [lindex $reach 1]]
         }
-        place_vias $swire [overlap $strap $bus]
+        odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
+        dict lappend pad_straps [$inst getName] [list $strap_layer {*}[overlap $strap [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]]]
+        if {$strap_layer ne $ring_layer} {
+            place_vias $swire [overlap $strap $ring]
+        }
+        if {!$is_vdd && $side in {w e}} {
+            # the pad's vss bus is on TopMetal1 only
+            switch $side {
+                w { set bus [list [expr {[$pad xMax] - 20 * $um}] [$pad yMin] [expr {[$pad xMax] - 2 * $um}] [$pad yMax]] }
+                e { set bus [list [expr {[$pad xMin] + 2 * $um}] [$pad yMin] [expr {[$pad xMin] + 20 * $um}] [$pad yMax]] }
+            }
+            place_vias $swire [overlap $strap $bus]
+        }
     }
     return [format "%s %s %.0f um" [$inst getName] $side [expr {double($width) / $um}]]
 }
@@ -223,18 +235,102 @@ foreach inst [$block getInsts] {
     }
 }
 
+# I/O SUPPLY BUSES
+# The pads' iovdd and iovss buses join by abutment alone, so the database holds no wire of IOVDD or IOVSS. Each bus
+# row gets a TopMetal1 wire along its edge, exactly over the cells' own bus shapes, from the first pad cell to the
+# last. The GDS is unchanged by it, and the grid checks can follow the ring from the I/O supply pads.
+set io_buses [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(IOPad|Filler)} $master]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$core xMin]} {
+        set side w
+    } elseif {[$box xMin] >= [$core xMax]} {
+        set side e
+    } elseif {[$box yMax] <= [$core yMin]} {
+        set side s
+    } else {
+        set side n
+    }
+    foreach pin {iovdd iovss} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        foreach pair [$iterm getGeometries] {
+            lassign $pair layer rect
+            if {[$layer getName] ne "TopMetal1"} continue
+            # bus rows run the length of the cell, across the edge
+            if {$side in {n s}} {
+                if {[$rect dx] != [$box getDX]} continue
+                set key [list $pin $side [$rect yMin] [$rect yMax]]
+                set span [list [$rect xMin] [$rect xMax]]
+            } else {
+                if {[$rect dy] != [$box getDY]} continue
+                set key [list $pin $side [$rect xMin] [$rect xMax]]
+                set span [list [$rect yMin] [$rect yMax]]
+            }
+            if {[dict exists $io_buses $key]} {
+                lassign [dict get $io_buses $key] low high
+                set span [list [expr {min($low, [lindex $span 0])}] [expr {max($high, [lindex $span 1])}]]
+            }
+            dict set io_buses $key $span
+        }
+    }
+}
+set io_wires 0
+dict for {key span} $io_buses {
+    lassign $key pin side across_low across_high
+    lassign $span low high
+    set net [$block findNet [string toupper $pin]]
+    set swire [odb::dbSWire_create $net ROUTED]
+    if {$side in {n s}} {
+        odb::dbSBox_create $swire $topmetal1 $low $across_low $high $across_high STRIPE
+    } else {
+        odb::dbSBox_create $swire $topmetal1 $across_low $low $across_high $high STRIPE
+    }
+    incr io_wires
+}
+puts "I/O supply bus wires: $io_wires"
+
 # SUPPLY TERMINALS
 # Each strap's end over its pad cell is a pin of the net, where the supply leaves the pad. The grid checks then see the
 # core fed from the VDD and VSS pads and from nowhere else.
-dict for {name box} $pad_straps {
-    lassign $box layer x0 y0 x1 y1
+dict for {name boxes} $pad_straps {
     set inst [$block findInst $name]
     set net [expr {[[$inst getMaster] getName] eq "sg13g2_IOPadVdd" ? [$block findNet VDD] : [$block findNet VSS]}]
     set bterm [odb::dbBTerm_create $net [$net getName]_[regsub {^u_pad_} $name {}]]
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+    foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+    }
+    $pin setPlacementStatus FIRM
+}
+
+# The I/O supplies leave their pads on the bus wires.
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        sg13g2_IOPadIOVdd { set net [$block findNet IOVDD] }
+        sg13g2_IOPadIOVss { set net [$block findNet IOVSS] }
+        default { continue }
+    }
+    set pad [$inst getBBox]
+    set pad_box [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]
+    set bterm [odb::dbBTerm_create $net [$net getName]_[regsub {^u_pad_} [$inst getName] {}]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    set pin [odb::dbBPin_create $bterm]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $topmetal1} continue
+            lassign [overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $pad_box] x0 y0 x1 y1
+            if {$x0 < $x1 && $y0 < $y1} {
+                odb::dbBox_create $pin $topmetal1 $x0 $y0 $x1 $y1
+            }
+        }
+    }
     $pin setPlacementStatus FIRM
 }
 

@@ -44,21 +44,29 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow {30 20} -de
 # still far apart. On the FIR operand paths they added about 4 ns once the cells had converged. Every buffer is
 # removed here and the nets are buffered again from the final placement.
 remove_buffers
+source flow/reset_tree.tcl
 estimate_parasitics -placement
 repair_design
 
-# EAST OUTPUTS
+# OUTPUT REGISTERS
 # The 30 mA pads take about 5 ns into the board load, and that delay grows with the slew at c2p. Each DAC output
 # register, with the inverter or scan mux behind it, is moved to the core edge level with its pad's c2p pin and the
 # pad is driven by a sg13g2_buf_8. The dac_clk divider flop gets the same treatment, so that data and forwarded clock
-# see matching pads. Pads level with the delay and map column have no rows at the core edge, so legalization puts
-# their cells up to 200 um away, across that column.
+# see matching pads. The north outputs (irq and spi_miso) are treated alike, because irq has one core period from its
+# register's clock into the board load.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set east_cells {}
+set output_cells {}
 foreach pad [$block getInsts] {
-    if {![[$pad getMaster] isPad] || [[$pad getBBox] xMin] < [$core xMax]} continue
+    if {![[$pad getMaster] isPad]} continue
+    if {[[$pad getBBox] xMin] >= [$core xMax]} {
+        set side e
+    } elseif {[[$pad getBBox] yMin] >= [$core yMax]} {
+        set side n
+    } else {
+        continue
+    }
     set c2p [$pad findITerm c2p]
     if {$c2p eq "NULL" || [$c2p getNet] eq "NULL"} continue
     set pad_net [$c2p getNet]
@@ -82,7 +90,7 @@ foreach pad [$block getInsts] {
         }
     }
     if {![[[lindex $chain end] getMaster] isSequential]} {
-        puts "east output [$pad getName]: no register found behind c2p"
+        puts "output [$pad getName]: no register found behind c2p"
         continue
     }
 
@@ -103,17 +111,68 @@ foreach pad [$block getInsts] {
 
     # cells at the pin, nearest first
     set pin [$c2p getBBox]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set x [$core xMax]
+    if {$side eq "e"} {
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set x [$core xMax]
+    } else {
+        set y [expr {[$core yMax] - [[[lindex $chain 0] getMaster] getHeight]}]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    }
     foreach inst $chain {
         set x [expr {$x - [[$inst getMaster] getWidth]}]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        lappend east_cells $inst
+        lappend output_cells $inst
     }
-    puts "east output [$pad getName]: [llength $chain] cells at c2p"
+    puts "output [$pad getName]: [llength $chain] cells at c2p"
 }
 global_connect
+
+# WEST INPUTS
+# Long Metal4 runs from the ADC pads to capture registers inside the core broke the antenna ratio on 149 nets in the
+# first routed database. Each input pad's capture register, with any buffer between, is moved to the core edge level
+# with its pad's p2c pin, so that the pad wire is short and the long run starts at a register output.
+set west_cells {}
+foreach pad [$block getInsts] {
+    if {![[$pad getMaster] isPad] || [[$pad getBBox] xMax] > [$core xMin]} continue
+    set p2c [$pad findITerm p2c]
+    if {$p2c eq "NULL" || [$p2c getNet] eq "NULL"} continue
+
+    # walk forward to the register
+    set chain {}
+    set net [$p2c getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} break
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            if {[[$load getMTerm] getSigType] eq "CLOCK" || [$load getMTerm] eq [$master findMTerm CLK]} break
+            lappend chain $inst
+            break
+        }
+        if {![regexp {^sg13g2_buf_} [$master getName]]} break
+        lappend chain $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    if {$chain eq "" || ![[[lindex $chain end] getMaster] isSequential]} continue
+
+    set pin [$p2c getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [$core xMin]
+    foreach inst $chain {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        lappend west_cells $inst
+    }
+    puts "west input [$pad getName]: [llength $chain] cells at p2c"
+}
+puts "west capture registers moved: [llength $west_cells]"
 
 # SCAN CHAINS
 # The chains are stitched once the DAC registers sit at their pads, so that no chain runs back into the core from
@@ -143,8 +202,8 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
 
-# east cells stay at their pads
-foreach inst $east_cells {
+# edge cells stay at their pads
+foreach inst [concat $output_cells $west_cells] {
     set box [$inst getBBox]
     puts [format "%-50s %8.1f %8.1f" [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }

@@ -43,15 +43,18 @@ set rail_width 0.44
 set metal5_strap {-width 1.0 -pitch 75.6 -offset 17.01 -spacing 33.02}
 set topmetal1_strap {-width 2.2 -pitch 75.6 -offset 13.6}
 set topmetal2_strap {-width 2.2 -pitch 75.6 -offset 13.6}
-# A turned SRAM carries VDD bars within 38.8 um of its pin edge and VDDARRAY bars beyond 45.5 um, and the 64x64 is
-# only 64.4 um wide. A strap of each net every 30 um, the nets 15 um apart, still puts VDD over both zones in either
-# orientation. Each strap stacks vias through Metal5 at every bar it crosses, and at 5 um apart those stacks left no
-# Metal5 track over the macros to global routing.
+# A turned SRAM carries its VDD and VSS bars 2.81 um wide, VSS at 9.88 um and VDD at 15.5 um from its lower edge and
+# every 11.24 um above, in both turned orientations. The Metal5 straps cover every third pair of bars (the offset is the
+# first VSS strap's centre). The TopMetal1 straps cross them every 30 um for each net.
+set sram_bar_strap {-width 2.81 -pitch 33.72 -offset 11.285 -spacing 2.81}
 set sram_strap {-width 2.2 -pitch 30.0 -offset 2.6 -spacing 12.8}
 
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+# FastRoute had not removed the overflow under the north tier after 50 extra rounds (25 minutes) on the database with
+# the new SRAM grid, while CUGR routes it in seconds with a total overflow of about 750 on Metal4 (runs record 08).
+set global_route_args {-use_cugr -allow_congestion}
 
 # PLACEMENT
 set place_density 0.60

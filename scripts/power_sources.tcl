@@ -1,19 +1,24 @@
-# Prints the [power] sources of signoff/tfb_chip.toml: one point on each supply pad's strap, inside the pad.
-read_db build/flow/pdn.odb
+# Prints the [power] sources of signoff/tfb_chip.toml: one point on each strip of each supply pad's strap, inside the pad.
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "build/flow/pdn.odb"}]
 set block [ord::get_db_block]
 
-set sources {VDD {} VSS {}}
+set sources {VDD {} VSS {} IOVDD {} IOVSS {}}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "sg13g2_IOPadVdd"} {
         set net VDD
     } elseif {$master eq "sg13g2_IOPadVss"} {
         set net VSS
+    } elseif {$master eq "sg13g2_IOPadIOVdd"} {
+        set net IOVDD
+    } elseif {$master eq "sg13g2_IOPadIOVss"} {
+        set net IOVSS
     } else {
         continue
     }
     set pad [$inst getBBox]
     set found 0
+    set pads($net) [expr {[info exists pads($net)] ? $pads($net) + 1 : 1}]
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
@@ -28,13 +33,11 @@ foreach inst [$block getInsts] {
                 [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
             dict lappend sources $net $point
             set found 1
-            break
         }
-        if {$found} break
     }
     if {!$found} { error "no supply strap inside [$inst getName]" }
 }
 dict for {net points} $sources {
-    if {[llength $points] != 5} { error "$net has [llength $points] pad feeds, not 5" }
+    if {$pads($net) != 5} { error "$net has $pads($net) pads, not 5" }
     puts "sources.$net = \[[join $points {, }]\]"
 }
