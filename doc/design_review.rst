@@ -201,3 +201,162 @@ Second review
        ``spi_cs_n`` high.
      - bench ``resets``
      - closed: passes on RTL
+
+Clock trunk and SRAM supply
+---------------------------
+
+The clock trunk with its region and gate taps, the SRAM clock lead, the SRAM
+Metal5 straps and the pad strap strips were reviewed before the closure run
+was routed. The figures below are our arithmetic from the kit's SRAM and cell
+Liberty at 0.1 ns slews and from the technology LEF, unless a run is named.
+Trunk stage arrivals are taken as about 0.2 ns a stage at the slow corner, so
+the clock path that launch and capture do not share is 1.3 ns (south tier) to
+2.3 ns (north tier) on each side. Cell delays fall by 1.88 to 1.98 (buffers)
+and 2.13 to 2.19 (delay cells) from the slow to the fast corner, and wire
+delays only by the RC corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - C1
+     - The 5% derate on the unshared clock costs 0.22 ns of hold at a
+       north-tier SRAM input, which nearly cancels the 0.25 ns lead. The slow
+       fix is then 0.54 ns on address and 0.69 to 0.75 ns on data pins. Sized
+       at slow, it shrinks to 0.25 ns at the fast corner, where an address
+       pin with a 0.09 ns lead needs 0.26 ns, so the fast corner binds there.
+     - moderate
+     - Hold is repaired at slow and fast with a 0.05 ns margin, so the plan
+       stands. The typical corner is not repaired, and our arithmetic leaves
+       it 0.03 ns on address pins.
+     - sign-off's slack (hold at every corner)
+     - open: judged on runs record 08
+   * - C2
+     - The larger SRAM input fix could push hold buffers past 8% of the cell
+       area.
+     - minor
+     - At most 946 SRAM inputs (432 data, 432 mask, 58 address, 24 control)
+       with two ``sg13g2_dlygate4sd3_1`` each add 30,900 um2, 4.3% of
+       720,000 um2. With the rest of the repair (1.54% in runs record 07)
+       that is 5.8%.
+     - ``check_hold_buffers.tcl``
+     - closed: 5.8% at most against 8%
+   * - C3
+     - Fast-corner hold from SRAM outputs is named as the main risk.
+     - minor
+     - The fast clock-to-output is 1.80 to 2.01 ns. Less 5%, the largest fast
+       lead and the derate on the unshared clock (0.19 and 0.12 ns), about
+       1.3 ns of hold slack remains at every SRAM output.
+     - sign-off's slack (fast hold)
+     - closed: about 1.3 ns of slack
+   * - C4
+     - Register and gate taps hang from the trunk, so the derate costs 0.13
+       to 0.23 ns of setup on every path (up to 3.2% of 7.2727 ns), and 0.26
+       ns more on the SRAMs' 5.22 ns access. No budget holds this.
+     - moderate
+     - Accepted. One tap for gates and registers would share one more
+       ``sg13g2_buf_16`` and save about 0.015 ns. The SRAM read slack should
+       be stated with the derate.
+     - sign-off's slack (slow setup)
+     - open: judged on runs record 08
+   * - C5
+     - Chains balanced at slow do not stay balanced at fast. The north tier
+       has 0.8 ns of pad chain where the middle band has four trunk stages
+       (0.64 ns of cells, 0.16 ns of wire), and it arrives about 0.08 ns
+       earlier at fast.
+     - minor
+     - Fast skew comes to 0.36 to 0.43 ns with routing, against 0.60 ns at
+       slow, so the slow corner still binds.
+     - ``check_clocks.tcl`` at slow and fast
+     - open: judged on runs record 08
+   * - C6
+     - The kit's SRAM Liberty has no internal clock path, so skew is taken at
+       ``A_CLK``. Its windows sample address and data 0.73 to 0.99 ns after
+       ``A_CLK`` at slow (0.23 to 0.37 ns at fast), and ``A_MEN`` and
+       ``A_WEN`` at the edge. The specification does not say how each
+       macro's own clock timing enters the skew.
+     - moderate
+     - The specification should state that skew is read at ``A_CLK`` and
+       that the macros' own timing is carried by their setup, hold and
+       clock-to-output arcs in the slack check.
+     - ``check_clocks.tcl``, sign-off's clocks and slack
+     - open: judged on runs record 08
+   * - C7
+     - Insertion is counted from ``p2c``, while the limit runs from the pad,
+       which adds 0.29 ns (runs record 06) to 0.39 ns (clock report of runs
+       record 07) at slow.
+     - minor
+     - A 2.72 ns target, 0.15 ns above it and 0.15 ns of routing give 3.31 to
+       3.41 ns from the pad, within 3.5 ns.
+     - ``check_clocks.tcl`` (pad delay given beside the insertion)
+     - open: judged on runs record 08
+   * - C8
+     - The skew budget allows 0.05 ns for an SRAM chain's miss, but the
+       branch tuning keeps misses up to 0.1 ns without a warning.
+     - minor
+     - A chain over 0.05 ns spends the routing share, and the routed miss is
+       measured at both corners.
+     - ``check_clocks.tcl``
+     - open: judged on runs record 08
+   * - C9
+     - A trunk stage drives up to 0.28 pF and draws 60 uA at 137.5 MHz. Up
+       to four ``sg13g2_buf_16`` (a stage, taps, a tree root) may share one
+       75.6 um Metal1 rail segment, 0.24 mA against 0.44 mA.
+     - minor
+     - Within the limit even when fed from one side. The 12.9 mW of clock
+       power (runs record 07) is 10.8 mA spread over the core.
+     - ``check_dc_current.py``
+     - open: judged on runs record 08
+   * - C10
+     - The trunk nets carry no DC current. Their charging current (25 to 46
+       uA) is under 11% of a minimum Metal2 to Metal5 wire (0.42 mA), but
+       the LEF has no RMS or peak limit for their 2 to 3 mA edges.
+     - minor
+     - No change. A wider routing rule on the trunk is the remedy if RMS
+       limits are wanted.
+     - sign-off's electrical (slew and load only)
+     - closed for DC by arithmetic, RMS unchecked
+   * - C11
+     - The SRAM Metal5 straps must carry each macro's current.
+     - minor
+     - A macro read every cycle at the fast corner draws at most 9.3 mA
+       (256x64) and 2.6 mA (256x16), 0.41 and 0.37 mA a strap over 23 and 7
+       pairs, against 5.62 mA. The Via4 arrays hold hundreds of cuts, and
+       28 to 92 TopMetal1 crossings of about six TopVia1 cuts share the
+       current.
+     - ``check_dc_current.py``
+     - closed: 0.07 of the limit
+   * - C12
+     - The pad strap strips (16.5 to 27.5 um) must carry the core current.
+     - minor
+     - A TopMetal2 strip carries at least 264 mA. The core draws 32 mA, 6.4
+       mA a pad on average, so the whole current in one strip is 12% of its
+       limit. Where a strap meets the ring over the grid's own array, its
+       five TopVia2 cuts carry 50 mA.
+     - ``check_dc_current.py``, sign-off's ir
+     - closed: 0.12 of the limit at most
+   * - C13
+     - ``check_dc_current.py`` reads the cut limits as mA per cut. LEF's own
+       unit for a cut layer is mA per um2, which allows a Via1 to Via4 cut
+       0.014 mA and a TopVia2 cut 8.1 mA.
+     - moderate
+     - The SRAM and pad straps pass either way (a 600-cut Via4 array carries
+       8.7 mA, five TopVia2 cuts 40 mA). A rail stack of five Via1 cuts
+       (0.07 mA) would not carry the cluster of C9 under the strict reading,
+       so the specification should name the reading and its source.
+     - ``check_dc_current.py``
+     - open: judged on runs record 08
+   * - C14
+     - Two of every three SRAM bar pairs reach a strap only through the
+       macro's internal grid, which neither the drop analysis nor the current
+       check sees.
+     - minor
+     - No change. The abstract declares every bar of a net one pin.
+     - sign-off's ir and grid, up to the strapped bars
+     - open: inside the macro unchecked

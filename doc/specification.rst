@@ -575,7 +575,9 @@ room, and it missed setup by 1.6 ns after the clock tree.
        one, and the FIR multipliers at the channels' north ends
 
 The north tier holds 3 x 64.4 + 118.8 = 312 um of macro width and the south
-tier 3 x 118.8 = 356 um. Signals route on Metal2 to Metal5.
+tier 3 x 118.8 = 356 um. Signals route on Metal2 to Metal5, within the Metal1 to
+Metal5 that the requirements allow, because Metal1 carries the cell rails and
+pins.
 
 Clock tree
 ----------
@@ -638,8 +640,10 @@ The target is the later of the slowest region's mean and the earliest arrival
 at which every gate's registers can be reached with one buffer ahead of the
 gate. The FIR operand gate sets it at 2.72 ns from the pad's ``p2c`` pin at
 the slow corner, because its clock reaches it at 1.68 ns and its registers lie
-0.95 ns further on. Insertion therefore stays near 2.8 ns, within the 3.5 ns
-limit. The chains are chosen from measured slow-corner arrivals and kept when
+0.95 ns further on. Insertion from ``p2c`` therefore stays near 2.8 ns. The
+limit of 3.5 ns counts from the pad, so the pad's own delay (0.39 ns rising and
+1.16 ns falling at the slow corner in runs record 07) is added, for each sink
+with the edge that clocks it. The chains are chosen from measured slow-corner arrivals and kept when
 they land within 25 ps. Larger misses are rebuilt, and smaller ones change one
 cell in place, because a rebuilt chain can be legalized up to 170 um away in
 the crowded channels.
@@ -702,9 +706,10 @@ SRAM supply
 ~~~~~~~~~~~
 
 A turned SRAM has its Metal4 supply bars running east to west, parallel to the
-Metal5 straps. The bars are 2.81 um wide and repeat every 11.24 um, with VSS at
-9.88 um and VDD (with ``VDDARRAY`` on the same line) at 15.5 um from the macro's
-lower edge in either turned orientation. The macros block Metal1 to Metal4, so
+Metal5 straps. The bars are 2.81 um wide and repeat every 11.24 um, with VDD
+(and ``VDDARRAY`` on the same line) at 4.26 um and VSS at 9.88 um from the
+macro's lower edge in either turned orientation. The straps start on the first
+VSS bar and the VDD bar above it. The macros block Metal1 to Metal4, so
 Metal5 is the only signal layer over them.
 
 In the first full pass, TopMetal1 straps crossed every bar and dropped a via

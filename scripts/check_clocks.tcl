@@ -169,7 +169,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     }
 }
 puts "corner $corner (cells $stdcell_corner, SRAMs $sram_corner), parasitics $parasitics, derates removed"
-puts [format "limits: skew %.3f ns, insertion %.3f ns from the pad's p2c pin" $skew_limit $insertion_limit]
+puts [format "limits: skew %.3f ns, insertion %.3f ns from the clock pad's pad pin" $skew_limit $insertion_limit]
 
 # SINKS
 proc active_transition {pin} {
@@ -230,7 +230,10 @@ foreach domain $domains {
         [get_property $pad_arc delay_max_rise] [get_property $pad_arc delay_max_fall]]
 
     # Arrivals from p2c
+    # Skew is taken from p2c, since a falling-edge sink sees the pad's fall delay and a rising one its rise delay.
+    # Insertion is counted from the pad, with the pad's own delay for the sink's edge.
     set latencies {}
+    set insertions {}
     set flop_latencies {}
     set sram_latencies {}
     set problems {}
@@ -238,6 +241,7 @@ foreach domain $domains {
     set seen [dict create]
     foreach clock_edge {rise fall} {
         set origin [get_property $core_pin arrival_max_$clock_edge]
+        set pad_delay [expr {$origin - [get_property $pad_pin arrival_max_$clock_edge]}]
         foreach pin [all_registers -${clock_edge}_clock $clock -clock_pins -edge_triggered] {
             set name [get_full_name $pin]
             if {[dict exists $seen $name]} {
@@ -274,6 +278,7 @@ foreach domain $domains {
                 dict incr counts falling
             }
             lappend latencies [list $latency $name]
+            lappend insertions [list [expr {$latency + $pad_delay}] $name]
         }
     }
 
@@ -296,7 +301,8 @@ foreach domain $domains {
     lassign [lindex $latencies end] latest latest_name
     set mean [average [lmap item $latencies {lindex $item 0}]]
     set skew [expr {$latest - $earliest}]
-    set ok [expr {[llength $problems] == 0 && $skew <= $skew_limit && $latest <= $insertion_limit}]
+    lassign [lindex [lsort -real -index 0 $insertions] end] insertion insertion_name
+    set ok [expr {[llength $problems] == 0 && $skew <= $skew_limit && $insertion <= $insertion_limit}]
     puts [format "%-8s sinks %d (%d flops, %d SRAMs, %d on the falling edge)" $domain [llength $latencies] \
         [dict get $counts flop] [dict get $counts sram] [dict get $counts falling]]
     puts [format "%-8s arrival from p2c min %.3f mean %.3f max %.3f ns" $domain $earliest $mean $latest]
@@ -314,7 +320,8 @@ foreach domain $domains {
                 [expr {$latency - $flop_mean}] $flop_mean $internal $name]
         }
     }
-    puts [format "%-8s skew %.3f ns, insertion %.3f ns  %s" $domain $skew $latest [expr {$ok ? "PASS" : "FAIL"}]]
+    puts [format "%-8s insertion from the pad %.3f ns at %s" $domain $insertion $insertion_name]
+    puts [format "%-8s skew %.3f ns, insertion %.3f ns  %s" $domain $skew $insertion [expr {$ok ? "PASS" : "FAIL"}]]
     if {!$ok} {
         incr failures
     }
