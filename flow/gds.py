@@ -305,6 +305,8 @@ def check_seal_ring(layout, top, seal, die):
 # Front-end fill stays clear of every placed cell and of the standard cell rows, which filler cells take in the
 # routed chip. Metal fill keeps clear of the pad ring and the bond pads on every layer, and of the SRAMs on the
 # layers they use. Each polygon of a fill region gets its own pattern origin to place more units in narrow gaps.
+# Units of two polygons can then meet at any distance, so every unit is placed with a footprint of half its gap
+# on each side, and footprints never overlap. Keep-outs are sized by the space a layer needs less that half gap.
 def add_fill(layout, top, seal, design, sites):
     dbu = layout.dbu
 
@@ -344,16 +346,19 @@ def add_fill(layout, top, seal, design, sites):
 
     fill = layout.create_cell("tfb_fill")
     top.insert(pya.CellInstArray(fill.cell_index(), pya.Trans()))
-    counts = {}
+    counts = collections.Counter()
+    covered = collections.Counter()
 
-    def place(name, shapes, region, pitch):
+    def place(name, shapes, region, footprint):
         unit = layout.create_cell(f"tfb_fill_{name.lower()}")
         for (layer, datatype), box in shapes:
             unit.shapes(layout.layer(layer, datatype)).insert(pya.DBox(*box))
-        fill.fill_region(region, unit.cell_index(), unit.bbox(), pya.Vector(um(pitch[0]), 0),
-                         pya.Vector(0, um(pitch[1])), None, None, pya.Vector(), None)
-        counts[name] = sum(instance.cell_inst.size() for instance in fill.each_inst()
-                           if instance.cell_index == unit.cell_index())
+        footprint = pya.DBox(0.0, 0.0, *footprint).to_itype(dbu)
+        fill.fill_region(region, unit.cell_index(), footprint, pya.Vector(footprint.width(), 0),
+                         pya.Vector(0, footprint.height()), None, None, pya.Vector(), None)
+        placed = sum(parent.inst().size() for parent in unit.each_parent_inst())
+        counts[name] += placed
+        covered[name] += placed * pya.DBox(*shapes[0][1]).area()
 
     seal_hole = pya.Region(seal.begin_shapes_rec(layout.layer(39, 0))).merged().holes()
     area = seal_hole.sized(-um(10.0))
@@ -363,29 +368,68 @@ def add_fill(layout, top, seal, design, sites):
     # The open ground outside the core and the pad ring is too little for the kit's pattern of Activ squares crossed
     # by GatPoly bars to reach the global Activ and GatPoly minimums. Each unit is a 4.5 um Activ square under a
     # 4.9 um GatPoly square instead, 0.2 um past the Activ on every side (GFil.j) and 0.9 um from the next unit.
-    keepout = (boxes["ring"] + boxes["sram"] + boxes["core"] + rows).sized(um(1.5))
-    keepout += (flat([(1, 23), (5, 23)]) + trans).sized(um(1.1))
-    place("Activ", [((1, 22), (0.2, 0.2, 4.7, 4.7)), ((5, 22), (0.0, 0.0, 4.9, 4.9))], area - keepout, (5.8, 5.8))
+    keepout = (boxes["ring"] + boxes["sram"] + boxes["core"] + rows).sized(um(1.5 - 0.45))
+    keepout += (flat([(1, 23), (5, 23)]) + trans).sized(um(1.1 - 0.45))
+    place("Activ", [((1, 22), (0.65, 0.65, 5.15, 5.15)), ((5, 22), (0.45, 0.45, 5.35, 5.35))], area - keepout,
+          (5.8, 5.8))
 
-    # name, layer, fill size (um), pitch (um), space to drawn metal (um), cells kept clear
+    # name, layer, unit as width, height and gap to the next unit (um), space to drawn metal (um), cells kept clear
     metal_fill = [
-        ("Metal1", 8, (4.2, 4.2), (5.0, 5.0), 1.0, ("ring", "sram")),
-        ("Metal2", 10, (4.2, 4.2), (5.0, 5.0), 1.0, ("ring", "sram")),
-        ("Metal3", 30, (3.5, 3.5), (5.0, 5.0), 1.0, ("ring", "sram")),
-        ("Metal4", 50, (3.5, 3.5), (5.0, 5.0), 1.0, ("ring", "sram")),
-        ("Metal5", 67, (3.5, 3.5), (5.0, 5.0), 1.0, ("ring",)),
-        ("TopMetal1", 126, (5.0, 10.0), (8.1, 13.1), 3.1, ("ring",)),
-        ("TopMetal2", 134, (10.0, 5.0), (13.1, 8.1), 3.1, ("ring",)),
+        ("Metal1", 8, (4.2, 4.2, 0.8), 1.0, ("ring", "sram")),
+        ("Metal2", 10, (4.2, 4.2, 0.8), 1.0, ("ring", "sram")),
+        ("Metal3", 30, (3.5, 3.5, 1.5), 1.0, ("ring", "sram")),
+        ("Metal4", 50, (3.5, 3.5, 1.5), 1.0, ("ring", "sram")),
+        ("Metal5", 67, (3.5, 3.5, 1.5), 1.0, ("ring",)),
+        ("TopMetal1", 126, (5.0, 10.0, 3.1), 3.1, ("ring",)),
+        ("TopMetal2", 134, (10.0, 5.0, 3.1), 3.1, ("ring",)),
     ]
-    for name, layer, size, pitch, space, kept_clear in metal_fill:
+    drawn = {}
+    for name, layer, (width, height, gap), space, kept_clear in metal_fill:
         skip = set().union(*(kinds[kind] for kind in kept_clear))
-        keepout = flat([(layer, 0), (layer, 2)], skip).sized(um(space))
+        datatypes = set(layout.get_info(index).datatype for index in layout.layer_indexes()
+                        if layout.get_info(index).layer == layer)
+        drawn[name] = flat([(layer, datatype) for datatype in datatypes - {22, 23, 25}], skip)
+        keepout = flat([(layer, 23)]) + no_fill
         for kind in kept_clear:
             keepout += boxes[kind].sized(um(space))
-        keepout += flat([(layer, 23), (layer, 24)]) + no_fill
         keepout += trans.sized(um(4.9 if name.startswith("Top") else 1.0))
-        place(name, [((layer, 22), (0.0, 0.0) + size)], area - keepout, pitch)
+        keepout += drawn[name].sized(um(space - gap / 2))
+        shape = (gap / 2, gap / 2, gap / 2 + width, gap / 2 + height)
+        place(name, [((layer, 22), shape)], area - keepout, (width + gap, height + gap))
+
+    # Units alone leave the routed core short of the 25% minimum per 800 um window on Metal2 to Metal5, because vias
+    # and pins stand every few microns there. These layers also take the open ground itself as fill. It is cut by a
+    # grid of 0.5 um streets into pieces of at most 3.5 um and opened to the 1 um minimum width. The pieces keep
+    # 0.5 um from drawn metal and from the units, which is the kit's 0.42 um and a margin. A piece that still breaks
+    # the width or the space rule, where two opened corners meet, is left out.
+    street, pitch, clearance, min_width = 0.5, 4.0, 0.5, 1.0
+    frame = area.bbox()
+    streets = pya.Region()
+    for step in range(frame.width() // um(pitch) + 1):
+        left = frame.left + step * um(pitch)
+        streets.insert(pya.Box(left, frame.bottom, left + um(street), frame.top))
+    for step in range(frame.height() // um(pitch) + 1):
+        bottom = frame.bottom + step * um(pitch)
+        streets.insert(pya.Box(frame.left, bottom, frame.right, bottom + um(street)))
+    for name, layer, _, space, kept_clear in metal_fill:
+        if name not in ("Metal2", "Metal3", "Metal4", "Metal5"):
+            continue
+        keepout = flat([(layer, 23)]) + no_fill + trans.sized(um(1.0))
+        for kind in kept_clear:
+            keepout += boxes[kind].sized(um(space))
+        units = pya.Region(fill.begin_shapes_rec(layout.layer(layer, 22)))
+        keepout += (drawn[name] + units).sized(um(clearance))
+        pieces = (area - keepout - streets).sized(-um(min_width / 2)).sized(um(min_width / 2))
+        broken = pieces.width_check(um(min_width)).polygons(1) + pieces.space_check(um(0.42)).polygons(1)
+        pieces = pieces.not_interacting(broken)
+        fill.shapes(layout.layer(layer, 22)).insert(pieces)
+        counts[f"{name} pieces"] += pieces.count()
+        covered[name] += pieces.area() * dbu * dbu
     print("fill units: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
+    left, bottom, right, upper = design["die"]
+    die_area = (right - left) * (upper - bottom) / design["dbu"] ** 2
+    print("fill cover of the die: " + ", ".join(f"{name} {100 * value / die_area:.1f}%"
+                                               for name, value in covered.items()))
 
 
 # SELF TEST

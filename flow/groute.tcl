@@ -82,6 +82,12 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # ANTENNAS
+# The reset trees are kept from repair until here. Antenna repair must be able to hang diodes on them.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 repair_antennas -ratio_margin 30 -iterations 5
 check_placement
 estimate_parasitics -global_routing
