@@ -104,6 +104,7 @@ def read_def(path):
                         if len(array) == 4:
                             design["vias"][last_via] += int(array[1]) * int(array[3]) - 1
                             array = []
+                            after_point = False
                         continue
                     if skip_mask:
                         skip_mask = False
@@ -116,10 +117,10 @@ def read_def(path):
                     if after_point and word == "MASK":
                         skip_mask = True
                         continue
+                    # a point may carry a stack of vias, one name after another
                     if after_point and word not in ROUTE_WORDS:
                         design["vias"][word] += 1
                         last_via = word
-                        after_point = False
                         continue
                     after_point = word == ")"
                     if word in ("(", "NEW", "+", ";"):
