@@ -27,9 +27,10 @@ mkdir -p build/checks
 signoff_dir=build/signoff/tfb_chip
 
 # SIGN-OFF
+# Every whole run writes its figures to runs/signoff.csv.
 # SIGNOFF OPEN (every miss listed in signoff/pending) counts as a pass here, and SIGNOFF PASS is the goal.
 whole_run() {
-    signoff run signoff/tfb_chip.toml --out "$signoff_dir" -j "$threads" > build/checks/signoff.log 2>&1
+    signoff run signoff/tfb_chip.toml --record --out "$signoff_dir" -j "$threads" > build/checks/signoff.log 2>&1
     local status=$?
     grep -v '^        note' build/checks/signoff.log | tail -60
     [ $status -eq 0 ] && grep -q '^SIGNOFF \(PASS\|OPEN\)' build/checks/signoff.log
