@@ -54,8 +54,9 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A net may not share its name with the instance that drives it, or the written netlist is illegal Verilog.
 proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }

@@ -88,7 +88,8 @@ foreach net [$block getNets] {
         $net setDoNotTouch 0
     }
 }
-repair_antennas -ratio_margin 30 -iterations 5
+# A margin of 30 left 76 nets over the ratio after detailed routing in runs record 08.
+repair_antennas -ratio_margin 50 -iterations 5
 check_placement
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

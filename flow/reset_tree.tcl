@@ -57,7 +57,7 @@ proc build_reset_tree {root_net} {
         set index 0
         foreach group [reset_groups $sinks] {
             set name ${base}_tree_${level}_[incr index]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             set buffer [odb::dbInst_create $block $master $name]
             lassign [reset_centre $group] x y
             $buffer setLocation $x $y
