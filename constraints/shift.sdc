@@ -25,7 +25,7 @@ set_load 10.0 [get_ports {dac_data[*] dac_clk kick_blank spi_miso irq}]
 # The tester drives every input 10 ns after the core_clk edge and strobes every output 10 ns before the next one.
 set tester_inputs [get_ports {adc_data[*] adc_ovr llrf_data[*] llrf_strobe llrf_turn spi_mosi spi_cs_n}]
 set_input_delay -clock core_clk -max 10.0 $tester_inputs
-set_input_delay -clock core_clk -min 0.0 $tester_inputs
+set_input_delay -clock core_clk -min 10.0 $tester_inputs
 set tester_outputs [get_ports {dac_data[*] dac_clk kick_blank spi_miso irq}]
 set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+set timing_corners {slow fast}
 source flow/libraries.tcl
 
 read_db $::flow_dir/cts.odb
@@ -71,6 +72,10 @@ global_route -end_incremental -congestion_report_file $::flow_dir/reports/conges
 estimate_parasitics -global_routing
 if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000} message]} {
     puts "repair_timing stopped: $message"
+}
+# The repairs after the tree left hold misses of up to 0.27 ns at SRAM data inputs at the slow corner in runs record 08.
+if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8} message]} {
+    puts "hold repair stopped: $message"
 }
 global_route -start_incremental
 detailed_placement

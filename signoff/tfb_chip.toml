@@ -44,7 +44,7 @@ load_ff = 10000
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [10.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff = 10000
 
