@@ -1,9 +1,10 @@
 Runs
 ====
 
-The RTL is frozen as it stood for run 07. The outline derived from that pass
-(die 1,768 x 3,040 um, core 1,027.7 x 2,298.2 um) is in the specification's
-floorplan section. ``runs/signoff.csv`` holds the main figures of run 07, as
+The RTL was frozen as it stood for run 07 and changed once since, for design
+review S3, before run 08. The outline derived from run 07 (die 1,768 x 3,040
+um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
+``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
 
 Each row is a run that reached the stage named. Slack is at the slow corner

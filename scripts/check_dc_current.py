@@ -266,9 +266,10 @@ def check_net(net, path, resistors, wires, resistance, layers, dbu):
             key = (layer0, round(x0 * dbu), round(y0 * dbu), layer1, round(x1 * dbu), round(y1 * dbu))
             if key not in resistors:
                 # Sign-off splits the grid at its feed points, so some of its segments are not in the model. One
-                # that carries no current (under 1 nA) needs no width. On one layer the width is then read from the narrowest
-                # special wire that holds both ends, across the segment. Anything else means the files differ.
-                if current < 1e-9:
+                # that carries under 1 uA, a fortieth of the smallest limit of the LEF, needs no width. On one layer the
+                # width is then read from the narrowest special wire that holds both ends, across the segment.
+                # Anything else means the files differ.
+                if current < 1e-6:
                     unmodelled_idle += 1
                     continue
                 box = holding_box(wires, layer0, *key[1:3], *key[4:6]) if layer0 == layer1 else None
