@@ -61,7 +61,8 @@ First review
        the ADC phase alone decides; ``ALIGN_EDGE`` keeps the synchronizer
        clear of the ADC edge.
      - bench ``latency``, ``phase``
-     - closed on RTL: 28 cycles, spread 0; netlist not run
+     - closed: 28 cycles, spread 0 on RTL; 28 on the final netlist of runs
+       record 09 (netlist latency check)
    * - 6
      - Ending an SPI frame toggles the request and the core sees a phantom
        write.
@@ -125,9 +126,10 @@ First review
      - The offset is stated per corner and one delay cell is budgeted per SRAM
        input.
      - skew and hold-buffer scripts on the first clock tree
-     - open: hold buffers 1.54% of the cell area, but ``core_clk`` skew is
-       0.918 ns at the slow corner and the SRAM taps land from 0.58 ns early
-       to 0.17 ns late (runs records 06 and 07)
+     - closed on runs record 09: each SRAM clock pin has its own chain from
+       the trunk, ``core_clk`` skew 0.445 ns slow and 0.288 ns fast on
+       sign-off's parasitics, hold buffers 0.49% of the cell area; hold still
+       misses by 0.076 ns at two SRAM data inputs (``signoff/pending``)
    * - 15
      - The die height leaves no room for the fillers that supply pads need.
      - moderate
@@ -236,7 +238,7 @@ delays only by the RC corners.
        stands. The typical corner is not repaired, and our arithmetic leaves
        it 0.03 ns on address pins.
      - sign-off's slack (hold at every corner)
-     - open: judged on runs record 08
+     - open: runs record 09 misses hold by 0.067 ns at slow, 0.059 ns at typical and 0.076 ns at fast, at SRAM data inputs
    * - C2
      - The larger SRAM input fix could push hold buffers past 8% of the cell
        area.
@@ -264,7 +266,7 @@ delays only by the RC corners.
        ``sg13g2_buf_16`` and save about 0.015 ns. The SRAM read slack should
        be stated with the derate.
      - sign-off's slack (slow setup)
-     - open: judged on runs record 08
+     - open: runs record 09 misses setup by 2.588 ns, mostly from wires that cross the congested middle band
    * - C5
      - Chains balanced at slow do not stay balanced at fast. The north tier
        has 0.8 ns of pad chain where the middle band has four trunk stages
@@ -274,7 +276,7 @@ delays only by the RC corners.
      - Fast skew comes to 0.36 to 0.43 ns with routing, against 0.60 ns at
        slow, so the slow corner still binds.
      - ``check_clocks.tcl`` at slow and fast
-     - open: judged on runs record 08
+     - closed on runs record 09: 0.445 ns slow, 0.288 ns fast, so slow binds
    * - C6
      - The kit's SRAM Liberty has no internal clock path, so skew is taken at
        ``A_CLK``. Its windows sample address and data 0.73 to 0.99 ns after
@@ -286,7 +288,7 @@ delays only by the RC corners.
        that the macros' own timing is carried by their setup, hold and
        clock-to-output arcs in the slack check.
      - ``check_clocks.tcl``, sign-off's clocks and slack
-     - open: judged on runs record 08
+     - open: the SRAM Liberty has no internal clock path, so the clock check takes the arrival at ``A_CLK``
    * - C7
      - Insertion is counted from ``p2c``, while the limit runs from the pad,
        which adds 0.29 ns (runs record 06) to 0.39 ns (clock report of runs
@@ -295,7 +297,7 @@ delays only by the RC corners.
      - A 2.72 ns target, 0.15 ns above it and 0.15 ns of routing give 3.31 to
        3.41 ns from the pad, within 3.5 ns.
      - ``check_clocks.tcl`` (pad delay given beside the insertion)
-     - open: judged on runs record 08
+     - closed on runs record 09: insertion counted from the pad, 3.489 ns at slow at a falling-edge sink
    * - C8
      - The skew budget allows 0.05 ns for an SRAM chain's miss, but the
        branch tuning keeps misses up to 0.1 ns without a warning.
@@ -303,7 +305,7 @@ delays only by the RC corners.
      - A chain over 0.05 ns spends the routing share, and the routed miss is
        measured at both corners.
      - ``check_clocks.tcl``
-     - open: judged on runs record 08
+     - open: no warning yet; skew 0.445 ns at slow in runs record 09 stays within the 0.45 ns aim
    * - C9
      - A trunk stage drives up to 0.28 pF and draws 60 uA at 137.5 MHz. Up
        to four ``sg13g2_buf_16`` (a stage, taps, a tree root) may share one
@@ -312,7 +314,7 @@ delays only by the RC corners.
      - Within the limit even when fed from one side. The 12.9 mW of clock
        power (runs record 07) is 10.8 mA spread over the core.
      - ``check_dc_current.py``
-     - open: judged on runs record 08
+     - closed on runs record 09: worst Metal1 rail segment at 0.62 of its limit (DC current check)
    * - C10
      - The trunk nets carry no DC current. Their charging current (25 to 46
        uA) is under 11% of a minimum Metal2 to Metal5 wire (0.42 mA), but
@@ -351,7 +353,7 @@ delays only by the RC corners.
        (0.07 mA) would not carry the cluster of C9 under the strict reading,
        so the specification should name the reading and its source.
      - ``check_dc_current.py``
-     - open: judged on runs record 08
+     - open: the unit of the cut limits is not confirmed from the LEF standard
    * - C14
      - Two of every three SRAM bar pairs reach a strap only through the
        macro's internal grid, which neither the drop analysis nor the current

@@ -11,7 +11,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
 ``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
 any hold repair. Record 06 gives the clock tree stage's own figures with
-placement parasitics, and record 07 sign-off's on the extracted routed layout
+placement parasitics, and records 07 to 09 sign-off's on the extracted routed layout
 (hold there is the worst of both modes). Overflow is global routing's, DRC the
 detailed router's violations left. Area is the placed standard-cell area.
 
@@ -81,3 +81,21 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 568
      - 328
      - 725,408
+   * - 08
+     - ``31b35f6``
+     - whole sign-off (final netlist unreadable, see record)
+     - -2.812
+     - -281.4
+     - -2.293
+     - 938
+     - 8
+     - 741,632
+   * - 09
+     - ``e82072c``
+     - whole sign-off, run of record
+     - -2.588
+     - -251.1
+     - -0.076
+     - 938
+     - 0
+     - 741,768

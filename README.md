@@ -6,19 +6,21 @@ bucket as the buckets slide against the ADC clock during the ramp, resamples eac
 filter, filters each bunch over its last 12 turns, holds the kick until the bunch reaches the kicker and drives a
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
-The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it once. It is
-not signed off: the verdict was SIGNOFF FAIL, and every miss is listed below and in `signoff/pending`. The RTL is
-frozen (see below).
+The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. It is
+not signed off: the last whole run (runs record 09, commit `e82072c`) gave SIGNOFF FAIL, with setup 2.6 ns short,
+minimum-area faults at via stacks and antenna faults among its misses. Every miss is listed below and in
+`signoff/pending`. The RTL is frozen (see below).
 
 ![routed chip](doc/final.png)
 
-The picture is the routed chip of runs record 07 (commit `5511b90`), made by `make image`: pads, the eight
-upright SRAMs in two tiers, and Metal2 to TopMetal2.
+The picture is the routed chip of runs record 09, made by
+`make image`: the eight upright SRAMs in two tiers (green), the placed cells (grey) and the clock routing, with the
+trunk down the core's centre line. The supply grid and the signal wires are left out.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks on the first routed database (runs record 07, commit
-`5511b90`), unless a row says otherwise.
+Figures from the whole sign-off and the project's own checks on run 09 (runs record 09, commit `e82072c`), unless a
+row says otherwise.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -28,26 +30,34 @@ Figures from the whole sign-off and the project's own checks on the first routed
 | latency spread over resets | 0 | 0 | sign-off `bench`, RTL |
 | latency on the final netlist equal to RTL | equal | 28 and 28 | `scripts/check_netlist_latency.sh` |
 | bench on synthesized and final netlists | passes | passes | sign-off `gatesim` |
-| equivalence, final netlist to synthesis and RTL | proved | proved (one point by 20,000 random cycles in `rtl`) | sign-off `equiv`, `rtl` |
+| equivalence, final netlist to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 8 chains | 8 of 8 | `scripts/check_scan.sh` |
-| control outputs known after reset | no X | none | `scripts/check_control_x.sh`, RTL |
-| setup, both modes and corners, extracted | met | -11.204 ns (slow) | sign-off `slack`: a 10 ns slew on `kick_blank`'s register |
-| hold, both modes and corners | met | -0.031 ns func, -1.302 ns shift | sign-off `slack` |
-| clock skew / insertion, each domain and corner | 0.6 ns / 3.5 ns | `core_clk` 0.918 ns slow, 0.433 ns fast / 2.52 ns | `scripts/check_clocks.tcl` on sign-off's parasitics |
-| hold buffers | under 8% of cell area | 1.54% | `scripts/check_hold_buffers.tcl` |
-| core utilization | 52% | 52.2% | sign-off `placement`, floorplan check |
-| static IR drop | 3% per rail | 0.36% | sign-off `ir` |
-| DC current, supply grid | within the LEF's limits | worst 0.59 of the limit | `scripts/check_dc_current.py` on sign-off's currents |
-| power at the workload, typical corner | | 38.4 mW (clock 12.9 mW) | sign-off `power` |
-| routing, antenna | clean | 328 router violations, 149 antenna nets | sign-off `routing`, `antenna` |
-| DRC and LVS | clean | 13 DRC rules fail; 52 shorts | sign-off `drc`, `lvs` |
-| mutants caught | 26 of 30, 14 of 20 | 24 of 30, 16 of 20 | sign-off `mutants` |
-| coverage, lines and branches | 90% | passed | sign-off `coverage`, in CI |
+| control outputs known from the first edge of reset | no X | none | `scripts/check_control_x.sh`, RTL |
+| setup, both modes and corners, extracted | met | -2.588 ns (slow, 416 endpoints); `irq` output -0.920 ns | sign-off `slack` |
+| hold, both modes and corners | met | -0.067 ns slow, -0.076 ns fast (SRAM data inputs) | sign-off `slack` |
+| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.445 ns slow, 0.288 ns fast; `adc_clk` 0.128; `spi_sck` 0.253 | `scripts/check_clocks.tcl` on sign-off's parasitics |
+| clock insertion from the pad | 3.5 ns | `core_clk` 3.489 ns slow (falling-edge sink), 1.693 ns fast | `scripts/check_clocks.tcl` |
+| clock slew | 150 ps | 6 of 4,145 pins over at typical (301 ps) | sign-off `clocks` |
+| hold buffers | under 8% of cell area | 0.49% | `scripts/check_hold_buffers.tcl` |
+| core utilization | 52% | 52.9% | sign-off `placement`, floorplan check |
+| die area | 5,374,720 um2 | 5,374,720 um2 | sign-off `goals` |
+| static IR drop | 3% per rail | 0.46% VDD, 0.36% VSS | sign-off `ir` |
+| supply grid fed from its pads, IOVDD and IOVSS included | all nets | passes | sign-off `grid` |
+| DC current, supply grid | within the LEF's limits | worst 0.62 of the limit | `scripts/check_dc_current.py` on sign-off's currents |
+| power at the workload, typical corner | | 40.9 mW | sign-off `power` |
+| routing | clean | router 0; sign-off counts 9,180 minimum-area faults at via stacks and 4 spacing faults | sign-off `routing` |
+| antenna | clean | 70 nets (run 08, with repair after detailed routing: 0) | sign-off `antenna` |
+| DRC | clean | 4 rules: M2.d, M3.d, M4.d at the via stacks, M2.b at 2 places | sign-off `drc` |
+| LVS | clean | clean (run 07: 52 shorts) | sign-off `lvs` |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | sign-off `mutants` |
+| coverage, lines and branches | 90% | 97.3%, 96.0% | sign-off `coverage`, in CI |
 
 ## RTL freeze
 
-The RTL is frozen as it stood for the first full pass (runs record 07). From now on an RTL change needs a reason from a report, a review or a
-failing test. The outline is derived in the specification (section Floorplan) from the first full pass:
+The RTL was frozen as it stood for the first full pass (runs record 07). It changed once since, for design review
+S3: kicks held in the turn delay at a harmonic change are now delivered at the old slot numbering, with latency
+unchanged at 28 cycles (commit `a7f86f1`). Any further change needs a reason from a report, a review or a failing
+test. The outline is derived in the specification (section Floorplan) from the first full pass:
 
 | figure | value |
 |---|---|
@@ -65,8 +75,8 @@ failing test. The outline is derived in the specification (section Floorplan) fr
 | `tb/` | the self-checking top-level testbench, the four-state and scan benches, gate models |
 | `tests/cases/` | bench inputs and expected outputs, written by `tests/cases/generate.py` from the model |
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
-| `flow/` | ORFS synthesis settings and the team's stages: floorplan and pad ring, macros, scan, power grid, placement with scan stitching, clock tree, global and detailed routing, final views, GDS with seal ring and fill, picture |
-| `scripts/` | the project's own checks (floorplan and chains, scan flush, four-state outputs, netlist latency, clock targets, hold-buffer area, DC current), the test and sign-off runners |
+| `flow/` | ORFS synthesis settings and the team's stages: floorplan and pad ring, macros, scan, power grid, placement with scan stitching and reset trees, clock trunk and tree, global and detailed routing, ECO report, final views, GDS with seal ring and fill, hand-off views, picture |
+| `scripts/` | the project's own checks (floorplan and chains, scan flush, four-state outputs, netlist latency, clock targets, hold-buffer area, DC current, board tables), the generators of the board tables, the test and sign-off runners |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -81,8 +91,10 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PD
 | command | what it does |
 |---|---|
 | `make test` | the CI set, about 12 minutes on 8 threads: model checks, the four-state check, sign-off's lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database and the floorplan and chain check; ends with a pass/fail count |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make droute`, `make final`, `make gds` | the flow stages, each rerun when its inputs' content changes; databases in `build/flow/` |
-| `make signoff` | every stage to GDS, then `signoff run` with every check and the project's own checks (`scripts/run_signoff.sh`); its failures are the next work |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make final`, `make gds` | the flow stages, each rerun when its inputs' content changes; databases in `build/flow/` |
+| `make signoff` | every stage to GDS, then `signoff run --record` with every check and the project's own checks (`scripts/run_signoff.sh`); its failures are the next work |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty at slow, typical and fast (each written with its corner alone loaded), netlists with and without supplies, SPEF per corner from sign-off's extraction, SDC per mode |
+| `make board-docs`, `make handoff-check` | write the pad order, board timing and clock report tables in `doc/` from the final database, or check that the committed ones agree with it |
 | `make synth-sizes` | the core synthesized at 8, 12 and 16 taps |
 | `make check-floorplan` | utilization, halos, pad order, macro orientation, routing layers, scan cells and chains of the placed database |
 | `make image` | the picture of the routed chip |
@@ -93,22 +105,29 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PD
 
 ## Open items
 
-- Timing: setup misses by 11.2 ns on nets that global routing detoured round the macros, recovery by 1.7 ns on the
-  reset tree, fast hold by 31 ps at coef C. Electrical repair on the global routes is now in the flow (setup -1.37 ns
-  at global routing in a second pass that was not routed in detail); timing repair after global routing and an ECO
-  stage are still to come.
-- Routing: 328 router violations, most of them Metal5 shorts with the SRAM grid's via stacks, 149 antenna nets, 52
-  LVS shorts and 13 DRC rules (runs record 07). The power grid, pad-strap vias and antenna repair are changed since
-  and not yet rerun; the SRAM grid still stacks vias through Metal5 over the macros.
-- `core_clk` skew is 0.918 ns at the slow corner against 0.6 ns, and the SRAM clock taps miss their 0.25 ns lead.
-  The plan's trunk down the core's centre line is not built.
+From runs record 09 unless stated. Each is a row of `signoff/pending` or an own check.
+
+- Setup misses by 2.588 ns at the slow corner on 416 endpoints, the FIR products of history 0 and 1 and the
+  history SRAM data inputs. Their nets cross the middle band, where Metal4 is used to 90 to 100% of its capacity.
+  Global routing leaves an overflow of 938 (CUGR); FastRoute did not converge in 50 extra rounds, and timing repair
+  on CUGR's routes stops with RSZ-0074. `irq` misses its one-period output budget by 0.92 ns.
+- Hold misses by up to 0.076 ns at two SRAM data inputs, at every corner.
+- 130 pins over their slew and 79 over their load at the slow corner, on the same detoured nets.
+- Minimum-area faults at vias stacked to cell pins without landing pads: 9,180 in sign-off's routing check, and
+  M2.d, M3.d, M4.d in the DRC, while the detailed router reports none. They appeared after run 07; the cause is not
+  confirmed (runs record 09).
+- 70 antenna nets in run 09, where antennas were repaired on the global routes only. Repair after detailed routing,
+  which cleared them in run 08, is back in the flow and not yet rerun.
+- 6 clock pins over 150 ps of slew at the typical corner.
+- The ECO stage extracts the routed database and reports; a repair with incremental rerouting stopped the router
+  (runs record 08) and is not in the flow.
+- Mutants: 25 of 30 against 26. The five survivors show at no pin within the specification (`signoff/pending`).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
   (pending row starting 'tool:'); the floorplan check stands in and finds no routed net above Metal5.
-- IOVDD and IOVSS have no feed point that sign-off's grid check accepts.
-- Mutants: 24 of 30 against 26 (runs record 05).
-- The four-state check misses a lost reset on `kick_blank` itself, which the first `dac_clk` fall reloads before
-  checking starts. Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan
-  check expects and pattern generation must count.
-- At a harmonic change the kicks already held in the turn delay are blanked rather than delivered (design review
-  S3), up to one kicker offset of bunches per change.
-- The hand-off views other than the GDS and netlist (LEF, Liberty, SPEF, SDC) are not built by make.
+- Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan check expects
+  and pattern generation must count.
+- An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
+  The specification does not cover it, and no bench run does.
+- The hold buffers added by global routing (10 in run 09) are not in the list that the hold-buffer check reads.
+- Release 1.0 is not made: the design is not signed off, and the board tables were generated from the run 09
+  database by `make board-docs` but no release run from a clean checkout has been made.
