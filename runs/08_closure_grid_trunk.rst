@@ -144,11 +144,11 @@ showed the fixes of this pass at work and three faults of its own.
 
       ERROR: Cannot add cell `\clock_gate_10_0' because a signal with the same name was already created
 
-- The second detailed route after antenna repair wrote back vias stacked from
-  Metal5 to Metal1 without their minimum-area pads: M2.d, M3.d and M4.d failed
-  at 48,911, 14,347 and 7,036 places, and sign-off's routing check counted them
-  too. Antennas are now repaired on the global routes with a margin of 50, and
-  the routed database is only checked.
+- Vias stacked from Metal5 or Metal4 down to cell pins came without their
+  minimum-area pads: M2.d, M3.d and M4.d failed at 48,911, 14,347 and 7,036
+  places, and sign-off's routing check counted them too. The second detailed
+  route after antenna repair was taken for the cause and dropped for run 09,
+  which showed the same faults without it (runs record 09).
 - Setup -2.812 ns (slow, 443 endpoints), hold -0.271 ns at the slow corner at
   the delay SRAM's data inputs, shift-mode hold -2.293 ns from ``spi_cs_n``
   (the shift SDC held inputs from 0 ns, while the tester drives them 10 ns after
