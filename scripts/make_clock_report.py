@@ -131,8 +131,9 @@ def main():
         "The figures below describe the clock trees of the final database (``final.odb``, SHA-256 ``" + digest + "``) "
         "with sign-off's extracted parasitics, one corner to a session. Skew and insertion are read by "
         "``scripts/check_clocks.tcl`` with the on-chip variation derates removed, over every flop and SRAM clock pin "
-        "of each domain, each at its active edge. Insertion runs from the clock pad's core-side pin (``p2c``) to the "
-        "latest sink, and the pad's own delay is given beside it. The limits are "
+        "of each domain, each at its active edge. Skew is taken from the clock pad's core-side pin (``p2c``). "
+        "Insertion runs from the pad to the latest sink, with the pad's own delay for the edge that clocks each sink. "
+        "The limits are "
         f"{ns(limits['skew_limit'])} ns of skew and {ns(limits['insertion_limit'])} ns of insertion in every "
         "domain at both corners.\n")
     if not any(clock["internal"] for clock in clocks.values()):
@@ -150,12 +151,12 @@ def main():
                 fail(f"{domain} missing at the {corner} corner")
             rows.append([f"``{domain}``", corner, f"{entry['flops']} / {entry['sram_count']} / {entry['falling']}",
                          ns(entry["pad_rise"]), ns(entry["earliest"]), ns(entry["mean"]), ns(entry["latest"]),
-                         ns(entry["skew"]), entry["verdict"]])
+                         ns(entry["insertion"]), ns(entry["skew"]), entry["verdict"]])
     text.append(table(["domain", "corner", "flops / SRAMs / falling", "pad (ns)", "earliest (ns)", "mean (ns)",
-                       "insertion (ns)", "skew (ns)", "verdict"], rows))
+                       "latest (ns)", "insertion (ns)", "skew (ns)", "verdict"], rows))
     text.append(
-        "\nThe pad column is the pad cell's own rising delay. Earliest, mean and insertion are sink arrivals after "
-        "the pad's core-side pin, and skew is the latest less the earliest.\n")
+        "\nThe pad column is the pad cell's own rising delay. Earliest, mean and latest are sink arrivals after "
+        "the pad's core-side pin, and skew is the latest less the earliest. Insertion is counted from the pad.\n")
 
     # SRAM leads
     srams = sorted(clocks["slow"]["srams"])
