@@ -129,5 +129,6 @@ From runs record 09 unless stated. Each is a row of `signoff/pending` or an own 
 - An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
   The specification does not cover it, and no bench run does.
 - The hold buffers added by global routing (10 in run 09) are not in the list that the hold-buffer check reads.
-- Release 1.0 is not made: the design is not signed off, and the board tables were generated from the run 09
-  database by `make board-docs` but no release run from a clean checkout has been made.
+- Release 1.0 is not made, because the design is not signed off. `make handoff` built every view from the run 09
+  database, and `make handoff-check` finds the committed pad order, board timing and clock report tables equal to
+  it. No release run from a clean checkout has been made.
