@@ -2,6 +2,14 @@ source flow/settings.tcl
 set timing_corners {slow fast}
 source flow/libraries.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Setup, hold, slew and load are repaired on the parasitics that sign-off's extraction gives the routed wires, and
+# only the nets that change are routed again. This session never runs the extractor: OpenRCX rewrites the wires that
+# it reads, which loses the router's minimum-area patches and left wires that the detailed router could not read back
+# (DRT-1010 and 495,000 violations in the first attempt, runs record 08). The parasitics come from the extraction
+# session's SPEF instead. On run 09's database this ECO took setup from -2.159 to -2.169 ns and TNS from -124 to
+# -54 ns, and hold from -0.090 to +0.007 ns, in the stage's own extraction; the router ended at 0 violations
+# (runs record 10).
 read_db $::flow_dir/route.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
@@ -10,19 +18,9 @@ read_sdc $::flow_dir/place.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# PARASITICS
-# The routed wires are extracted as sign-off extracts them: OpenRCX with the kit's rules and sign-off's cut resistances.
-proc extract_routed {name} {
-    global block
-    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef $::flow_dir/$name.spef
-    read_spef -corner slow $::flow_dir/$name.spef
-    read_spef -corner fast $::flow_dir/$name.spef
-}
+# Every net starts from the extracted parasitics.
+read_spef -corner slow $::flow_dir/route.spef
+read_spef -corner fast $::flow_dir/route.spef
 
 proc report_slack {title} {
     puts "ECO $title"
@@ -31,18 +29,98 @@ proc report_slack {title} {
     report_tns -digits 3
     report_check_types -max_slew -max_capacitance
 }
+report_slack "routed, before repair"
 
-extract_routed eco
-report_slack "routed"
+# PIN POSITIONS
+# Every net whose pins change or move loses its detailed wires and is routed again. The rest keep theirs.
+proc pin_positions {} {
+    global block
+    set positions [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin]"
+        }
+        dict set positions [$net getName] [lsort $pins]
+    }
+    return $positions
+}
+
+remove_fillers
+set before [pin_positions]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
 
 # REPAIR
-# A repair on these parasitics with an incremental reroute of the changed nets and of every net on a macro or pad
-# pin (the router misreads its own off-grid accesses there, DRT-1010) left the detailed router at 495,000 violations
-# after three rounds on the first routed database (runs record 08). Until that works, the stage records the routed
-# timing and electrical figures and passes the database on unchanged.
+# In this session the resizer has no global routes and no placement estimate to build new buffer trees on
+# (RSZ-0075), so setup repair sizes gates and swaps pins only, and buffer removal, which stops in the incremental
+# global router (GRT-0703), is left out. Hold repair inserts its delay cells as usual. Each new or changed net gets the
+# resizer's wire-load estimate (EST-0027) until the next extraction.
+repair_design
+report_slack "after repair_design"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffer_removal
+report_slack "after setup repair"
+set existing {}
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 file mkdir $::flow_dir/reports
-report_checks -path_delay max -group_path_count 20 -format end > $::flow_dir/reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $::flow_dir/reports/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::flow_dir/reports/eco_electrical.rpt
+set hold_list [open $::flow_dir/reports/hold_buffers_eco.txt w]
+set hold_count 0
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        puts $hold_list [$inst getName]
+        incr hold_count
+    }
+}
+if {$hold_count == 0} { puts $hold_list "# no hold buffers" }
+close $hold_list
+puts "ECO hold buffers: $hold_count"
+report_slack "after hold repair"
+
+# LEGALIZATION
+# Only the new and resized cells may move. The rest are locked while the new ones are legalized around them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "ECO cells locked: [llength $locked], new or resized: [expr {[llength [$block getInsts]] - [llength $locked]}]"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+set after [pin_positions]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "ECO nets routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_eco.rpt
+
+# ROUTING
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 14}]
+detailed_route -output_drc $::flow_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+if {[repair_antennas -ratio_margin 30]} {
+    detailed_route -output_drc $::flow_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+check_antennas -report_file $::flow_dir/reports/eco_antennas.rpt
 
 write_db $::flow_dir/eco.odb

@@ -74,9 +74,24 @@ if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 
     puts "repair_timing stopped: $message"
 }
 # The repairs after the tree left hold misses of up to 0.27 ns at SRAM data inputs at the slow corner in runs record 08.
+# The buffers that it adds are listed for the hold-buffer area check.
+set existing {}
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 if {[catch {repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8} message]} {
     puts "hold repair stopped: $message"
 }
+file mkdir $::flow_dir/reports
+set hold_list [open $::flow_dir/reports/hold_buffers_groute.txt w]
+set hold_count 0
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        puts $hold_list [$inst getName]
+        incr hold_count
+    }
+}
+if {$hold_count == 0} { puts $hold_list "# no hold buffers" }
+close $hold_list
+puts "hold buffers: $hold_count"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_timing.rpt

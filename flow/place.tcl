@@ -22,6 +22,52 @@ close $source
 close $placement_sdc
 read_sdc $::flow_dir/place.sdc
 
+# SRAM CAPTURE REGISTERS
+# Every register whose D input an SRAM output drives is placed at that pin, just outside the macro's halo, before
+# global placement, and held there through it, so that the logic behind it follows its SRAM. Left free, the placer
+# took history 0's and history 1's registers and multipliers into the other south channel, 470 um from their pins,
+# and the read paths and operand nets crossed history 1 (runs record 10). The registers are released for repair and
+# legalization after global placement.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set anchors {}
+set occupied [dict create]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set halo [ord::microns_to_dbu $macro_halo]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set row [expr {int(round(double($pin_y - [$core yMin]) / $row_height - 0.5))}]
+        set east [expr {([$pin xMin] + [$pin xMax]) / 2 > $centre_x}]
+        set step 0
+        foreach sink [[$iterm getNet] getITerms] {
+            set inst [$sink getInst]
+            if {![[$inst getMaster] isSequential] || [[$sink getMTerm] getName] ne "D"} continue
+            set width [[$inst getMaster] getWidth]
+            while {[dict exists $occupied $row,[$macro getName],$east,$step]} { incr step }
+            dict set occupied $row,[$macro getName],$east,$step 1
+            set offset [expr {$halo + 2 * $site_width + $step * 8 * $site_width}]
+            if {$east} {
+                set x [expr {[$box xMax] + $offset}]
+            } else {
+                set x [expr {[$box xMin] - $offset - $width}]
+            }
+            set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+            $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+            $inst setPlacementStatus FIRM
+            lappend anchors $inst
+            incr step
+        }
+    }
+}
+puts "SRAM capture registers held at their pins: [llength $anchors]"
+
 # GLOBAL PLACEMENT
 # A timing-driven run on the unbuffered netlist stops in the resizer's rebuffering of the 2,000-load reset nets
 # (RSZ-2008). A wirelength-driven pass comes first so that repair_design can buffer those nets, and the timing-driven
@@ -37,6 +83,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30 20} -density $place_density
+foreach inst $anchors {
+    $inst setPlacementStatus PLACED
+}
 
 
 # BUFFER CLEANUP

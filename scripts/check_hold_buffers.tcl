@@ -12,32 +12,41 @@ foreach name {DB LIST} {
     }
 }
 
-# HOLD BUFFER LIST
-# The hold repair writes one instance name a line, or the single line "# no hold buffers".
-if {[catch {open $::env(LIST)} channel]} {
-    stop "cannot read $::env(LIST)"
-}
-set lines [split [string trimright [read $channel] "\n"] "\n"]
-close $channel
+# HOLD BUFFER LISTS
+# Each stage that repairs hold writes one instance name a line, or the single line "# no hold buffers". LIST names
+# one list or several, separated by spaces, and every one of them must be readable and well formed.
 set names {}
-set declared_empty [expr {[string trim [lindex $lines 0]] eq "# no hold buffers"}]
-foreach line $lines {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
+foreach list [split [string trim $::env(LIST)]] {
+    if {$list eq ""} continue
+    if {[catch {open $list} channel]} {
+        stop "cannot read $list"
     }
-    if {[llength [split $line]] != 1} {
-        stop "$::env(LIST): not one instance name: '$line'"
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    set listed {}
+    set declared_empty [expr {[string trim [lindex $lines 0]] eq "# no hold buffers"}]
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength [split $line]] != 1} {
+            stop "$list: not one instance name: '$line'"
+        }
+        lappend listed $line
     }
-    lappend names $line
+    if {$declared_empty && [llength $listed] > 0} {
+        stop "$list says there are no hold buffers but names [llength $listed]"
+    }
+    if {!$declared_empty && [llength $listed] == 0} {
+        stop "$list names no instance and does not say \"# no hold buffers\""
+    }
+    lappend names {*}$listed
+}
+if {[string trim $::env(LIST)] eq ""} {
+    stop "LIST names no file"
 }
 set names [lsort -unique $names]
-if {$declared_empty && [llength $names] > 0} {
-    stop "$::env(LIST) says there are no hold buffers but names [llength $names]"
-}
-if {!$declared_empty && [llength $names] == 0} {
-    stop "$::env(LIST) names no instance and does not say \"# no hold buffers\""
-}
 
 # DESIGN
 if {[catch {read_db $::env(DB)} message]} {

@@ -11,7 +11,8 @@ flow_dir=${FLOW_DIR:-build/flow}
 work=${WORK:-build/h_handoff/clock_report}
 mkdir -p "$work" "$(dirname "$out")"
 
-for file in "$db" "$flow_dir/reports/hold_buffers.txt" "$signoff_dir/parasitics/slow_1p08V_125C.spef" \
+hold_lists="$flow_dir/reports/hold_buffers.txt $flow_dir/reports/hold_buffers_groute.txt $flow_dir/reports/hold_buffers_eco.txt"
+for file in "$db" $hold_lists "$signoff_dir/parasitics/slow_1p08V_125C.spef" \
         "$signoff_dir/parasitics/typ_1p20V_25C.spef" "$signoff_dir/parasitics/fast_1p32V_m40C.spef"; do
     if [ ! -s "$file" ]; then
         echo "ERROR: $file is missing"
@@ -38,7 +39,7 @@ for corner in slow_1p08V_125C fast_1p32V_m40C; do
 done
 
 # HOLD BUFFERS
-DB=$db LIST=$flow_dir/reports/hold_buffers.txt \
+DB=$db LIST="$hold_lists" \
     openroad -no_init -exit scripts/check_hold_buffers.tcl > "$work/hold_buffers.log" 2>&1 || true
 finished "$work/hold_buffers.log" "^HOLD BUFFERS \(PASS\|FAIL\)$"
 

@@ -50,8 +50,12 @@ clocks() {
         tail -40 build/checks/clocks_$corner.log
     done
 }
+# The hold buffers of the tree stage, of global routing and of the ECO
+hold_lists() {
+    echo "$1/reports/hold_buffers.txt $1/reports/hold_buffers_groute.txt $1/reports/hold_buffers_eco.txt"
+}
 hold_buffers() {
-    DB=build/flow/final.odb LIST=build/flow/reports/hold_buffers.txt \
+    DB=build/flow/final.odb LIST="$(hold_lists build/flow)" \
         openroad -no_init -exit scripts/check_hold_buffers.tcl
 }
 step scan scripts/check_scan.sh build/flow/final.v build/flow/reports/scan_chains.txt
