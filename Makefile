@@ -120,9 +120,12 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
 	$(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1
 	tail -1 $(FLOW_DIR)/cts.log
+# Global routing runs in three sessions (flow/groute.tcl says why).
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
-	$(OPENROAD) flow/groute.tcl > $(FLOW_DIR)/groute.log 2>&1
-	tail -1 $(FLOW_DIR)/groute.log
+	for pass in design timing final; do \
+	    GROUTE_PASS=$$pass $(OPENROAD) flow/groute.tcl > $(FLOW_DIR)/groute_$$pass.log 2>&1; \
+	    tail -1 $(FLOW_DIR)/groute_$$pass.log; \
+	done
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1
 	tail -1 $(FLOW_DIR)/droute.log
