@@ -61,7 +61,11 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/grt.odb flow/droute.tcl $(STAGE_SCRIPTS) FO
 	$(stamp)
 $(FLOW_DIR)/route_spef.stamp: $(FLOW_DIR)/route.odb flow/extract.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW_DIR)/eco_repair.stamp: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/eco.tcl $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/eco_repair_spef.stamp: $(FLOW_DIR)/eco_repair.odb flow/extract.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
+	$(stamp)
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/eco_repair.odb $(FLOW_DIR)/eco_repair.spef flow/eco.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(FLOW_DIR)/eco_spef.stamp: $(FLOW_DIR)/eco.odb flow/extract.tcl constraints/func.sdc $(STAGE_SCRIPTS) FORCE
 	$(stamp)
@@ -129,13 +133,20 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.stamp
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	$(OPENROAD) flow/droute.tcl > $(FLOW_DIR)/droute.log 2>&1
 	tail -1 $(FLOW_DIR)/droute.log
-# The extraction sessions write SPEF and reports only (flow/extract.tcl says why). The ECO reads the routed
-# database's SPEF, and the extraction after it gives the flow's last timing reports.
+# The extraction sessions write SPEF and reports only (flow/extract.tcl says why). The ECO's repair round reads the
+# routed database's SPEF, its hold round the repair round's, and the last extraction gives the flow's last timing
+# reports.
 $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_spef.stamp
 	EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_route.log 2>&1
 	tail -1 $(FLOW_DIR)/extract_route.log
+$(FLOW_DIR)/eco_repair.odb: $(FLOW_DIR)/eco_repair.stamp
+	ECO_ROUND=repair $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco_repair.log 2>&1
+	tail -1 $(FLOW_DIR)/eco_repair.log
+$(FLOW_DIR)/eco_repair.spef: $(FLOW_DIR)/eco_repair_spef.stamp
+	EXTRACT_STAGE=eco_repair $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_eco_repair.log 2>&1
+	tail -1 $(FLOW_DIR)/extract_eco_repair.log
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
-	$(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
+	ECO_ROUND=hold $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1
 	tail -1 $(FLOW_DIR)/eco.log
 $(FLOW_DIR)/eco.spef: $(FLOW_DIR)/eco_spef.stamp
 	EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/extract_eco.log 2>&1

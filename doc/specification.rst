@@ -574,6 +574,12 @@ room, and it missed setup by 1.6 ns after the clock tree.
      - history 0 and history 1 facing one channel, history 2 facing a second
        one, and the FIR multipliers at the channels' north ends
 
+Every register that an SRAM output drives directly, 752 in all, is placed at
+that pin just outside the halo and held there through global placement, so
+that each channel's logic gathers behind its own macro's pins. Left free, the
+placer took history 0's and history 1's lanes into the other south channel,
+about 470 um from their pins (runs record 10).
+
 The north tier holds 3 x 64.4 + 118.8 = 312 um of macro width and the south
 tier 3 x 118.8 = 356 um. Signals route on Metal2 to Metal5, within the Metal1 to
 Metal5 that the requirements allow, because Metal1 carries the cell rails and

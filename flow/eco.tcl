@@ -10,7 +10,14 @@ source flow/libraries.tcl
 # session's SPEF instead. On run 09's database this ECO took setup from -2.159 to -2.169 ns and TNS from -124 to
 # -54 ns, and hold from -0.090 to +0.007 ns, in the stage's own extraction; the router ended at 0 violations
 # (runs record 10).
-read_db $::flow_dir/route.odb
+# Two rounds: "repair" reads the routed database and repairs slew, load, setup and hold; "hold" reads the first
+# round's database and its own extraction and repairs hold alone, because the nets that the first round changed had
+# only an estimate when their hold was repaired (a map SRAM data input went from +0.05 ns estimated to -0.13 ns
+# extracted in run 10).
+set round $::env(ECO_ROUND)
+set rounds {repair {route eco_repair} hold {eco_repair eco}}
+lassign [dict get $rounds $round] input output
+read_db $::flow_dir/$input.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set ::clock_tree_built 1
@@ -19,8 +26,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Every net starts from the extracted parasitics.
-read_spef -corner slow $::flow_dir/route.spef
-read_spef -corner fast $::flow_dir/route.spef
+read_spef -corner slow $::flow_dir/$input.spef
+read_spef -corner fast $::flow_dir/$input.spef
 
 proc report_slack {title} {
     puts "ECO $title"
@@ -61,15 +68,17 @@ global_route -start_incremental
 # (RSZ-0075), so setup repair sizes gates and swaps pins only, and buffer removal, which stops in the incremental
 # global router (GRT-0703), is left out. Hold repair inserts its delay cells as usual. Each new or changed net gets the
 # resizer's wire-load estimate (EST-0027) until the next extraction.
-repair_design
-report_slack "after repair_design"
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffer_removal
-report_slack "after setup repair"
+if {$round eq "repair"} {
+    repair_design
+    report_slack "after repair_design"
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffer_removal
+    report_slack "after setup repair"
+}
 set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
 file mkdir $::flow_dir/reports
-set hold_list [open $::flow_dir/reports/hold_buffers_eco.txt w]
+set hold_list [open $::flow_dir/reports/hold_buffers_$output.txt w]
 set hold_count 0
 foreach inst [$block getInsts] {
     if {![dict exists $existing [$inst getName]]} {
@@ -110,17 +119,17 @@ dict for {name pins} $after {
     incr rerouted
 }
 puts "ECO nets routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_$output.rpt
 
 # ROUTING
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 14}]
-detailed_route -output_drc $::flow_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $::flow_dir/reports/${output}_drc.rpt -droute_end_iter 10 -verbose 1
 if {[repair_antennas -ratio_margin 30]} {
-    detailed_route -output_drc $::flow_dir/reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+    detailed_route -output_drc $::flow_dir/reports/${output}_drc.rpt -droute_end_iter 10 -verbose 1
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
-check_antennas -report_file $::flow_dir/reports/eco_antennas.rpt
+check_antennas -report_file $::flow_dir/reports/${output}_antennas.rpt
 
-write_db $::flow_dir/eco.odb
+write_db $::flow_dir/$output.odb

@@ -11,7 +11,7 @@ flow_dir=${FLOW_DIR:-build/flow}
 work=${WORK:-build/h_handoff/clock_report}
 mkdir -p "$work" "$(dirname "$out")"
 
-hold_lists="$flow_dir/reports/hold_buffers.txt $flow_dir/reports/hold_buffers_groute.txt $flow_dir/reports/hold_buffers_eco.txt"
+hold_lists="$flow_dir/reports/hold_buffers.txt $flow_dir/reports/hold_buffers_groute.txt $flow_dir/reports/hold_buffers_eco_repair.txt $flow_dir/reports/hold_buffers_eco.txt"
 for file in "$db" $hold_lists "$signoff_dir/parasitics/slow_1p08V_125C.spef" \
         "$signoff_dir/parasitics/typ_1p20V_25C.spef" "$signoff_dir/parasitics/fast_1p32V_m40C.spef"; do
     if [ ! -s "$file" ]; then

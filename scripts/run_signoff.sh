@@ -50,9 +50,9 @@ clocks() {
         tail -40 build/checks/clocks_$corner.log
     done
 }
-# The hold buffers of the tree stage, of global routing and of the ECO
+# The hold buffers of the tree stage, of global routing and of both ECO rounds
 hold_lists() {
-    echo "$1/reports/hold_buffers.txt $1/reports/hold_buffers_groute.txt $1/reports/hold_buffers_eco.txt"
+    echo "$1/reports/hold_buffers.txt $1/reports/hold_buffers_groute.txt $1/reports/hold_buffers_eco_repair.txt $1/reports/hold_buffers_eco.txt"
 }
 hold_buffers() {
     DB=build/flow/final.odb LIST="$(hold_lists build/flow)" \
