@@ -80,11 +80,18 @@ dict for {region tap} $clock_taps {
 
 # GATE BRANCHES
 # Each gate and falling-edge inverter takes a chain between its leaf of the gate tree and its clock pin, so that its
-# registers come out at the target.
+# registers come out at the target. Registers on the falling edge come out a little earlier: their insertion from the
+# pad carries the pad's fall delay (0.85 ns at slow, against 0.14 ns for the rise), which took the FIFO
+# synchronizer's falling-edge flops to 3.595 ns, over the 3.5 ns limit, in runs record 10. There they sat 2.706 ns
+# from p2c, between the earliest SRAM clock pin (2.466 ns) and the latest flop (2.964 ns). A lead of 0.2 ns gave
+# 3.478 ns on the tree stage's estimate, 22 ps inside; 0.3 ns keeps them about at the earliest SRAM pin, so the skew
+# over all sinks grows little.
+set falling_lead 0.3
 set gate_index 0
 dict for {gate group} $gate_groups {
     lassign $group input members falling
-    branch_add clock_gate_[incr gate_index] [$input getNet] $input $flop_target "group_latency {$members} $falling" \
+    set target [expr {$falling ? $flop_target - $falling_lead : $flop_target}]
+    branch_add clock_gate_[incr gate_index] [$input getNet] $input $target "group_latency {$members} $falling" \
         {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 5 sg13g2_buf_2
 }
 refresh_timing
@@ -197,6 +204,39 @@ foreach inst [$block getInsts] {
 if {$hold_count == 0} { puts $hold_list "# no hold buffers" }
 close $hold_list
 puts "hold buffers: $hold_count"
+
+# LEAF BUFFERS AT THEIR REGISTERS
+# Legalization can push a leaf buffer of the tree far from the registers that it drives where the rows are full:
+# in runs record 10 the FIR operand clock's leaves stood up to 480 um from their registers, and their clock pins
+# missed the 150 ps slew limit at the typical corner. Each buffer that drives registers alone and stands more than
+# 100 um from their centre goes back to that centre before the last legalization.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set x 0
+    set y 0
+    set count 0
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isSequential]} { set registers_only 0 }
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {!$registers_only || $count == 0} continue
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($old_x - $x) + abs($old_y - $y) > [ord::microns_to_dbu 100]} {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "leaf buffers moved back to their registers: $moved"
 
 detailed_placement
 check_placement
