@@ -238,7 +238,7 @@ delays only by the RC corners.
        stands. The typical corner is not repaired, and our arithmetic leaves
        it 0.03 ns on address pins.
      - sign-off's slack (hold at every corner)
-     - open: runs record 09 misses hold by 0.067 ns at slow, 0.059 ns at typical and 0.076 ns at fast, at SRAM data inputs
+     - closed on runs record 11 (release 1.0): hold met at slow, typical and fast in both modes, +0.015 ns worst, after an ECO round that repairs hold on the extracted routes (runs record 09 had missed by up to 0.076 ns)
    * - C2
      - The larger SRAM input fix could push hold buffers past 8% of the cell
        area.
@@ -266,7 +266,7 @@ delays only by the RC corners.
        ``sg13g2_buf_16`` and save about 0.015 ns. The SRAM read slack should
        be stated with the derate.
      - sign-off's slack (slow setup)
-     - open: runs record 09 misses setup by 2.588 ns, mostly from wires that cross the congested middle band
+     - open: runs record 11 (release 1.0) misses setup by 1.489 ns on 129 endpoints, the resampler's products behind its stage fanout and weak gates on long wires; the derate is part of every figure
    * - C5
      - Chains balanced at slow do not stay balanced at fast. The north tier
        has 0.8 ns of pad chain where the middle band has four trunk stages
@@ -276,7 +276,7 @@ delays only by the RC corners.
      - Fast skew comes to 0.36 to 0.43 ns with routing, against 0.60 ns at
        slow, so the slow corner still binds.
      - ``check_clocks.tcl`` at slow and fast
-     - closed on runs record 09: 0.445 ns slow, 0.288 ns fast, so slow binds
+     - closed on runs record 11: 0.586 ns slow, 0.300 ns fast, so slow binds
    * - C6
      - The kit's SRAM Liberty has no internal clock path, so skew is taken at
        ``A_CLK``. Its windows sample address and data 0.73 to 0.99 ns after
@@ -297,7 +297,7 @@ delays only by the RC corners.
      - A 2.72 ns target, 0.15 ns above it and 0.15 ns of routing give 3.31 to
        3.41 ns from the pad, within 3.5 ns.
      - ``check_clocks.tcl`` (pad delay given beside the insertion)
-     - closed on runs record 09: insertion counted from the pad, 3.489 ns at slow at a falling-edge sink
+     - closed on runs record 11: insertion counted from the pad, 3.297 ns at slow at a falling-edge sink, whose branch now aims 0.3 ns early (runs record 10 had 3.595 ns)
    * - C8
      - The skew budget allows 0.05 ns for an SRAM chain's miss, but the
        branch tuning keeps misses up to 0.1 ns without a warning.
@@ -305,7 +305,7 @@ delays only by the RC corners.
      - A chain over 0.05 ns spends the routing share, and the routed miss is
        measured at both corners.
      - ``check_clocks.tcl``
-     - open: no warning yet; skew 0.445 ns at slow in runs record 09 stays within the 0.45 ns aim
+     - open: no warning yet; skew 0.586 ns at slow in runs record 11 is over the 0.45 ns aim, inside the 0.6 ns limit by 14 ps, the falling-edge flops' early branches setting the earliest sink
    * - C9
      - A trunk stage drives up to 0.28 pF and draws 60 uA at 137.5 MHz. Up
        to four ``sg13g2_buf_16`` (a stage, taps, a tree root) may share one
@@ -314,7 +314,7 @@ delays only by the RC corners.
      - Within the limit even when fed from one side. The 12.9 mW of clock
        power (runs record 07) is 10.8 mA spread over the core.
      - ``check_dc_current.py``
-     - closed on runs record 09: worst Metal1 rail segment at 0.62 of its limit (DC current check)
+     - closed on runs record 11: worst Metal1 rail segment at 0.34 of its limit (DC current check)
    * - C10
      - The trunk nets carry no DC current. Their charging current (25 to 46
        uA) is under 11% of a minimum Metal2 to Metal5 wire (0.42 mA), but

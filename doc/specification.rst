@@ -595,7 +595,12 @@ each region, one for the region's registers and one for its clock gates and
 falling-edge inverters. OpenROAD's tree builder works only below the taps, with
 clusters of at most eight sinks, because the kit's fanout limit of 8 binds
 clock nets too. Each falling-edge flop takes the clock through an inverter of
-its own, which is treated like a clock gate.
+its own, which is treated like a clock gate. Its branch aims 0.3 ns ahead of
+the registers' target, because its insertion from the pad carries the pad's
+fall delay (0.89 ns at slow against 0.13 ns for the rise); without the lead the
+FIFO synchronizer's flops reached 3.595 ns (runs record 10), and with it 3.297
+ns, at a skew of 0.586 ns (runs record 11). Leaf buffers that legalization
+leaves more than 100 um from their registers go back to the registers' centre.
 
 .. list-table::
    :header-rows: 1

@@ -235,10 +235,34 @@ Causes left
   their registers after the tree stage's last legalization. They now go back
   to their registers' centre before it.
 
+Attempts not taken into the flow
+--------------------------------
+
+Each was judged at global routing or on run 10's routed database.
+
+- Timing repair after the tree with a 0.4 ns setup margin in place of 0.05:
+  461 cells resized and 670 buffers against 138 and 380, and setup after the
+  sizing pass at global routing -1.134 ns against -1.190 ns (TNS -41.8 against
+  -43.5 ns). Too small a gain for the area.
+- Slew and load repair at global routing with a 60% slew and 30% load margin:
+  403 buffers in 252 nets, setup -1.136 ns after sizing, but -2.030 ns once
+  routed again (against -1.343 ns), the resampler's ``_4383_`` nand3 now on a
+  long wire. Global routes of a changed netlist move too much for this to be
+  judged in one try.
+- The same margins in the ECO's repair round: setup -1.481 ns against -1.517
+  ns on the extraction after it, but the router ended with 2 Metal5 shorts
+  over history 1 and 7 antenna nets.
+- ``repair_design -max_wire_length 300`` at global routing: the resizer warned
+  that repeaters shorter than 1,471 um add delay here (RSZ-0065) and was
+  stopped.
+- A placement estimate beside the SPEF in the ECO session, so that setup
+  repair could buffer: the resizer stops with EST-0104 (inconsistent
+  parasitics state).
+
 Stricter antenna deck
 ---------------------
 
 ``scripts/strict_antenna.sh`` ran the kit's antenna deck with a diode counted
 only where it lies below the judged metal, on run 09's GDS (37 minutes): 166
 gates over on Metal4 and above, 135 of them over 220, the worst ratio 749.
-It has not run on a later GDS yet.
+It ran again on the GDS of release 1.0 (runs record 11).

@@ -11,8 +11,8 @@ Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
 ``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
 any hold repair. Record 06 gives the clock tree stage's own figures with
-placement parasitics, and records 07 to 09 sign-off's on the extracted routed layout
-(hold there is the worst of both modes). Overflow is global routing's, DRC the
+placement parasitics, and records 07 to 11 sign-off's on the extracted routed layout
+(hold there is the worst of both modes, TNS the sum of the misses that sign-off gives). Overflow is global routing's, DRC the
 detailed router's violations left. Area is the placed standard-cell area.
 
 .. list-table::
@@ -99,3 +99,21 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 938
      - 0
      - 741,768
+   * - 10
+     - ``50cfbb1``
+     - whole sign-off
+     - -1.859
+     - -91.9
+     - -0.100
+     - 830
+     - 0
+     - 736,728
+   * - 11
+     - ``cb5cf8d``
+     - release 1.0, clean checkout, whole sign-off and hand-off
+     - -1.489
+     - -55.4
+     - +0.015
+     - 830
+     - 0
+     - 737,296

@@ -6,21 +6,23 @@ bucket as the buckets slide against the ADC clock during the ramp, resamples eac
 filter, filters each bunch over its last 12 turns, holds the kick until the bunch reaches the kicker and drives a
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
-The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. It is
-not signed off: the last whole run (runs record 09, commit `e82072c`) gave SIGNOFF FAIL, with setup 2.6 ns short,
-minimum-area faults at via stacks and antenna faults among its misses. Every miss is listed below and in
-`signoff/pending`. The RTL is frozen (see below).
+The design is routed and streamed to GDS with seal ring and fill, the whole sign-off has run on it, and release
+1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). It is not signed off: sign-off gives
+SIGNOFF OPEN, with setup 1.489 ns short at the slow corner, the `irq` output 1.062 ns over its one-period budget,
+88 slew and 34 load misses, 2 clock pins over the slew limit at the typical corner and 25 of 30 mutants caught.
+DRC, LVS, antenna, routing (apart from a 'tool:' row), hold, the supply grid, IR drop and every own check pass.
+Every miss is listed below and in `signoff/pending`. The RTL is frozen (see below).
 
 ![routed chip](doc/final.png)
 
-The picture is the routed chip of runs record 09, made by
-`make image`: the eight upright SRAMs in two tiers (green), the placed cells (grey) and the clock routing, with the
-trunk down the core's centre line. The supply grid and the signal wires are left out.
+The picture is the routed chip of release 1.0, made by `make image`: the eight upright SRAMs in two tiers (green),
+the placed cells (grey) and the clock routing, with the trunk down the core's centre line. The supply grid and the
+signal wires are left out.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks on run 09 (runs record 09, commit `e82072c`), unless a
-row says otherwise.
+Figures from the whole sign-off and the project's own checks of release 1.0 (runs record 11, commit `cb5cf8d`,
+clean checkout), unless a row says otherwise.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -33,22 +35,23 @@ row says otherwise.
 | equivalence, final netlist to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 8 chains | 8 of 8 | `scripts/check_scan.sh` |
 | control outputs known from the first edge of reset | no X | none | `scripts/check_control_x.sh`, RTL |
-| setup, both modes and corners, extracted | met | -2.588 ns (slow, 416 endpoints); `irq` output -0.920 ns | sign-off `slack` |
-| hold, both modes and corners | met | -0.067 ns slow, -0.076 ns fast (SRAM data inputs) | sign-off `slack` |
-| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.445 ns slow, 0.288 ns fast; `adc_clk` 0.128; `spi_sck` 0.253 | `scripts/check_clocks.tcl` on sign-off's parasitics |
-| clock insertion from the pad | 3.5 ns | `core_clk` 3.489 ns slow (falling-edge sink), 1.693 ns fast | `scripts/check_clocks.tcl` |
-| clock slew | 150 ps | 6 of 4,145 pins over at typical (301 ps) | sign-off `clocks` |
-| hold buffers | under 8% of cell area | 0.49% | `scripts/check_hold_buffers.tcl` |
-| core utilization | 52% | 52.9% | sign-off `placement`, floorplan check |
+| setup, both modes and corners, extracted | met | -1.489 ns (func, slow, 129 endpoints); `irq` output -1.062 ns; shift mode met | sign-off `slack` |
+| hold, both modes and corners | met | met, +0.015 ns worst | sign-off `slack` |
+| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.586 ns slow, 0.300 ns fast; `adc_clk` 0.237 / 0.119; `spi_sck` 0.231 / 0.109 | `scripts/check_clocks.tcl` on sign-off's parasitics |
+| clock insertion from the pad | 3.5 ns | `core_clk` 3.297 ns slow (falling-edge sink), 1.602 ns fast; `adc_clk` 1.637; `spi_sck` 1.999 | `scripts/check_clocks.tcl` |
+| clock slew | 150 ps | 2 of 4,145 pins over at typical (175 ps) | sign-off `clocks` |
+| hold buffers | under 8% of cell area | 0.87% (395 cells, every stage's list) | `scripts/check_hold_buffers.tcl` |
+| core utilization | 52% | 52.8% | sign-off `placement`, floorplan check |
 | die area | 5,374,720 um2 | 5,374,720 um2 | sign-off `goals` |
-| static IR drop | 3% per rail | 0.46% VDD, 0.36% VSS | sign-off `ir` |
+| static IR drop | 3% per rail | 0.47% VDD, 0.36% VSS | sign-off `ir` |
 | supply grid fed from its pads, IOVDD and IOVSS included | all nets | passes | sign-off `grid` |
-| DC current, supply grid | within the LEF's limits | worst 0.62 of the limit | `scripts/check_dc_current.py` on sign-off's currents |
-| power at the workload, typical corner | | 40.9 mW | sign-off `power` |
-| routing | clean | router 0; sign-off counts 9,180 minimum-area faults at via stacks and 4 spacing faults | sign-off `routing` |
-| antenna | clean | 70 nets (run 08, with repair after detailed routing: 0) | sign-off `antenna` |
-| DRC | clean | 4 rules: M2.d, M3.d, M4.d at the via stacks, M2.b at 2 places | sign-off `drc` |
-| LVS | clean | clean (run 07: 52 shorts) | sign-off `lvs` |
+| DC current, supply grid | within the LEF's limits | worst 0.34 of the limit | `scripts/check_dc_current.py` on sign-off's currents |
+| power at the workload, typical corner | | 41.0 mW | sign-off `power` |
+| routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row (bond pad pins counted as routing above Metal5) | sign-off `routing` |
+| antenna | clean | 0 nets; stricter deck: 2 gates at a ratio of 201, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
+| DRC | clean | clean (863 rules and density) | sign-off `drc` |
+| LVS | clean | clean | sign-off `lvs` |
+| slew, load and fanout | Liberty limits | 88 pins over slew, 34 over load at slow, one clock root with 16 loads | sign-off `electrical` |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | sign-off `mutants` |
 | coverage, lines and branches | 90% | 97.3%, 96.0% | sign-off `coverage`, in CI |
 
@@ -104,32 +107,41 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PD
 
 `build/` holds every generated file and may be a link to a cache folder.
 
+## Release 1.0
+
+Commit `cb5cf8d`, runs record 11. From a clean checkout with an empty `build/`, `make signoff THREADS=10` and then
+`make handoff THREADS=10` ran once: 47 minutes to the GDS, 22 minutes of sign-off, 4 of own checks, 2 of hand-off.
+Verdict SIGNOFF OPEN (not signed off); all eight own checks passed. The hand-off views were built in
+`build/handoff/`, and the pad order, board timing and clock report tables in `doc/` were written from the released
+database by `make board-docs` and checked equal to it by `make handoff-check`. `signoff run --release` was not run,
+because SIGNOFF PASS was not reached.
+
 ## Open items
 
-From runs record 09 unless stated. Each is a row of `signoff/pending` or an own check.
+From release 1.0 (runs record 11) unless stated. Each is a row of `signoff/pending` or an own check.
 
-- Setup misses by 2.588 ns at the slow corner on 416 endpoints, the FIR products of history 0 and 1 and the
-  history SRAM data inputs. Their nets cross the middle band, where Metal4 is used to 90 to 100% of its capacity.
-  Global routing leaves an overflow of 938 (CUGR); FastRoute did not converge in 50 extra rounds, and timing repair
-  on CUGR's routes stops with RSZ-0074. `irq` misses its one-period output budget by 0.92 ns.
-- Hold misses by up to 0.076 ns at two SRAM data inputs, at every corner.
-- 130 pins over their slew and 79 over their load at the slow corner, on the same detoured nets.
-- Minimum-area faults at vias stacked to cell pins without landing pads: 9,180 in sign-off's routing check, and
-  M2.d, M3.d, M4.d in the DRC, while the detailed router reports none. They appeared after run 07; the cause is not
-  confirmed (runs record 09).
-- 70 antenna nets in run 09, where antennas were repaired on the global routes only. Repair after detailed routing,
-  which cleared them in run 08, is back in the flow and not yet rerun.
-- 6 clock pins over 150 ps of slew at the typical corner.
-- The ECO stage extracts the routed database and reports; a repair with incremental rerouting stopped the router
-  (runs record 08) and is not in the flow.
+- Setup misses by 1.489 ns at the slow corner on 129 endpoints: the resampler's product and pair-sum registers (66),
+  the FIR's history product registers (24), the register file's SRAM write data from the SPI address (16) and a few
+  output interpolator registers. The worst are 35-level paths behind a six-stage buffer chain on the `stage` fanout, with weak
+  gates (`sg13g2_xnor2_1`, `sg13g2_nand3_1`) left on long wires whose slew is inside the Liberty limit. Timing repair
+  on the global routes can size gates but not buffer (CUGR cannot route a changed net in the same session), and the
+  ECO on the routed database cannot build new buffer trees (RSZ-0075). Attempts and their figures are in runs
+  records 09 and 10. A balanced tree for the stage fanouts or a pipeline stage in the resampler's multiplier are the
+  next candidates; neither was tried.
+- `irq` misses its one-period output budget by 1.062 ns: 2.8 ns of clock insertion, 0.4 ns clock-to-output and about
+  4.4 ns through the 16 mA pad into 10 pF exceed 7.27 ns. Register at the pad and a strong pad driver were tried.
+- 88 pins over their slew and 34 over their load at the slow corner; a clock tree root (`u_resampler/window_clk`)
+  drives 16 loads against a fanout limit of 8.
+- 2 clock pins over 150 ps of slew at the typical corner (175 ps).
+- `core_clk` skew is 0.586 ns at slow, 14 ps inside the limit: the falling-edge FIFO flops, whose branches aim 0.3 ns
+  early to keep their insertion from the pad under 3.5 ns, are now the earliest sinks.
 - Mutants: 25 of 30 against 26. The five survivors show at no pin within the specification (`signoff/pending`).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
-  (pending row starting 'tool:'); the floorplan check stands in and finds no routed net above Metal5.
+  (pending row starting 'tool:', tried again on release 1.0); the floorplan check stands in and finds no routed net
+  above Metal5.
 - Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan check expects
   and pattern generation must count.
 - An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
   The specification does not cover it, and no bench run does.
-- The hold buffers added by global routing (10 in run 09) are not in the list that the hold-buffer check reads.
-- Release 1.0 is not made, because the design is not signed off. `make handoff` built every view from the run 09
-  database, and `make handoff-check` finds the committed pad order, board timing and clock report tables equal to
-  it. No release run from a clean checkout has been made.
+- The DAC pins' hold edge in OpenSTA's reading of the multicycle looks one core period off; the board sheet
+  corrects for it. Not examined further.
