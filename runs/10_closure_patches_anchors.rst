@@ -258,6 +258,12 @@ Each was judged at global routing or on run 10's routed database.
 - A placement estimate beside the SPEF in the ECO session, so that setup
   repair could buffer: the resizer stops with EST-0104 (inconsistent
   parasitics state).
+- Balanced buffer trees (the reset trees' builder, eight loads a buffer) on the
+  40 control nets of the resampler, FIR, output interpolator and tracker with
+  more than 32 loads, built after the buffer cleanup in placement and left
+  open to repair: setup after placement -0.392 ns, TNS -4.67 ns, against
+  -0.182 ns and -1.31 ns without them (after release 1.0, on its floorplan). The
+  run was stopped there.
 
 Stricter antenna deck
 ---------------------

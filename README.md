@@ -126,8 +126,8 @@ From release 1.0 (runs record 11) unless stated. Each is a row of `signoff/pendi
   gates (`sg13g2_xnor2_1`, `sg13g2_nand3_1`) left on long wires whose slew is inside the Liberty limit. Timing repair
   on the global routes can size gates but not buffer (CUGR cannot route a changed net in the same session), and the
   ECO on the routed database cannot build new buffer trees (RSZ-0075). Attempts and their figures are in runs
-  records 09 and 10. A balanced tree for the stage fanouts or a pipeline stage in the resampler's multiplier are the
-  next candidates; neither was tried.
+  records 09 and 10. Balanced trees on the control fanouts made placement worse (runs record 10); a pipeline stage in the
+  resampler's multiplier, an RTL change, was not tried.
 - `irq` misses its one-period output budget by 1.062 ns: 2.8 ns of clock insertion, 0.4 ns clock-to-output and about
   4.4 ns through the 16 mA pad into 10 pF exceed 7.27 ns. Register at the pad and a strong pad driver were tried.
 - 88 pins over their slew and 34 over their load at the slow corner; a clock tree root (`u_resampler/window_clk`)
