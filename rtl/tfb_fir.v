@@ -312,17 +312,18 @@ module tfb_fir #(
             assign command_read2[k] = command_read_done;
 
             // TAP OPERANDS
-            // The coefficient and the value of lanes 3, 1 and 2 are registered
-            // a cycle ahead, so only the lane 0 and newest tap selects sit in
-            // front of the multiplier. A coefficient write therefore reaches a
-            // lane one cycle earlier, which the free order for buckets in
-            // flight allows.
+            // The coefficient and the value of every lane are registered a
+            // cycle ahead, lane 0's value straight from the macro's output
+            // beside the datapath register, so only the newest tap's select
+            // sits in front of the multiplier. A coefficient write therefore
+            // reaches a lane one cycle earlier, which the free order for
+            // buckets in flight allows.
             wire [15:0] lane0_coef = fir_coef[16*(4*k+1) +: 16];
             wire [15:0] lane1_coef = fir_coef[16*(4*k+2) +: 16];
             wire [15:0] lane2_coef = fir_coef[16*(4*k+3) +: 16];
             reg  [15:0] coef_ahead;
             reg  [15:0] value_ahead;
-            wire [15:0] lane_value = lane0_cycle ? datapath_word[15:0] : value_ahead;
+            wire [15:0] lane_value = value_ahead;
             wire [15:0] tap_coef;
             wire [15:0] tap_value;
 
@@ -359,7 +360,9 @@ module tfb_fir #(
             end
 
             always @(posedge operand_clk) begin
-                if (stage[2]) begin
+                if (stage[1]) begin
+                    value_ahead <= macro_read_data[15:0];
+                end else if (stage[2]) begin
                     value_ahead <= datapath_word[63:48];
                 end else if (stage[3]) begin
                     value_ahead <= datapath_word[31:16];

@@ -160,7 +160,7 @@ module tfb_resampler (
 
     tfb_clock_gate u_coef_gate (
         .clk         (core_clk),
-        .enable      (stage[1]),
+        .enable      (stage[1] | stage[2] | stage[3] | stage[4]),
         .test_enable (scan_en),
         .gated_clk   (coef_clk)
     );
@@ -172,9 +172,17 @@ module tfb_resampler (
         .gated_clk   (captured_clk)
     );
 
+    // The entry is loaded at t0+5 and shifts down by one coefficient after
+    // each tap multiply, so the multipliers always read bits [15:0] and no
+    // coefficient select sits in front of them.
     always @(posedge coef_clk) begin
-        coef_a <= macro_data_a;
-        coef_b <= macro_data_b;
+        if (stage[1]) begin
+            coef_a <= macro_data_a;
+            coef_b <= macro_data_b;
+        end else begin
+            coef_a <= {16'd0, coef_a[63:16]};
+            coef_b <= {16'd0, coef_b[63:16]};
+        end
     end
 
     always @(posedge captured_clk) begin
@@ -186,28 +194,29 @@ module tfb_resampler (
 
     // TAP MULTIPLIERS (t0+6 to t0+9)
     // The window shifts at t0+6 and t0+8, so x[n-4+k] sits in window[6] for
-    // the first two taps and in window[5] for the last two.
-    wire        early_pair = stage[2] | stage[3];
-    wire [13:0] sample_first = early_pair ? window[97:84] : window[83:70];
-    wire [13:0] sample_second = early_pair ? window[41:28] : window[27:14];
-    reg  [15:0] coef_first;
-    reg  [15:0] coef_second;
+    // the first two taps and in window[5] for the last two. The sample select
+    // is registered a cycle ahead, once for each multiplier pair, so that it
+    // leaves a register and not a decode of the stage counter.
+    (* keep *) reg early_first;
+    (* keep *) reg early_second;
 
-    always @(*) begin
-        if (stage[2]) begin
-            coef_first = coef_a[15:0];
-            coef_second = coef_b[15:0];
-        end else if (stage[3]) begin
-            coef_first = coef_a[31:16];
-            coef_second = coef_b[31:16];
-        end else if (stage[4]) begin
-            coef_first = coef_a[47:32];
-            coef_second = coef_b[47:32];
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            early_first <= 1'b0;
+            early_second <= 1'b0;
+        end else if (datapath_reset) begin
+            early_first <= 1'b0;
+            early_second <= 1'b0;
         end else begin
-            coef_first = coef_a[63:48];
-            coef_second = coef_b[63:48];
+            early_first <= stage[1] | stage[2];
+            early_second <= stage[1] | stage[2];
         end
     end
+
+    wire [13:0] sample_first = early_first ? window[97:84] : window[83:70];
+    wire [13:0] sample_second = early_second ? window[41:28] : window[27:14];
+    wire [15:0] coef_first = coef_a[15:0];
+    wire [15:0] coef_second = coef_b[15:0];
 
     // The sample is split at bit 7 and the partial products are summed a
     // cycle later, because the whole 16x14 multiply behind the coefficient
