@@ -302,7 +302,15 @@ of different parity never meet.
 
 An SPI load or read of an SRAM waits for the first cycle in which the datapath
 does not use that SRAM, so it never stalls the pipeline. Every SRAM output is
-registered at the macro before any logic.
+registered at the macro before any logic, with two exceptions that each put
+one multiplexer between the macro and a register. The resampler's coefficient
+registers load the coef A and coef B words and then shift down by one
+coefficient after each tap multiply, and each FIR multiplier's value register
+takes lane 0 from its history SRAM's output at ``t0+5``, beside the datapath
+register. Neither multiplier then has a select in front of it. In release 1.0
+the stage decode and the operand select ahead of the multipliers took about
+2 ns of the worst setup paths (-1.489 ns), while the coefficient and history
+read paths had 1.19 ns and 1.27 ns of slack for the multiplexer.
 
 The latency is counted from the ``adc_clk`` rising edge that captures the newest
 sample of a bucket's resampler window (``x[n+3]``) to the ``core_clk`` rising
