@@ -74,6 +74,46 @@ if {$round eq "repair"} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffer_removal
     report_slack "after setup repair"
 }
+# LONG WIRES
+# The resizer judges a net by its wire-load estimate in this session, so repair_design leaves the nets that only the
+# extraction shows to be long: a weak gate that the router took 2 mm round the macros (a sg13g2_a22oi_1 into 481 fF,
+# 6.1 ns of slew, on a turn-delay address bit in run 12). Each net with a pin over its slew or load limit on the
+# extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is already a strong buffer, a pad,
+# a macro or a tie cell.
+if {$round eq "repair"} {
+    set violators_file $::flow_dir/reports/${output}_long_wires.rpt
+    report_check_types -max_slew -max_capacitance -violators > $violators_file
+    set report [open $violators_file]
+    set long_nets [dict create]
+    foreach line [split [read $report] \n] {
+        if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} continue
+        set slash [string last / $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        dict set long_nets [$net getName] $net
+    }
+    close $report
+    set buffered 0
+    dict for {name net} $long_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock] || [$master isPad]} continue
+        if {[regexp {^sg13g2_(buf_(8|16)|tie)} [$master getName]]} continue
+        set box [$driver getBBox]
+        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name eco_long_wire_$buffered -net_name eco_long_wire_net_$buffered
+        incr buffered
+    }
+    puts "ECO long-wire buffers: $buffered of [dict size $long_nets] nets over a limit"
+    report_slack "after long-wire buffers"
+}
+
 set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 8
@@ -119,6 +159,33 @@ dict for {name pins} $after {
     incr rerouted
 }
 puts "ECO nets routed again: $rerouted"
+
+# ROUTER VIOLATIONS LEFT
+# A signal net that the input's last detailed route left in a violation is routed again too. In run 12 the router
+# ended at 18 shorts between two SRAM tie nets and the supply and a clock net beside them, and the repair round
+# kept them, because those nets had not changed.
+set drc_report $::flow_dir/reports/${input}_drc.rpt
+if {![file exists $drc_report]} {
+    error "ECO: no router report $drc_report"
+}
+set violating [dict create]
+set report [open $drc_report]
+foreach line [split [read $report] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} { dict set violating $name 1 }
+    }
+}
+close $report
+set reopened 0
+foreach name [dict keys $violating] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr reopened
+}
+puts "ECO nets in router violations routed again: $reopened"
 global_route -end_incremental -congestion_report_file $::flow_dir/reports/congestion_$output.rpt
 
 # ROUTING
