@@ -1,8 +1,9 @@
 Runs
 ====
 
-The RTL was frozen as it stood for run 07 and changed once since, for design
-review S3, before run 08. The outline derived from run 07 (die 1,768 x 3,040
+The RTL was frozen as it stood for run 07 and changed twice since, for design
+review S3 before run 08, and before run 12 to take the operand selects off the
+multiplier inputs without a change of cycle (runs record 12). The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -11,7 +12,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
 ``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
 any hold repair. Record 06 gives the clock tree stage's own figures with
-placement parasitics, and records 07 to 11 sign-off's on the extracted routed layout
+placement parasitics, and records 07 to 12 sign-off's on the extracted routed layout
 (hold there is the worst of both modes, TNS the sum of the misses that sign-off gives). Overflow is global routing's, DRC the
 detailed router's violations left. Area is the placed standard-cell area.
 
@@ -117,3 +118,12 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 830
      - 0
      - 737,296
+   * - 12
+     - ``537472c``
+     - whole sign-off (tree stage and routing from ``129e978``)
+     - -0.495
+     - -8.4
+     - +0.028
+     - 264
+     - 0
+     - 732,776

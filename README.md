@@ -6,23 +6,25 @@ bucket as the buckets slide against the ADC clock during the ramp, resamples eac
 filter, filters each bunch over its last 12 turns, holds the kick until the bunch reaches the kicker and drives a
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
-The design is routed and streamed to GDS with seal ring and fill, the whole sign-off has run on it, and release
-1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). It is not signed off: sign-off gives
-SIGNOFF OPEN, with setup 1.489 ns short at the slow corner, the `irq` output 1.062 ns over its one-period budget,
-88 slew and 34 load misses, 2 clock pins over the slew limit at the typical corner and 25 of 30 mutants caught.
-DRC, LVS, antenna, routing (apart from a 'tool:' row), hold, the supply grid, IR drop and every own check pass.
-Every miss is listed below and in `signoff/pending`. The RTL is frozen (see below).
+The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. Release
+1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). The last whole run is run 12 (commit
+`537472c`, runs record 12), which took the operand selects off the multiplier inputs and buffers the long wires
+that routing leaves. It is not signed off: setup is 0.495 ns short at the slow corner, the `irq` output 1.081 ns
+over its one-period budget, 40 slew and 28 load misses remain, 25 of 30 mutants are caught, and the own clock
+check finds `core_clk` skew of 0.746 ns at the slow corner against 0.6 ns. DRC, LVS, antenna, routing (apart from
+a 'tool:' row), hold, clock slew, the supply grid, IR drop and the other own checks pass. Every miss is listed
+below and in `signoff/pending`. The RTL is frozen (see below).
 
 ![routed chip](doc/final.png)
 
-The picture is the routed chip of release 1.0, made by `make image`: the eight upright SRAMs in two tiers (green),
+The picture is the routed chip of run 12, made by `make image`: the eight upright SRAMs in two tiers (green),
 the placed cells (grey) and the clock routing, with the trunk down the core's centre line. The supply grid and the
 signal wires are left out.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks of release 1.0 (runs record 11, commit `cb5cf8d`,
-clean checkout), unless a row says otherwise.
+Figures from the whole sign-off and the project's own checks of run 12 (runs record 12, commit `537472c`), unless
+a row says otherwise. Release 1.0's figures are in runs record 11.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -35,31 +37,33 @@ clean checkout), unless a row says otherwise.
 | equivalence, final netlist to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 8 chains | 8 of 8 | `scripts/check_scan.sh` |
 | control outputs known from the first edge of reset | no X | none | `scripts/check_control_x.sh`, RTL |
-| setup, both modes and corners, extracted | met | -1.489 ns (func, slow, 129 endpoints); `irq` output -1.062 ns; shift mode met | sign-off `slack` |
-| hold, both modes and corners | met | met, +0.015 ns worst | sign-off `slack` |
-| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.586 ns slow, 0.300 ns fast; `adc_clk` 0.237 / 0.119; `spi_sck` 0.231 / 0.109 | `scripts/check_clocks.tcl` on sign-off's parasitics |
-| clock insertion from the pad | 3.5 ns | `core_clk` 3.297 ns slow (falling-edge sink), 1.602 ns fast; `adc_clk` 1.637; `spi_sck` 1.999 | `scripts/check_clocks.tcl` |
-| clock slew | 150 ps | 2 of 4,145 pins over at typical (175 ps) | sign-off `clocks` |
-| hold buffers | under 8% of cell area | 0.87% (395 cells, every stage's list) | `scripts/check_hold_buffers.tcl` |
-| core utilization | 52% | 52.8% | sign-off `placement`, floorplan check |
+| setup, both modes and corners, extracted | met | -0.495 ns (func, slow, 66 endpoints); `irq` output -1.081 ns, five `dac_data` pins up to -0.412 ns; typical +0.278 ns; shift mode met | sign-off `slack` |
+| hold, both modes and corners | met | met, +0.028 ns worst | sign-off `slack` |
+| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.746 ns slow (fails), 0.327 ns fast; `adc_clk` 0.106 / 0.043; `spi_sck` 0.279 / 0.141 | `scripts/check_clocks.tcl` on sign-off's parasitics |
+| clock insertion from the pad | 3.5 ns | `core_clk` 3.405 ns slow, 1.653 ns fast; `adc_clk` 1.302; `spi_sck` 2.027 | `scripts/check_clocks.tcl` |
+| clock slew | 150 ps | 0 of 4,146 pins over at typical (142 ps) | sign-off `clocks` |
+| hold buffers | under 8% of cell area | 0.99% (445 cells, every stage's list) | `scripts/check_hold_buffers.tcl` |
+| core utilization | 52% | 52.6% | sign-off `placement`, floorplan check |
 | die area | 5,374,720 um2 | 5,374,720 um2 | sign-off `goals` |
-| static IR drop | 3% per rail | 0.47% VDD, 0.36% VSS | sign-off `ir` |
+| static IR drop | 3% per rail | 0.39% VDD, 0.34% VSS | sign-off `ir` |
 | supply grid fed from its pads, IOVDD and IOVSS included | all nets | passes | sign-off `grid` |
-| DC current, supply grid | within the LEF's limits | worst 0.34 of the limit | `scripts/check_dc_current.py` on sign-off's currents |
-| power at the workload, typical corner | | 41.0 mW | sign-off `power` |
+| DC current, supply grid | within the LEF's limits | worst 0.77 of the limit (Metal1 rail) | `scripts/check_dc_current.py` on sign-off's currents |
+| power at the workload, typical corner | | 40.8 mW | sign-off `power` |
 | routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row (bond pad pins counted as routing above Metal5) | sign-off `routing` |
-| antenna | clean | 0 nets; stricter deck: 2 gates at a ratio of 201, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
+| antenna | clean | 0 nets; stricter deck (run on release 1.0 only): 2 gates at a ratio of 201, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
 | DRC | clean | clean (863 rules and density) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
-| slew, load and fanout | Liberty limits | 88 pins over slew, 34 over load at slow, one clock root with 16 loads | sign-off `electrical` |
+| slew, load and fanout | Liberty limits | 40 pins over slew, 28 over load at slow, one clock root with 16 loads | sign-off `electrical` |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | sign-off `mutants` |
 | coverage, lines and branches | 90% | 97.3%, 96.0% | sign-off `coverage`, in CI |
 
 ## RTL freeze
 
-The RTL was frozen as it stood for the first full pass (runs record 07). It changed once since, for design review
-S3: kicks held in the turn delay at a harmonic change are now delivered at the old slot numbering, with latency
-unchanged at 28 cycles (commit `a7f86f1`). Any further change needs a reason from a report, a review or a failing
+The RTL was frozen as it stood for the first full pass (runs record 07). It changed twice since. For design review
+S3, kicks held in the turn delay at a harmonic change are now delivered at the old slot numbering (commit
+`a7f86f1`). Before run 12, the resampler's coefficients shift into place and its sample select and the FIR's
+lane-0 value are registered a cycle ahead, so that no select sits in front of a multiplier, after release 1.0's
+worst paths spent about 2 ns there (commit `129e978`, runs record 12). Latency stayed 28 cycles both times. Any further change needs a reason from a report, a review or a failing
 test. The outline is derived in the specification (section Floorplan) from the first full pass:
 
 | figure | value |
@@ -113,32 +117,31 @@ Commit `cb5cf8d`, runs record 11. From a clean checkout with an empty `build/`, 
 `make handoff THREADS=10` ran once: 47 minutes to the GDS, 22 minutes of sign-off, 4 of own checks, 2 of hand-off.
 Verdict SIGNOFF OPEN (not signed off); all eight own checks passed. The hand-off views were built in
 `build/handoff/`, and the pad order, board timing and clock report tables in `doc/` were written from the released
-database by `make board-docs` and checked equal to it by `make handoff-check`. `signoff run --release` was not run,
+database by `make board-docs` and checked equal to it by `make handoff-check`. Those tables have since been
+written again from run 12's database, which is not released. `signoff run --release` was not run,
 because SIGNOFF PASS was not reached.
 
 ## Open items
 
-From release 1.0 (runs record 11) unless stated. Each is a row of `signoff/pending` or an own check.
+From run 12 (runs record 12) unless stated. Each is a row of `signoff/pending` or an own check.
 
-- Setup misses by 1.489 ns at the slow corner on 129 endpoints: the resampler's product and pair-sum registers (66),
-  the FIR's history product registers (24), the register file's SRAM write data from the SPI address (16) and a few
-  output interpolator registers. The worst are 35-level paths behind a six-stage buffer chain on the `stage` fanout, with weak
-  gates (`sg13g2_xnor2_1`, `sg13g2_nand3_1`) left on long wires whose slew is inside the Liberty limit. Timing repair
-  on the global routes can size gates but not buffer (CUGR cannot route a changed net in the same session), and the
-  ECO on the routed database cannot build new buffer trees (RSZ-0075). Attempts and their figures are in runs
-  records 09 and 10. Balanced trees on the control fanouts made placement worse (runs record 10); a pipeline stage in the
-  resampler's multiplier, an RTL change, was not tried.
-- `irq` misses its one-period output budget by 1.062 ns: 2.8 ns of clock insertion, 0.4 ns clock-to-output and about
+- Setup misses by 0.495 ns at the slow corner on 66 endpoints: a turn-delay SRAM address bit behind the tracker's
+  slot adder, the register file's SRAM write data (24) and FIR coefficient registers (14), the FIR's history
+  products (14) and a few others. Five `dac_data` pins miss their board window by up to 0.412 ns. Release 1.0 missed
+  by 1.489 ns on 129 endpoints, most of them behind the operand selects that run 12 removed.
+- `irq` misses its one-period output budget by 1.081 ns: 3.0 ns of clock insertion, 0.4 ns clock-to-output and about
   4.4 ns through the 16 mA pad into 10 pF exceed 7.27 ns. Register at the pad and a strong pad driver were tried.
-- 88 pins over their slew and 34 over their load at the slow corner; a clock tree root (`u_resampler/window_clk`)
+- `core_clk` skew is 0.746 ns at the slow corner against 0.6 ns (own clock check fails): the tracker's step clock
+  gate drives 88 registers through a tree 0.87 ns deep, which set the registers' target and ends about 0.3 ns after
+  the mean once routed (latest sink `u_tracker/step_start`). Release 1.0 had 0.586 ns.
+- 40 pins over their slew and 28 over their load at the slow corner, most of them tied SRAM BIST and mask inputs at
+  the end of long tie nets and the `test_mode` pad's core-side net; a clock tree root (`u_resampler/window_clk`)
   drives 16 loads against a fanout limit of 8.
-- 2 clock pins over 150 ps of slew at the typical corner (175 ps).
-- `core_clk` skew is 0.586 ns at slow, 14 ps inside the limit: the falling-edge FIFO flops, whose branches aim 0.3 ns
-  early to keep their insertion from the pad under 3.5 ns, are now the earliest sinks.
 - Mutants: 25 of 30 against 26. The five survivors show at no pin within the specification (`signoff/pending`).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
-  (pending row starting 'tool:', tried again on release 1.0); the floorplan check stands in and finds no routed net
+  (pending row starting 'tool:', tried again on run 12); the floorplan check stands in and finds no routed net
   above Metal5.
+- The stricter antenna deck and the hand-off views were last run on release 1.0, not on run 12.
 - Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan check expects
   and pattern generation must count.
 - An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
