@@ -266,7 +266,7 @@ delays only by the RC corners.
        ``sg13g2_buf_16`` and save about 0.015 ns. The SRAM read slack should
        be stated with the derate.
      - sign-off's slack (slow setup)
-     - open: runs record 11 (release 1.0) misses setup by 1.489 ns on 129 endpoints, the resampler's products behind its stage fanout and weak gates on long wires; the derate is part of every figure
+     - open: runs record 12 misses setup by 0.495 ns on 66 endpoints (release 1.0: 1.489 ns on 129), after the operand selects left the multiplier inputs; the derate is part of every figure
    * - C5
      - Chains balanced at slow do not stay balanced at fast. The north tier
        has 0.8 ns of pad chain where the middle band has four trunk stages
@@ -276,7 +276,7 @@ delays only by the RC corners.
      - Fast skew comes to 0.36 to 0.43 ns with routing, against 0.60 ns at
        slow, so the slow corner still binds.
      - ``check_clocks.tcl`` at slow and fast
-     - closed on runs record 11: 0.586 ns slow, 0.300 ns fast, so slow binds
+     - closed on runs record 11: 0.586 ns slow, 0.300 ns fast, so slow binds; runs record 12 has 0.746 ns slow (over the limit) and 0.327 ns fast
    * - C6
      - The kit's SRAM Liberty has no internal clock path, so skew is taken at
        ``A_CLK``. Its windows sample address and data 0.73 to 0.99 ns after
@@ -305,7 +305,7 @@ delays only by the RC corners.
      - A chain over 0.05 ns spends the routing share, and the routed miss is
        measured at both corners.
      - ``check_clocks.tcl``
-     - open: no warning yet; skew 0.586 ns at slow in runs record 11 is over the 0.45 ns aim, inside the 0.6 ns limit by 14 ps, the falling-edge flops' early branches setting the earliest sink
+     - open: no warning yet; skew 0.586 ns at slow in runs record 11 was over the 0.45 ns aim, inside the 0.6 ns limit by 14 ps; in runs record 12 the tracker's step gate tree, which set the target, ended 0.3 ns after the mean and skew reached 0.746 ns
    * - C9
      - A trunk stage drives up to 0.28 pF and draws 60 uA at 137.5 MHz. Up
        to four ``sg13g2_buf_16`` (a stage, taps, a tree root) may share one

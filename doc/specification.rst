@@ -607,7 +607,9 @@ its own, which is treated like a clock gate. Its branch aims 0.3 ns ahead of
 the registers' target, because its insertion from the pad carries the pad's
 fall delay (0.89 ns at slow against 0.13 ns for the rise); without the lead the
 FIFO synchronizer's flops reached 3.595 ns (runs record 10), and with it 3.297
-ns, at a skew of 0.586 ns (runs record 11). Leaf buffers that legalization
+ns, at a skew of 0.586 ns (runs record 11). In runs record 12 the tracker's
+step clock gate, whose tree is 0.87 ns deep below the gate, set the target and
+ended latest, at a skew of 0.746 ns. Leaf buffers that legalization
 leaves more than 100 um from their registers go back to the registers' centre.
 
 .. list-table::
