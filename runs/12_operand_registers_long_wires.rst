@@ -87,7 +87,10 @@ Sign-off
 whole sign-off and the clock targets failed. The only failing item was the ``clocks``
 pending row, which had nothing left to cover (clock slew 142 ps, against 175
 ps in release 1.0), and which is now removed. Open: mutants, routing (the
-'tool:' row only), slack and electrical.
+'tool:' row only), slack and electrical. With the row removed, sign-off's
+slack, clocks and electrical checks ran again on the same database
+(``--only``): clocks passed and the other two are open under their rows. The
+whole run was not repeated.
 
 .. list-table::
    :header-rows: 1
