@@ -156,9 +156,12 @@ The own clock check fails at the slow corner: ``core_clk`` spreads over 0.746
 ns. The latest sink is ``u_tracker/step_start`` at 3.220 ns from ``p2c``,
 below the tracker's step clock gate. That gate's tree (88 registers) measured
 0.872 ns below the gate at the tree stage and set the registers' target
-(2.864 ns); after routing it comes out about 0.3 ns later than the mean. The
-next run must build the step gate's tree shallower (more of its delay ahead of
-the gate) or split it. Not tried here, because the change needs the tree stage
+(2.864 ns); after routing it comes out about 0.3 ns later than the mean. Its 88
+registers spread over 490 x 380 um (x 590 to 1,083 um, y 1,311 to 1,689 um)
+behind 31 tree buffers, and ``step_start`` sits at the far corner from the gate
+(848, 1,500 um). The next run must build the step gate's tree shallower, for
+example with one gate for each half of its registers, or place the gate at
+their centre. Not tried here, because the change needs the tree stage
 and a whole run again.
 
 'tool:' row tried again
