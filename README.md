@@ -54,7 +54,7 @@ a row says otherwise. Release 1.0's figures are in runs record 11.
 | DRC | clean | clean (863 rules and density) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | slew, load and fanout | Liberty limits | 40 pins over slew, 28 over load at slow, one clock root with 16 loads | sign-off `electrical` |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 17 of 20 | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | sign-off `mutants` |
 | coverage, lines and branches | 90% | 97.3%, 96.0% | sign-off `coverage`, in CI |
 
 ## RTL freeze
