@@ -170,6 +170,13 @@ and a whole run again.
 Sign-off 1.6d's ``routing`` check again counted the 53 signal ports' bond pad
 pins on TopMetal2 as routing above Metal5. The row stays.
 
+Stricter antenna deck
+---------------------
+
+``scripts/strict_antenna.sh`` ran once on run 12's GDS (29 minutes): 6 gates
+at a ratio up to 207 on each of Metal4, Metal5, TopMetal1 and TopMetal2 (24
+markers), none over 220. Release 1.0 had 2 gates at 201.
+
 Left out
 --------
 

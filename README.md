@@ -50,7 +50,7 @@ a row says otherwise. Release 1.0's figures are in runs record 11.
 | DC current, supply grid | within the LEF's limits | worst 0.77 of the limit (Metal1 rail) | `scripts/check_dc_current.py` on sign-off's currents |
 | power at the workload, typical corner | | 40.8 mW | sign-off `power` |
 | routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row (bond pad pins counted as routing above Metal5) | sign-off `routing` |
-| antenna | clean | 0 nets; stricter deck (run on release 1.0 only): 2 gates at a ratio of 201, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
+| antenna | clean | 0 nets; stricter deck: 6 gates at a ratio up to 207 on Metal4 and above, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
 | DRC | clean | clean (863 rules and density) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | slew, load and fanout | Liberty limits | 40 pins over slew, 28 over load at slow, one clock root with 16 loads | sign-off `electrical` |
@@ -141,7 +141,7 @@ From run 12 (runs record 12) unless stated. Each is a row of `signoff/pending` o
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
   (pending row starting 'tool:', tried again on run 12); the floorplan check stands in and finds no routed net
   above Metal5.
-- The stricter antenna deck and the hand-off views were last run on release 1.0, not on run 12.
+- The hand-off views were last built for release 1.0, not for run 12.
 - Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan check expects
   and pattern generation must count.
 - An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
