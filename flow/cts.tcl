@@ -31,7 +31,7 @@ detailed_placement
 # string, because list quoting of the escaped brackets hides them from the tree builder. The kit's fanout limit of 8
 # binds clock nets too, so leaf clusters hold eight sinks at most.
 set tree_nets {}
-foreach tap [concat [dict values $clock_taps] [dict values $gate_taps]] {
+foreach tap [dict values $clock_taps] {
     append tree_nets " [[[$tap findITerm X] getNet] getName]"
 }
 foreach gate $clock_gates {
@@ -44,9 +44,114 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -sink_clusteri
 set_propagated_clock [all_clocks]
 refresh_timing
 
+# CLOCK FANOUT
+# The tree builder left a root buffer with 16 loads below the resampler's window gate in runs record 12, against the
+# kit's fanout limit of 8. A tree buffer with more than eight loads gets a twin beside it on the same input net, and
+# the twin takes the half of the loads that lies farther along the wider side of their spread.
+proc compare_load_centres {axis a b} {
+    return [expr {[lindex [centre_of [$a getInst]] $axis] - [lindex [centre_of [$b getInst]] $axis]}]
+}
+set twins 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads [input_loads $output]
+    if {[llength $loads] <= 8} continue
+    set input [[$inst findITerm A] getNet]
+    if {[llength [input_loads $input]] >= 8} {
+        puts "WARNING: [$inst getName] keeps [llength $loads] loads, its input net has no room for a twin"
+        continue
+    }
+    set xs [lmap iterm $loads {lindex [centre_of [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [centre_of [$iterm getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list compare_load_centres $axis] $loads]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    set x 0
+    set y 0
+    foreach iterm $moved {
+        lassign [centre_of [$iterm getInst]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    lassign [centre_of $inst] inst_x inst_y
+    place_at $twin [expr {($inst_x + $x / [llength $moved]) / 2}] [expr {($inst_y + $y / [llength $moved]) / 2}]
+    [$twin findITerm A] connect $input
+    set twin_net [clock_net [$twin getName]]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    puts "clock buffer [$inst getName]: [llength $moved] of [llength $loads] loads moved to a twin"
+    incr twins
+}
+puts "clock buffers split under the fanout limit: $twins"
+
+# GATE SOURCES
+# The leaf trees below a gate tap serve the gates of a whole region, and a leaf can stand far from its gate. In runs
+# record 12 the tracker's step gate hung 735 um from its leaf, so that its branch had to be wire buffers alone: it
+# came out 0.31 ns late at this stage, and the gate's 88 registers ended latest on the routed database (core_clk skew
+# 0.746 ns). A gate more than 250 um from the cell that drives its clock takes the clock from the nearest trunk stage
+# instead, where that stage lies within 250 um and has fewer than six loads, which leaves room
+# under the fanout limit for the SRAM branches. Taking any nearer stage moved 21 gates on run 13's placement, with
+# branches up to 758 um long, and 29 branches stayed over 0.1 ns late. A tree buffer left without loads goes, and so
+# does the chain above it.
+proc remove_unloaded {inst} {
+    while {[string match clkbuf_* [$inst getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {[llength [input_loads $output]] > 0} return
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+    }
+}
+proc distance_um {a b} {
+    global um
+    lassign [centre_of $a] x0 y0
+    lassign [centre_of $b] x1 y1
+    return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($um)}]
+}
+set resourced 0
+foreach gate $clock_gates {
+    if {[is_inverter $gate]} continue
+    set input [$gate findITerm CLK]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    set leaf_distance [distance_um $leaf $gate]
+    if {$leaf_distance <= 250} continue
+    set nearest {}
+    foreach net $trunk_nets {
+        if {[llength [input_loads $net]] >= 6} continue
+        set distance [distance_um [[$net getFirstOutput] getInst] $gate]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} { set nearest [list $distance $net] }
+    }
+    if {$nearest eq {} || [lindex $nearest 0] > 250} {
+        puts [format "gate %s stays %.0f um from its leaf" [$gate getName] $leaf_distance]
+        continue
+    }
+    $input disconnect
+    $input connect [lindex $nearest 1]
+    remove_unloaded $leaf
+    puts [format "gate %s: clock from %s, %.0f um, instead of its leaf %.0f um away" [$gate getName] \
+        [[lindex $nearest 1] getName] [lindex $nearest 0] $leaf_distance]
+    incr resourced
+}
+puts "gates taking their clock from the trunk: $resourced"
+refresh_timing
+
 # TARGET
 # The registers' target is the later of two: the slowest region's mean, and the earliest time at which every gate's
-# registers can be reached with at least one buffer ahead of the gate.
+# registers can be reached with at least one buffer ahead of the gate. A gate far from its clock's driver needs wire
+# buffers as well, and the branches below show whether the target can be met (TARGET CHECK). Counting a wire buffer
+# for every 250 um here counts the wire twice, since the gate's clock arrival already holds it: on run 12's placement
+# that target came out 0.19 ns later, set by a history gate whose branch had met the lower target in runs record 12.
 set pad_name [[$pad_pin getInst] getName]
 set clock_origin [dict create rise [get_property [get_pins $pad_name/p2c] arrival_max_rise] \
     fall [get_property [get_pins $pad_name/p2c] arrival_max_fall]]
@@ -64,7 +169,8 @@ foreach gate $clock_gates {
     set delay [expr {[group_latency $members $falling] - $input_latency}]
     dict set gate_groups $gate [list $input $members $falling]
     set flop_target [expr {max($flop_target, $input_latency + [chain_delay sg13g2_buf_2] + $delay)}]
-    puts [format "gate %-52s clock at %.3f ns, registers %.3f ns later" [$gate getName] $input_latency $delay]
+    puts [format "gate %-52s clock at %.3f ns, %3.0f um from its driver, registers %.3f ns later" [$gate getName] \
+        $input_latency [distance_um [[[$input getNet] getFirstOutput] getInst] $gate] $delay]
 }
 puts [format "register target %.3f ns from the pad" $flop_target]
 
@@ -84,18 +190,52 @@ dict for {region tap} $clock_taps {
 # pad carries the pad's fall delay (0.85 ns at slow, against 0.14 ns for the rise), which took the FIFO
 # synchronizer's falling-edge flops to 3.595 ns, over the 3.5 ns limit, in runs record 10. There they sat 2.706 ns
 # from p2c, between the earliest SRAM clock pin (2.466 ns) and the latest flop (2.964 ns). A lead of 0.2 ns gave
-# 3.478 ns on the tree stage's estimate, 22 ps inside; 0.3 ns keeps them about at the earliest SRAM pin, so the skew
-# over all sinks grows little.
-set falling_lead 0.3
+# 3.478 ns on the tree stage's estimate, 22 ps inside. Their arrival is now held 0.05 ns inside the insertion limit,
+# counted with the pad's own fall delay, and otherwise runs the SRAM clock pins' lead of 0.25 ns ahead of the target,
+# so that they sit with the SRAM pins and the skew over all sinks does not grow (0.3 ns until run 12, whose falling-edge
+# registers came out 0.04 to 0.09 ns earlier still on the routed database).
+set falling_lead 0.25
+set falling_limit [expr {3.5 - 0.05 - [dict get $clock_origin fall]}]
+proc falling_target {target} {
+    global falling_lead falling_limit
+    return [expr {min($target - $falling_lead, $falling_limit)}]
+}
 set gate_index 0
+set falling_branches {}
 dict for {gate group} $gate_groups {
     lassign $group input members falling
-    set target [expr {$falling ? $flop_target - $falling_lead : $flop_target}]
-    branch_add clock_gate_[incr gate_index] [$input getNet] $input $target "group_latency {$members} $falling" \
+    set target [expr {$falling ? [falling_target $flop_target] : $flop_target}]
+    set name clock_gate_[incr gate_index]
+    if {$falling} { lappend falling_branches $name }
+    branch_add $name [$input getNet] $input $target "group_latency {$members} $falling" \
         {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 5 sg13g2_buf_2
 }
 refresh_timing
 tune_branches 8
+
+# TARGET CHECK
+# The target assumed one buffer ahead of each gate. A gate that needs wire buffers on a long way from its clock's
+# driver can stay late after tuning: on run 13's placement, a target 0.14 ns lower than run 12's left 43 branches
+# late by up to 0.37 ns. The target then moves later by the worst gate's miss, and every region pad
+# and gate branch is tuned again to it, so that the registers stay together.
+set late 0.0
+dict for {name branch} $branches {
+    if {![string match clock_gate_* $name]} continue
+    set late [expr {max($late, [uplevel #0 [dict get $branch measure]] - [dict get $branch wanted])}]
+}
+puts [format "latest gate branch %+.3f ns against the target" $late]
+if {$late > 0.05} {
+    set flop_target [expr {$flop_target + $late}]
+    puts [format "register target moved to %.3f ns from the pad" $flop_target]
+    dict for {name branch} $branches {
+        if {[lsearch -exact $falling_branches $name] >= 0} {
+            dict set branches $name wanted [falling_target $flop_target]
+        } else {
+            dict set branches $name wanted $flop_target
+        }
+    }
+    tune_branches 8
+}
 
 # SRAM BRANCHES
 # Each SRAM clock pin comes from the nearest trunk stage that has room under the fanout limit, through wire buffers

@@ -78,8 +78,9 @@ if {$round eq "repair"} {
 # The resizer judges a net by its wire-load estimate in this session, so repair_design leaves the nets that only the
 # extraction shows to be long: a weak gate that the router took 2 mm round the macros (a sg13g2_a22oi_1 into 481 fF,
 # 6.1 ns of slew, on a turn-delay address bit in run 12). Each net with a pin over its slew or load limit on the
-# extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is already a strong buffer, a pad,
-# a macro or a tie cell.
+# extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is already a strong buffer, a macro
+# or a tie cell. A pad's net gets its buffer at the core edge: the test_mode pad's core-side pin reached
+# 1.88 ns in run 12, against 1.2 ns.
 if {$round eq "repair"} {
     set violators_file $::flow_dir/reports/${output}_long_wires.rpt
     report_check_types -max_slew -max_capacitance -violators > $violators_file
@@ -98,20 +99,63 @@ if {$round eq "repair"} {
     }
     close $report
     set buffered 0
+    set core [$block getCoreArea]
     dict for {name net} $long_nets {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set master [[$driver getInst] getMaster]
-        if {[$master isBlock] || [$master isPad]} continue
+        if {[$master isBlock]} continue
         if {[regexp {^sg13g2_(buf_(8|16)|tie)} [$master getName]]} continue
+        # An input pad's net takes its buffer at the core edge in front of the pad's p2c pin.
         set box [$driver getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
         insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_long_wire_$buffered -net_name eco_long_wire_net_$buffered
         incr buffered
     }
     puts "ECO long-wire buffers: $buffered of [dict size $long_nets] nets over a limit"
     report_slack "after long-wire buffers"
+
+    # CRITICAL WIRES
+    # A failing path can hold a weak gate into a long routed wire that is still inside the slew and load limits: in
+    # run 12 the worst path (-0.495 ns) ended in a sg13g2_a22oi_1 driving 204 fF (2.03 ns), and a DAC data register
+    # drove 235 fF (1.36 ns from clock to output). Each net of more than 100 fF on a path that still fails setup on the
+    # extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is a strong buffer, a pad, a macro
+    # or a tie cell. Clock nets are left to the tree.
+    set paths_file $::flow_dir/reports/${output}_critical_wires.rpt
+    report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0 -fields {cap} \
+        -digits 4 > $paths_file
+    set threshold [expr {100e-15 / [sta::unit_scale capacitance]}]
+    set critical_nets [dict create]
+    set report [open $paths_file]
+    foreach line [split [read $report] \n] {
+        if {![regexp {^\s*([0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+[\^v]\s+(\S+)\s+\((\S+)\)\s*$} $line -> cap name]} continue
+        if {$cap <= $threshold} continue
+        set slash [string last / $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad]} continue
+        if {[regexp {^sg13g2_(buf_(8|16)|tie)} [$master getName]]} continue
+        dict set critical_nets [$net getName] $iterm
+    }
+    close $report
+    set critical 0
+    dict for {name driver} $critical_nets {
+        set box [$driver getBBox]
+        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name eco_critical_wire_$critical -net_name eco_critical_wire_net_$critical
+        incr critical
+    }
+    puts "ECO critical-wire buffers: $critical"
+    report_slack "after critical-wire buffers"
 }
 
 set existing {}

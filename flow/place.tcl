@@ -68,6 +68,47 @@ foreach macro [$block getInsts] {
 }
 puts "SRAM capture registers held at their pins: [llength $anchors]"
 
+# SRAM TIE CELLS
+# Each tied SRAM input (BIST data and masks, write masks) has a tie cell of its own from the floorplan stage. Left to
+# the placer, the 204 tie cells of the output interpolator's coefficient SRAM stood about 660 um from their pins in
+# runs record 12, and their pins missed the SRAM's 0.6 ns slew limit. Each such tie cell is held beside its pin,
+# further out than the capture registers, in the same way.
+set tie_anchors 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set halo [ord::microns_to_dbu $macro_halo]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        if {[llength [[$iterm getNet] getITerms]] != 2} continue
+        set pin [$iterm getBBox]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set row [expr {int(round(double($pin_y - [$core yMin]) / $row_height - 0.5))}]
+        set east [expr {([$pin xMin] + [$pin xMax]) / 2 > $centre_x}]
+        set width [[$inst getMaster] getWidth]
+        set step 0
+        while {[dict exists $occupied $row,[$macro getName],$east,$step]} { incr step }
+        dict set occupied $row,[$macro getName],$east,$step 1
+        set offset [expr {$halo + 2 * $site_width + $step * 8 * $site_width}]
+        if {$east} {
+            set x [expr {[$box xMax] + $offset}]
+        } else {
+            set x [expr {[$box xMin] - $offset - $width}]
+        }
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend anchors $inst
+        incr tie_anchors
+    }
+}
+puts "SRAM tie cells held at their pins: $tie_anchors"
+
 # GLOBAL PLACEMENT
 # A timing-driven run on the unbuffered netlist stops in the resizer's rebuffering of the 2,000-load reset nets
 # (RSZ-2008). A wirelength-driven pass comes first so that repair_design can buffer those nets, and the timing-driven
@@ -102,10 +143,14 @@ repair_design
 # register, with the inverter or scan mux behind it, is moved to the core edge level with its pad's c2p pin and the
 # pad is driven by a sg13g2_buf_8. The dac_clk divider flop gets the same treatment, so that data and forwarded clock
 # see matching pads. The north outputs (irq and spi_miso) are treated alike, because irq has one core period from its
-# register's clock into the board load.
+# register's clock into the board load. Loads of these cells off the pad path hang behind a sg13g2_buf_4 beside the
+# cell: in runs record 12 the dac_clk divider's feedback, 470 um back in the core, put 134 fF on the register's output,
+# and a DAC data register drove 235 fF, 1.36 ns of clock to output on a path that missed by 0.41 ns.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set side_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set side_buffers 0
 set output_cells {}
 foreach pad [$block getInsts] {
     if {![[$pad getMaster] isPad]} continue
@@ -173,7 +218,38 @@ foreach pad [$block getInsts] {
         $inst setPlacementStatus PLACED
         lappend output_cells $inst
     }
-    puts "output [$pad getName]: [llength $chain] cells at c2p"
+
+    # loads off the pad path behind a buffer of their own
+    set isolated 0
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+        set inst [lindex $chain $index]
+        set next [lindex $chain [expr {$index - 1}]]
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+        }
+        if {$output eq {}} continue
+        set others {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $next} { lappend others $iterm }
+        }
+        if {[llength $others] == 0} continue
+        set name [$pad getName]_side_$isolated
+        set side_net [odb::dbNet_create $block ${name}_net]
+        set buffer [odb::dbInst_create $block $side_buffer $name]
+        [$buffer findITerm A] connect [$output getNet]
+        [$buffer findITerm X] connect $side_net
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $side_net
+        }
+        set x [expr {$x - [$side_buffer getWidth]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr isolated
+        incr side_buffers
+    }
+    puts "output [$pad getName]: [llength $chain] cells at c2p, $isolated side buffers"
 }
 global_connect
 
