@@ -191,10 +191,10 @@ dict for {region tap} $clock_taps {
 # synchronizer's falling-edge flops to 3.595 ns, over the 3.5 ns limit, in runs record 10. There they sat 2.706 ns
 # from p2c, between the earliest SRAM clock pin (2.466 ns) and the latest flop (2.964 ns). A lead of 0.2 ns gave
 # 3.478 ns on the tree stage's estimate, 22 ps inside. Their arrival is now held 0.05 ns inside the insertion limit,
-# counted with the pad's own fall delay, and otherwise runs the SRAM clock pins' lead of 0.25 ns ahead of the target,
-# so that they sit with the SRAM pins and the skew over all sinks does not grow (0.3 ns until run 12, whose falling-edge
-# registers came out 0.04 to 0.09 ns earlier still on the routed database).
-set falling_lead 0.25
+# counted with the pad's own fall delay, and otherwise runs the SRAM clock pins' lead ahead of the target, so that
+# they sit with the SRAM pins and the skew over all sinks does not grow (0.3 ns until run 12, whose falling-edge
+# registers came out 0.04 to 0.09 ns earlier still on the routed database and were its earliest sinks).
+set falling_lead 0.15
 set falling_limit [expr {3.5 - 0.05 - [dict get $clock_origin fall]}]
 proc falling_target {target} {
     global falling_lead falling_limit
@@ -206,24 +206,33 @@ dict for {gate group} $gate_groups {
     lassign $group input members falling
     set target [expr {$falling ? [falling_target $flop_target] : $flop_target}]
     set name clock_gate_[incr gate_index]
+    puts "branch $name drives [$gate getName]"
     if {$falling} { lappend falling_branches $name }
     branch_add $name [$input getNet] $input $target "group_latency {$members} $falling" \
         {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 5 sg13g2_buf_2
 }
 refresh_timing
-tune_branches 8
+tune_branches 12
 
 # TARGET CHECK
 # The target assumed one buffer ahead of each gate. A gate that needs wire buffers on a long way from its clock's
 # driver can stay late after tuning: on run 13's placement, a target 0.14 ns lower than run 12's left 43 branches
 # late by up to 0.37 ns. The target then moves later by the worst gate's miss, and every region pad
-# and gate branch is tuned again to it, so that the registers stay together.
+# and gate branch is tuned again to it, so that the registers stay together. The move is made once: the history
+# gates in the south channels, 500 to 760 um from their leaves, come out 0.14 to 0.20 ns late again after each
+# move, a different one each time, so that repeating the check on run 13's placement only chased the target from
+# 2.47 to 2.97 ns. Each tuning has twelve passes, since eight still changed 7 to 14 chains in their last pass.
 set late 0.0
+set latest {}
 dict for {name branch} $branches {
     if {![string match clock_gate_* $name]} continue
-    set late [expr {max($late, [uplevel #0 [dict get $branch measure]] - [dict get $branch wanted])}]
+    set error [expr {[uplevel #0 [dict get $branch measure]] - [dict get $branch wanted]}]
+    if {$error > $late} {
+        set late $error
+        set latest $name
+    }
 }
-puts [format "latest gate branch %+.3f ns against the target" $late]
+puts [format "target check: latest gate branch %s %+.3f ns against the target" $latest $late]
 if {$late > 0.05} {
     set flop_target [expr {$flop_target + $late}]
     puts [format "register target moved to %.3f ns from the pad" $flop_target]
@@ -234,15 +243,18 @@ if {$late > 0.05} {
             dict set branches $name wanted $flop_target
         }
     }
-    tune_branches 8
+    tune_branches 12
 }
 
 # SRAM BRANCHES
 # Each SRAM clock pin comes from the nearest trunk stage that has room under the fanout limit, through wire buffers
 # and delay cells, and runs the specification's lead ahead of the registers' mean at the slow corner. The mean is
 # measured again once the pads and gates are tuned. The lead is built from cell delays like the trees that it is
-# measured against, so it shrinks with them at the fast corner.
-set sram_lead 0.25
+# measured against, so it shrinks with them at the fast corner. The lead was 0.25 ns until run 13. It is 0.15 ns
+# since, because the skew limit binds and the lead counts in it in full, while the SRAM read paths keep about 1.0 ns
+# of setup slack without any lead and the input hold that a shorter lead gives back is repaired with delay cells
+# (hold buffers stood at 0.99% of the cell area in run 12, against 8%).
+set sram_lead 0.15
 set register_latencies {}
 dict for {region flops} $region_flops {
     lappend register_latencies {*}[lmap iterm $flops {latency $iterm 0}]
@@ -270,7 +282,7 @@ foreach pin $sram_clock_pins {
         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} 6 sg13g2_buf_4
 }
 refresh_timing
-tune_branches 8
+tune_branches 12
 
 # BRANCH REPORT
 set misses 0
