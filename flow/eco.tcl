@@ -101,6 +101,8 @@ if {$round eq "repair"} {
     set buffered 0
     set core [$block getCoreArea]
     dict for {name net} $long_nets {
+        # a net to a chip port is a pad's bond-side net and stays as the ring has it
+        if {[llength [$net getBTerms]] > 0} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set master [[$driver getInst] getMaster]
