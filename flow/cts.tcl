@@ -27,7 +27,10 @@ source flow/clock_trunk.tcl
 detailed_placement
 
 # LEAF TREES
-# Only the nets below the taps get trees, and a gate's own net is built only if it is listed. The names go in as one
+# Only the nets below the register taps get trees, and a gate's own net is built only if it is listed. The gate taps
+# drive their gates straight, and each gate's branch lays its own wire buffers (run 13: the gates' clocks came 0.6 to
+# 1.4 ns from the pad, against 1.0 to 1.9 ns below the gate taps' trees in run 12, and the skew at the slow corner
+# fell from 0.746 to 0.496 ns). The names go in as one
 # string, because list quoting of the escaped brackets hides them from the tree builder. The kit's fanout limit of 8
 # binds clock nets too, so leaf clusters hold eight sinks at most.
 set tree_nets {}
@@ -46,14 +49,19 @@ refresh_timing
 
 # CLOCK FANOUT
 # The tree builder left a root buffer with 16 loads below the resampler's window gate in runs record 12, against the
-# kit's fanout limit of 8. A tree buffer with more than eight loads gets a twin beside it on the same input net, and
-# the twin takes the half of the loads that lies farther along the wider side of their spread.
+# kit's fanout limit of 8, and in run 13 two gate taps drove 16 and 14 gates. A tree buffer or gate tap with more than
+# eight loads gets a twin on the same input net, halfway to the loads that it takes over: the half that lies farther
+# along the wider side of their spread. A half that is still over the limit is split again.
 proc compare_load_centres {axis a b} {
     return [expr {[lindex [centre_of [$a getInst]] $axis] - [lindex [centre_of [$b getInst]] $axis]}]
 }
 set twins 0
+set queue {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    if {[regexp {^(clkbuf_|clock_gate_tap_)} [$inst getName]]} { lappend queue $inst }
+}
+while {[llength $queue]} {
+    set queue [lassign $queue inst]
     set output [[$inst findITerm X] getNet]
     set loads [input_loads $output]
     if {[llength $loads] <= 8} continue
@@ -68,7 +76,7 @@ foreach inst [$block getInsts] {
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -command [list compare_load_centres $axis] $loads]
     set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin$twins]
     set x 0
     set y 0
     foreach iterm $moved {
@@ -87,12 +95,13 @@ foreach inst [$block getInsts] {
     }
     puts "clock buffer [$inst getName]: [llength $moved] of [llength $loads] loads moved to a twin"
     incr twins
+    lappend queue $inst $twin
 }
 puts "clock buffers split under the fanout limit: $twins"
 
 # GATE SOURCES
-# The leaf trees below a gate tap serve the gates of a whole region, and a leaf can stand far from its gate. In runs
-# record 12 the tracker's step gate hung 735 um from its leaf, so that its branch had to be wire buffers alone: it
+# A gate tap serves the gates of a whole region from the centre line, and a gate can stand far from its tap or leaf.
+# In runs record 12 the tracker's step gate hung 735 um from its leaf, so that its branch had to be wire buffers alone: it
 # came out 0.31 ns late at this stage, and the gate's 88 registers ended latest on the routed database (core_clk skew
 # 0.746 ns). A gate more than 250 um from the cell that drives its clock takes the clock from the nearest trunk stage
 # instead, where that stage lies within 250 um and has fewer than six loads, which leaves room

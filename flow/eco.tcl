@@ -71,7 +71,7 @@ global_route -start_incremental
 if {$round eq "repair"} {
     repair_design
     report_slack "after repair_design"
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10000 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10000 -skip_buffer_removal
     report_slack "after setup repair"
 }
 # LONG WIRES
@@ -123,11 +123,13 @@ if {$round eq "repair"} {
     # CRITICAL WIRES
     # A failing path can hold a weak gate into a long routed wire that is still inside the slew and load limits: in
     # run 12 the worst path (-0.495 ns) ended in a sg13g2_a22oi_1 driving 204 fF (2.03 ns), and a DAC data register
-    # drove 235 fF (1.36 ns from clock to output). Each net of more than 100 fF on a path that still fails setup on the
-    # extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is a strong buffer, a pad, a macro
-    # or a tie cell. Clock nets are left to the tree.
+    # drove 235 fF (1.36 ns from clock to output). Each net of more than 100 fF on a path with less than 0.5 ns of
+    # setup slack on the extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is a strong
+    # buffer, a pad, a macro or a tie cell. Clock nets are left to the tree. The margin covers the difference to
+    # sign-off's extraction: in run 13 this stage read the core's paths as met, and sign-off found -0.526 ns on FIR
+    # history write data behind a sg13g2_nand2_2 into 471 fF (1.59 ns). Setup repair keeps 0.2 ns for the same reason.
     set paths_file $::flow_dir/reports/${output}_critical_wires.rpt
-    report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0 -fields {cap} \
+    report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.5 -fields {cap} \
         -digits 4 > $paths_file
     set threshold [expr {100e-15 / [sta::unit_scale capacitance]}]
     set critical_nets [dict create]
@@ -237,7 +239,10 @@ global_route -end_incremental -congestion_report_file $::flow_dir/reports/conges
 # ROUTING
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 14}]
 detailed_route -output_drc $::flow_dir/reports/${output}_drc.rpt -droute_end_iter 10 -verbose 1
-if {[repair_antennas -ratio_margin 30]} {
+# Antenna repair runs until the check finds nothing, three times at most: in run 13 one pass left a Metal2 run on a
+# resampler address net at a ratio of 270 against 200, which sign-off's antenna check failed.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![repair_antennas -ratio_margin 30]} break
     detailed_route -output_drc $::flow_dir/reports/${output}_drc.rpt -droute_end_iter 10 -verbose 1
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
