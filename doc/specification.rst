@@ -600,17 +600,24 @@ Clock tree
 centre line on a trunk of seven ``sg13g2_buf_16``, one every 244 um, from just
 inside the north edge to the top of the south tier. The trunk feeds two taps in
 each region, one for the region's registers and one for its clock gates and
-falling-edge inverters. OpenROAD's tree builder works only below the taps, with
-clusters of at most eight sinks, because the kit's fanout limit of 8 binds
-clock nets too. Each falling-edge flop takes the clock through an inverter of
-its own, which is treated like a clock gate. Its branch aims 0.3 ns ahead of
-the registers' target, because its insertion from the pad carries the pad's
-fall delay (0.89 ns at slow against 0.13 ns for the rise); without the lead the
-FIFO synchronizer's flops reached 3.595 ns (runs record 10), and with it 3.297
-ns, at a skew of 0.586 ns (runs record 11). In runs record 12 the tracker's
-step clock gate, whose tree is 0.87 ns deep below the gate, set the target and
-ended latest, at a skew of 0.746 ns. Leaf buffers that legalization
-leaves more than 100 um from their registers go back to the registers' centre.
+falling-edge inverters. OpenROAD's tree builder works only below the register
+taps and below each gate, with clusters of at most eight sinks, because the
+kit's fanout limit of 8 binds clock nets too. The gate taps drive their gates
+straight, without a tree, and each gate's branch lays its own wire buffers;
+below the gate taps' trees of run 12 the gates' clocks came 1.0 to 1.9 ns from
+the pad, and in run 13 without them 0.6 to 1.4 ns. A gate tap or tree buffer
+with more than eight loads gets a twin on the same net, halfway to the loads
+that it takes over. A gate more than 250 um from the cell that drives its clock
+takes its clock from a trunk stage within 250 um, where one has room: in runs
+record 12 the tracker's step gate hung 735 um from its leaf, set the target
+and ended latest, at a skew of 0.746 ns. Each falling-edge flop takes the clock
+through an inverter of its own, which is treated like a clock gate. Its branch
+aims at the SRAM pins' lead ahead of the registers' target, and never later
+than 0.05 ns inside the insertion limit, which counts the pad's fall delay
+(0.89 ns at slow against 0.13 ns for the rise); without a lead the FIFO
+synchronizer's flops reached 3.595 ns (runs record 10). Leaf buffers that
+legalization leaves more than 100 um from their registers go back to the
+registers' centre.
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +666,14 @@ buffers and delay cells:
 
 The target is the later of the slowest region's mean and the earliest arrival
 at which every gate's registers can be reached with one buffer ahead of the
-gate. The FIR operand gate sets it at 2.72 ns from the pad's ``p2c`` pin at
-the slow corner, because its clock reaches it at 1.68 ns and its registers lie
-0.95 ns further on. Insertion from ``p2c`` therefore stays near 2.8 ns. The
+gate. A gate far from its clock's driver needs wire buffers as well, so once
+the gate branches are tuned the target moves later, once, by the latest gate
+branch's miss, and every region pad and gate branch is tuned to it again. On
+run 13's placement the target came to 2.47 ns from the pad's ``p2c`` pin at
+the slow corner and moved to 2.67 ns, set by the history gates in the south
+channels, up to 760 um from their taps. Repeating the move only chased the
+target (2.97 ns after three), since a different one of those gates came out
+late each time. Insertion from ``p2c`` therefore stays near 2.7 ns. The
 limit of 3.5 ns counts from the pad, so the pad's own delay (0.39 ns rising and
 1.16 ns falling at the slow corner in runs record 07) is added, for each sink
 with the edge that clocks it. The chains are chosen from measured slow-corner arrivals and kept when
@@ -672,12 +684,14 @@ the crowded channels.
 SRAM clock lead
 ~~~~~~~~~~~~~~~
 
-The SRAM clock pins run 0.25 ns ahead of the registers' mean at the slow
-corner. The lead adds to the SRAM read paths' setup slack (about 1.0 ns
-without it) and lowers the SRAM input hold, which is 0.85 ns on address and
-1.03 ns on data pins at the slow corner and about 0.34 ns at the fast one. The
-lead is built from cell delays like the trees it is measured against, so it
-shrinks to between 0.09 and 0.18 ns at the fast corner. It costs no hold at the
+The SRAM clock pins run 0.15 ns ahead of the registers' mean at the slow
+corner (0.25 ns until run 13). The lead adds to the SRAM read paths' setup
+slack (about 1.0 ns without it) and lowers the SRAM input hold, which is 0.85
+ns on address and 1.03 ns on data pins at the slow corner and about 0.34 ns at
+the fast one. It counts in full in the skew, which binds, so it was cut to
+0.15 ns and the input hold that this gives back is repaired with delay cells.
+The lead is built from cell delays like the trees it is measured against, so
+it shrinks at the fast corner (0.09 to 0.18 ns for a lead of 0.25 ns). It costs no hold at the
 SRAM outputs, whose clock-to-output delay is about 1.85 ns even at the fast
 corner. The rest of the input hold is repaired with delay cells, and all hold
 buffers stay under 8% of the cell area.
@@ -686,8 +700,8 @@ Skew budget
 ~~~~~~~~~~~
 
 Skew is counted over every flop and SRAM clock pin of ``core_clk``, from the
-pad's ``p2c`` pin, without derates. We aim at 0.45 ns at the slow corner after
-the tree, so that routing and extraction keep 0.15 ns of the 0.6 ns limit.
+pad's ``p2c`` pin, without derates. We aim at 0.35 ns at the slow corner after
+the tree, so that routing and extraction keep 0.25 ns of the 0.6 ns limit.
 
 .. list-table::
    :header-rows: 1
@@ -695,16 +709,16 @@ the tree, so that routing and extraction keep 0.15 ns of the 0.6 ns limit.
    * - share
      - slow corner (ns)
    * - SRAM lead below the registers' mean
-     - 0.25
+     - 0.15
    * - registers above their mean (region trees about 0.17 ns wide, chain
        tolerance 25 ps)
      - 0.15
    * - miss of an SRAM chain
      - 0.05
    * - skew after the tree
-     - 0.45
+     - 0.35
    * - routing and extraction
-     - 0.15
+     - 0.25
    * - limit
      - 0.60
 

@@ -199,12 +199,13 @@ dict for {region tap} $clock_taps {
 # pad carries the pad's fall delay (0.85 ns at slow, against 0.14 ns for the rise), which took the FIFO
 # synchronizer's falling-edge flops to 3.595 ns, over the 3.5 ns limit, in runs record 10. There they sat 2.706 ns
 # from p2c, between the earliest SRAM clock pin (2.466 ns) and the latest flop (2.964 ns). A lead of 0.2 ns gave
-# 3.478 ns on the tree stage's estimate, 22 ps inside. Their arrival is now held 0.05 ns inside the insertion limit,
+# 3.478 ns on the tree stage's estimate, 22 ps inside. Their arrival is now held 0.15 ns inside the insertion limit
+# (0.05 ns in run 14, whose falling-edge flops then came out 0.07 ns later on the routed database, at 3.468 ns),
 # counted with the pad's own fall delay, and otherwise runs the SRAM clock pins' lead ahead of the target, so that
 # they sit with the SRAM pins and the skew over all sinks does not grow (0.3 ns until run 12, whose falling-edge
 # registers came out 0.04 to 0.09 ns earlier still on the routed database and were its earliest sinks).
 set falling_lead 0.15
-set falling_limit [expr {3.5 - 0.05 - [dict get $clock_origin fall]}]
+set falling_limit [expr {3.5 - 0.15 - [dict get $clock_origin fall]}]
 proc falling_target {target} {
     global falling_lead falling_limit
     return [expr {min($target - $falling_lead, $falling_limit)}]
