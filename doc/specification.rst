@@ -670,8 +670,8 @@ gate. A gate far from its clock's driver needs wire buffers as well, so once
 the gate branches are tuned the target moves later, once, by the latest gate
 branch's miss, and every region pad and gate branch is tuned to it again. On
 run 13's placement the target came to 2.47 ns from the pad's ``p2c`` pin at
-the slow corner and moved to 2.67 ns, set by the history gates in the south
-channels, up to 760 um from their taps. Repeating the move only chased the
+the slow corner and moved to 2.67 ns (2.73 ns in run 15), set by the history
+gates in the south channels, up to 760 um from their taps. Repeating the move only chased the
 target (2.97 ns after three), since a different one of those gates came out
 late each time. Insertion from ``p2c`` therefore stays near 2.7 ns. The
 limit of 3.5 ns counts from the pad, so the pad's own delay (0.39 ns rising and

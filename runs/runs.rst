@@ -3,7 +3,8 @@ Runs
 
 The RTL was frozen as it stood for run 07 and changed twice since, for design
 review S3 before run 08, and before run 12 to take the operand selects off the
-multiplier inputs without a change of cycle (runs record 12). The outline derived from run 07 (die 1,768 x 3,040
+multiplier inputs without a change of cycle (runs record 12). Runs 13 to 15
+(runs record 13) changed the flow alone. The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -12,7 +13,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
 ``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
 any hold repair. Record 06 gives the clock tree stage's own figures with
-placement parasitics, and records 07 to 12 sign-off's on the extracted routed layout
+placement parasitics, and records 07 to 13 sign-off's on the extracted routed layout
 (hold there is the worst of both modes, TNS the sum of the misses that sign-off gives). Overflow is global routing's, DRC the
 detailed router's violations left. Area is the placed standard-cell area.
 
@@ -127,3 +128,30 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 264
      - 0
      - 732,776
+   * - 13 (run 13)
+     - ``37091bc``
+     - whole sign-off
+     - -0.526
+     - -14.9
+     - +0.023
+     - 2
+     - 0
+     - 734,270
+   * - 13 (run 14)
+     - ``dcbc14f``
+     - whole sign-off (``THREADS=5``)
+     - -1.057
+     - -16.1
+     - +0.027
+     - 2
+     - 0
+     - 733,640
+   * - 13 (run 15)
+     - ``45ef8e6``
+     - whole sign-off
+     - -0.147
+     - -2.0
+     - +0.024
+     - 7
+     - 0
+     - 734,580

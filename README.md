@@ -7,23 +7,24 @@ filter, filters each bunch over its last 12 turns, holds the kick until the bunc
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
 The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. Release
-1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). The last whole run is run 12 (commit
-`537472c`, runs record 12), which took the operand selects off the multiplier inputs and buffers the long wires
-that routing leaves. It is not signed off: setup is 0.495 ns short at the slow corner, the `irq` output 1.081 ns
-over its one-period budget, 40 slew and 28 load misses remain, 25 of 30 mutants are caught, and the own clock
-check finds `core_clk` skew of 0.746 ns at the slow corner against 0.6 ns. DRC, LVS, antenna, routing (apart from
-a 'tool:' row), hold, clock slew, the supply grid, IR drop and the other own checks pass. Every miss is listed
-below and in `signoff/pending`. The RTL is frozen (see below).
+1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). The last whole run is run 15 (commit
+`45ef8e6`, runs record 13), which clocks the gates straight from their taps, holds the SRAM tie cells at their pins
+and buffers the wires of near-critical paths in the ECO. Its verdict is SIGNOFF OPEN: no check fails, and all eight
+own checks pass, the clock check among them (`core_clk` skew 0.411 ns at slow). It is not signed off: setup is
+0.147 ns short at the slow corner on 16 endpoints, the `irq` output is 0.903 ns over its one-period budget and
+`dac_data[7]` 0.035 ns outside its board window, 16 slew and 24 load misses remain, and 25 of 30 mutants are
+caught. DRC, LVS, antenna, routing (apart from a 'tool:' row), hold, clock slew, the supply grid and IR drop pass.
+Every miss is listed below and in `signoff/pending`. The RTL is frozen (see below).
 
 ![routed chip](doc/final.png)
 
-The picture is the routed chip of run 12, made by `make image`: the eight upright SRAMs in two tiers (green),
+The picture is the routed chip of run 15, made by `make image`: the eight upright SRAMs in two tiers (green),
 the placed cells (grey) and the clock routing, with the trunk down the core's centre line. The supply grid and the
 signal wires are left out.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks of run 12 (runs record 12, commit `537472c`), unless
+Figures from the whole sign-off and the project's own checks of run 15 (runs record 13, commit `45ef8e6`), unless
 a row says otherwise. Release 1.0's figures are in runs record 11.
 
 | target | limit | result | run |
@@ -37,23 +38,23 @@ a row says otherwise. Release 1.0's figures are in runs record 11.
 | equivalence, final netlist to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 8 chains | 8 of 8 | `scripts/check_scan.sh` |
 | control outputs known from the first edge of reset | no X | none | `scripts/check_control_x.sh`, RTL |
-| setup, both modes and corners, extracted | met | -0.495 ns (func, slow, 66 endpoints); `irq` output -1.081 ns, five `dac_data` pins up to -0.412 ns; typical +0.278 ns; shift mode met | sign-off `slack` |
-| hold, both modes and corners | met | met, +0.028 ns worst | sign-off `slack` |
-| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.746 ns slow (fails), 0.327 ns fast; `adc_clk` 0.106 / 0.043; `spi_sck` 0.279 / 0.141 | `scripts/check_clocks.tcl` on sign-off's parasitics |
-| clock insertion from the pad | 3.5 ns | `core_clk` 3.405 ns slow, 1.653 ns fast; `adc_clk` 1.302; `spi_sck` 2.027 | `scripts/check_clocks.tcl` |
-| clock slew | 150 ps | 0 of 4,146 pins over at typical (142 ps) | sign-off `clocks` |
-| hold buffers | under 8% of cell area | 0.99% (445 cells, every stage's list) | `scripts/check_hold_buffers.tcl` |
+| setup, both modes and corners, extracted | met | -0.147 ns (func, slow, 16 endpoints); `irq` output -0.903 ns, `dac_data[7]` -0.035 ns; typical, fast and shift mode met | sign-off `slack` |
+| hold, both modes and corners | met | met, +0.024 ns worst | sign-off `slack` |
+| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.411 ns slow, 0.189 ns fast; `adc_clk` and `spi_sck` under 0.2 ns | `scripts/check_clocks.tcl` on sign-off's parasitics |
+| clock insertion from the pad | 3.5 ns | `core_clk` 3.385 ns slow, 1.644 ns fast; `adc_clk` and `spi_sck` under 2.0 ns | `scripts/check_clocks.tcl` |
+| clock slew | 150 ps | 0 of 4,146 pins over at typical (66.9 ps) | sign-off `clocks` |
+| hold buffers | under 8% of cell area | 1.05% (every stage's list) | `scripts/check_hold_buffers.tcl` |
 | core utilization | 52% | 52.6% | sign-off `placement`, floorplan check |
 | die area | 5,374,720 um2 | 5,374,720 um2 | sign-off `goals` |
-| static IR drop | 3% per rail | 0.39% VDD, 0.34% VSS | sign-off `ir` |
+| static IR drop | 3% per rail | 0.40% VDD, 0.36% VSS | sign-off `ir` |
 | supply grid fed from its pads, IOVDD and IOVSS included | all nets | passes | sign-off `grid` |
-| DC current, supply grid | within the LEF's limits | worst 0.77 of the limit (Metal1 rail) | `scripts/check_dc_current.py` on sign-off's currents |
-| power at the workload, typical corner | | 40.8 mW | sign-off `power` |
+| DC current, supply grid | within the LEF's limits | worst 0.38 of the limit (Metal1 VSS rail) | `scripts/check_dc_current.py` on sign-off's currents |
+| power at the workload, typical corner | | 41.2 mW | sign-off `power` |
 | routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row (bond pad pins counted as routing above Metal5) | sign-off `routing` |
-| antenna | clean | 0 nets; stricter deck: 6 gates at a ratio up to 207 on Metal4 and above, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
+| antenna | clean | 0 nets; stricter deck on run 12's GDS: 6 gates at a ratio up to 207 on Metal4 and above, none over 220 (not run on run 15's) | sign-off `antenna`, `scripts/strict_antenna.sh` |
 | DRC | clean | clean (863 rules and density) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
-| slew, load and fanout | Liberty limits | 40 pins over slew, 28 over load at slow, one clock root with 16 loads | sign-off `electrical` |
+| slew, load and fanout | Liberty limits | 16 pins over slew, 24 over load at slow (most of them history SRAM outputs), fanout met | sign-off `electrical` |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | sign-off `mutants` |
 | coverage, lines and branches | 90% | 97.3%, 96.0% | sign-off `coverage`, in CI |
 
@@ -118,30 +119,29 @@ Commit `cb5cf8d`, runs record 11. From a clean checkout with an empty `build/`, 
 Verdict SIGNOFF OPEN (not signed off); all eight own checks passed. The hand-off views were built in
 `build/handoff/`, and the pad order, board timing and clock report tables in `doc/` were written from the released
 database by `make board-docs` and checked equal to it by `make handoff-check`. Those tables have since been
-written again from run 12's database, which is not released. `signoff run --release` was not run,
+written again from run 15's database, which is not released. `signoff run --release` was not run,
 because SIGNOFF PASS was not reached.
 
 ## Open items
 
-From run 12 (runs record 12) unless stated. Each is a row of `signoff/pending` or an own check.
+From run 15 (runs record 13) unless stated. Each is a row of `signoff/pending` or an own check.
 
-- Setup misses by 0.495 ns at the slow corner on 66 endpoints: a turn-delay SRAM address bit behind the tracker's
-  slot adder, the register file's SRAM write data (24) and FIR coefficient registers (14), the FIR's history
-  products (14) and a few others. Five `dac_data` pins miss their board window by up to 0.412 ns. Release 1.0 missed
-  by 1.489 ns on 129 endpoints, most of them behind the operand selects that run 12 removed.
-- `irq` misses its one-period output budget by 1.081 ns: 3.0 ns of clock insertion, 0.4 ns clock-to-output and about
-  4.4 ns through the 16 mA pad into 10 pF exceed 7.27 ns. Register at the pad and a strong pad driver were tried.
-- `core_clk` skew is 0.746 ns at the slow corner against 0.6 ns (own clock check fails): the tracker's step clock
-  gate drives 88 registers through a tree 0.87 ns deep, which set the registers' target and ends about 0.3 ns after
-  the mean once routed (latest sink `u_tracker/step_start`). Release 1.0 had 0.586 ns.
-- 40 pins over their slew and 28 over their load at the slow corner, most of them tied SRAM BIST and mask inputs at
-  the end of long tie nets and the `test_mode` pad's core-side net; a clock tree root (`u_resampler/window_clk`)
-  drives 16 loads against a fanout limit of 8.
+- Setup misses by 0.147 ns at the slow corner on 16 endpoints: the resampler's product registers (`second_high`,
+  `first_high`) behind its sample select and a tracker kick phase register among them. Run 12 missed by 0.495 ns
+  on 66 endpoints. `dac_data[7]` misses its board window by 0.035 ns.
+- `irq` misses its one-period output budget by 0.903 ns: about 2.9 ns of clock insertion, 0.4 ns clock-to-output
+  and about 4.4 ns through the 16 mA pad into 10 pF exceed 7.27 ns. Register at the pad and a strong pad driver
+  were tried.
+- 16 pins over their slew and 24 over their load at the slow corner, most of them history SRAM outputs, which feed
+  both their capture register and the lane-0 register beside the datapath (`g_history[2]` `A_DOUT[14]` 126 fF
+  against 64 fF).
 - Mutants: 25 of 30 against 26. The five survivors show at no pin within the specification (`signoff/pending`).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
-  (pending row starting 'tool:', tried again on run 12); the floorplan check stands in and finds no routed net
-  above Metal5.
-- The hand-off views were last built for release 1.0, not for run 12.
+  (pending row starting 'tool:', tried again on runs 12 to 15); the floorplan check stands in and finds no routed
+  net above Metal5.
+- The hand-off views were last built for release 1.0, not for run 15.
+- Commit `80978bf` holds the falling-edge flops 0.15 ns inside the insertion limit (0.05 ns in run 15, whose flops
+  stayed at 3.385 ns; run 14's came to 3.468 ns). No finished whole run has that commit yet.
 - Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan check expects
   and pattern generation must count.
 - An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
