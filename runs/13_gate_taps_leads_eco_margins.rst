@@ -1,9 +1,9 @@
-Runs 13 to 15: gate clocks, SRAM lead, ECO margins
+Runs 13 to 16: gate clocks, SRAM lead, ECO margins
 ==================================================
 
 Run 12 missed the skew limit (``core_clk`` 0.746 ns at slow against 0.6 ns)
 because of one clock gate, kept 40 slew and 28 load misses, and missed setup by
-0.495 ns. These three whole runs changed the placement stage, the clock tree
+0.495 ns. These whole runs changed the placement stage, the clock tree
 stage and the ECO stage. The RTL did not change (commit ``129e978``'s), so
 synthesis and the floorplan stages are run 12's.
 
@@ -225,5 +225,13 @@ What is left
   against 2.51 ns. No pad net and no SRAM tie net is left among them.
 - The falling-edge flops came out 0.07 ns later on the routed database than
   their tree-stage aim in run 14 (3.468 ns against 3.5 ns). Commit
-  ``80978bf`` holds them 0.15 ns inside the limit instead of 0.05 ns; run 15
-  was made before it and stayed inside (3.385 ns).
+  ``80978bf`` holds them 0.15 ns inside the limit instead of 0.05 ns.
+
+Run 16
+------
+
+Commit ``80978bf``, ``make signoff THREADS=5`` from run 13's placement. The
+new bound on the falling-edge flops did not bind at the tree stage, and the
+final database came out bit-identical to run 15's (same ``final.odb``
+checksum, at 5 threads against 10), with the same sign-off verdict and
+figures and all eight own checks passing.

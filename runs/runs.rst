@@ -3,7 +3,7 @@ Runs
 
 The RTL was frozen as it stood for run 07 and changed twice since, for design
 review S3 before run 08, and before run 12 to take the operand selects off the
-multiplier inputs without a change of cycle (runs record 12). Runs 13 to 15
+multiplier inputs without a change of cycle (runs record 12). Runs 13 to 16
 (runs record 13) changed the flow alone. The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
@@ -149,6 +149,15 @@ detailed router's violations left. Area is the placed standard-cell area.
    * - 13 (run 15)
      - ``45ef8e6``
      - whole sign-off
+     - -0.147
+     - -2.0
+     - +0.024
+     - 7
+     - 0
+     - 734,580
+   * - 13 (run 16)
+     - ``80978bf``
+     - whole sign-off (``THREADS=5``), database identical to run 15's
      - -0.147
      - -2.0
      - +0.024

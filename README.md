@@ -7,9 +7,10 @@ filter, filters each bunch over its last 12 turns, holds the kick until the bunc
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
 The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. Release
-1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). The last whole run is run 15 (commit
-`45ef8e6`, runs record 13), which clocks the gates straight from their taps, holds the SRAM tie cells at their pins
-and buffers the wires of near-critical paths in the ECO. Its verdict is SIGNOFF OPEN: no check fails, and all eight
+1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). The last whole runs are runs 15 and 16
+(commits `45ef8e6` and `80978bf`, runs record 13), whose final databases are bit-identical. They clock the gates
+straight from their taps, hold the SRAM tie cells at their pins and buffer the wires of near-critical paths in the
+ECO. The verdict is SIGNOFF OPEN: no check fails, and all eight
 own checks pass, the clock check among them (`core_clk` skew 0.411 ns at slow). It is not signed off: setup is
 0.147 ns short at the slow corner on 16 endpoints, the `irq` output is 0.903 ns over its one-period budget and
 `dac_data[7]` 0.035 ns outside its board window, 16 slew and 24 load misses remain, and 25 of 30 mutants are
@@ -24,7 +25,8 @@ signal wires are left out.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks of run 15 (runs record 13, commit `45ef8e6`), unless
+Figures from the whole sign-off and the project's own checks of run 15 (runs record 13, commit `45ef8e6`; run 16 at
+commit `80978bf` gave the same database and figures), unless
 a row says otherwise. Release 1.0's figures are in runs record 11.
 
 | target | limit | result | run |
@@ -140,8 +142,6 @@ From run 15 (runs record 13) unless stated. Each is a row of `signoff/pending` o
   (pending row starting 'tool:', tried again on runs 12 to 15); the floorplan check stands in and finds no routed
   net above Metal5.
 - The hand-off views were last built for release 1.0, not for run 15.
-- Commit `80978bf` holds the falling-edge flops 0.15 ns inside the insertion limit (0.05 ns in run 15, whose flops
-  stayed at 3.385 ns; run 14's came to 3.468 ns). No finished whole run has that commit yet.
 - Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan check expects
   and pattern generation must count.
 - An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
