@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        WORK_HOME=$(CURDIR)/$(FLOW_DIR)/orfs NUM_CORES=$(THREADS) VERILOG_FILES="$(RTL)"
 ORFS_RESULTS = $(CURDIR)/$(FLOW_DIR)/orfs/results/ihp-sg13g2
 OPENROAD = /usr/bin/time -f "%e s, %M kB" openroad -no_init -threads $(THREADS) -exit
-STAGE_SCRIPTS = flow/settings.tcl flow/libraries.tcl
+STAGE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/rc.tcl
 
 .PHONY: test synth synth-sizes floorplan place timing-place cts groute droute eco final gds signoff check-floorplan image clean FORCE
 

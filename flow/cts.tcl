@@ -3,7 +3,7 @@ set timing_corners {slow fast}
 source flow/libraries.tcl
 
 read_db $::flow_dir/place.odb
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 read_sdc $::flow_dir/place.sdc
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 
 read_db $::flow_dir/grt.odb
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 # FILL CELLS

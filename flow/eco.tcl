@@ -18,7 +18,7 @@ set round $::env(ECO_ROUND)
 set rounds {repair {route eco_repair} hold {eco_repair eco}}
 lassign [dict get $rounds $round] input output
 read_db $::flow_dir/$input.odb
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set ::clock_tree_built 1
 read_sdc $::flow_dir/place.sdc
@@ -26,8 +26,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Every net starts from the extracted parasitics.
-read_spef -corner slow $::flow_dir/$input.spef
-read_spef -corner fast $::flow_dir/$input.spef
+read_corner_spef $::flow_dir/$input.spef
 
 proc report_slack {title} {
     puts "ECO $title"
@@ -78,9 +77,11 @@ if {$round eq "repair"} {
 # The resizer judges a net by its wire-load estimate in this session, so repair_design leaves the nets that only the
 # extraction shows to be long: a weak gate that the router took 2 mm round the macros (a sg13g2_a22oi_1 into 481 fF,
 # 6.1 ns of slew, on a turn-delay address bit in run 12). Each net with a pin over its slew or load limit on the
-# extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is already a strong buffer, a macro
-# or a tie cell. A pad's net gets its buffer at the core edge: the test_mode pad's core-side pin reached
-# 1.88 ns in run 12, against 1.2 ns.
+# extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is already a strong buffer or a tie
+# cell. A pad's net gets its buffer at the core edge: the test_mode pad's core-side pin reached 1.88 ns in run 12,
+# against 1.2 ns. An SRAM output gets a sg13g2_buf_4 at its pin: the resizer leaves a macro's output net alone, and
+# in run 15 history 2's outputs, which feed the capture register and the FIR's lane-0 register, drove up to 126 fF
+# against the macro's 64 fF.
 if {$round eq "repair"} {
     set violators_file $::flow_dir/reports/${output}_long_wires.rpt
     report_check_types -max_slew -max_capacitance -violators > $violators_file
@@ -106,13 +107,14 @@ if {$round eq "repair"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set master [[$driver getInst] getMaster]
-        if {[$master isBlock]} continue
         if {[regexp {^sg13g2_(buf_(8|16)|tie)} [$master getName]]} continue
-        # An input pad's net takes its buffer at the core edge in front of the pad's p2c pin.
+        set cell [expr {[$master isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        # An input pad's net takes its buffer at the core edge in front of the pad's p2c pin; an SRAM's at its pin,
+        # from where legalization moves it out of the macro's halo.
         set box [$driver getBBox]
         set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
         set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
-        insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+        insert_buffer -net [get_nets $name] -buffer_cell $cell \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_long_wire_$buffered -net_name eco_long_wire_net_$buffered
         incr buffered

@@ -4,12 +4,12 @@ source flow/libraries.tcl
 
 # EXTRACTION
 # The routed wires of one stage's database are extracted as sign-off extracts them: OpenRCX with the kit's rules and
-# sign-off's cut resistances. OpenRCX rewrites the wires that it reads, and the minimum-area patches of the detailed
-# router are lost with it (9,180 faults in runs record 09), so this session writes the SPEF and reports only, never the
-# database.
+# sign-off's cut resistances, read into each corner with sign-off's capacitance scale (flow/rc.tcl). OpenRCX rewrites
+# the wires that it reads, and the minimum-area patches of the detailed router are lost with it (9,180 faults in runs
+# record 09), so this session writes the SPEF and reports only, never the database.
 set stage $::env(EXTRACT_STAGE)
 read_db $::flow_dir/$stage.odb
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set ::clock_tree_built 1
 read_sdc $::flow_dir/place.sdc
@@ -21,8 +21,7 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $::flow_dir/$stage.spef
-read_spef -corner slow $::flow_dir/$stage.spef
-read_spef -corner fast $::flow_dir/$stage.spef
+read_corner_spef $::flow_dir/$stage.spef
 
 puts "EXTRACTED $stage"
 report_worst_slack -max -digits 3

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 read_verilog $::flow_dir/synth.v
 link_design tfb_chip
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 # ABC BUFFERS

@@ -14,7 +14,7 @@ source flow/libraries.tcl
 set pass $::env(GROUTE_PASS)
 set inputs {design cts.odb timing grt_design.odb final grt_timing.odb}
 read_db $::flow_dir/[dict get $inputs $pass]
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set ::clock_tree_built 1
 read_sdc $::flow_dir/place.sdc

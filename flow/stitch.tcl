@@ -152,6 +152,18 @@ foreach entry $keyed bit_entry $bits {
         set previous [$q getNet]
     }
 
+    # The chain's last flop drives the scan-out mux through a sg13g2_buf_4 beside it. A chain can end on a DAC
+    # output register: in run 15 dac_data[7]'s register drove the dac_data[1] pad's mux 555 um away as well as its
+    # own pad, 128 fF and 0.89 ns from clock to output, and its pin missed the board window by 0.035 ns.
+    set last [lindex $flops end]
+    set scan_out_net [odb::dbNet_create $block "[$last getName]_scan_out"]
+    set scan_out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$last getName]_scan_out_buffer"]
+    [$scan_out_buffer findITerm A] connect $previous
+    [$scan_out_buffer findITerm X] connect $scan_out_net
+    $scan_out_buffer setLocation {*}[$last getLocation]
+    $scan_out_buffer setPlacementStatus PLACED
+    set previous $scan_out_net
+
     # the output mux input that test_mode selects is driven by a tie cell until now
     set net [[[pad_of_port $block "dac_data\[$bit\]"] findITerm c2p] getNet]
     set tie {}

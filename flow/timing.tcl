@@ -3,7 +3,7 @@ source flow/libraries.tcl
 
 read_db $::flow_dir/place.odb
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # The clocks stay ideal until the tree is built, and the wires are estimated from the placement.
