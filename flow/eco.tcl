@@ -67,12 +67,9 @@ global_route -start_incremental
 # (RSZ-0075), so setup repair sizes gates and swaps pins only, and buffer removal, which stops in the incremental
 # global router (GRT-0703), is left out. Hold repair inserts its delay cells as usual. Each new or changed net gets the
 # resizer's wire-load estimate (EST-0027) until the next extraction.
-if {$round eq "repair"} {
-    repair_design
-    report_slack "after repair_design"
-    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10000 -skip_buffer_removal
-    report_slack "after setup repair"
-}
+repair_design
+report_slack "after repair_design"
+
 # LONG WIRES
 # The resizer judges a net by its wire-load estimate in this session, so repair_design leaves the nets that only the
 # extraction shows to be long: a weak gate that the router took 2 mm round the macros (a sg13g2_a22oi_1 into 481 fF,
@@ -81,55 +78,57 @@ if {$round eq "repair"} {
 # cell. A pad's net gets its buffer at the core edge: the test_mode pad's core-side pin reached 1.88 ns in run 12,
 # against 1.2 ns. An SRAM output gets a sg13g2_buf_4 at its pin: the resizer leaves a macro's output net alone, and
 # in run 15 history 2's outputs, which feed the capture register and the FIR's lane-0 register, drove up to 126 fF
-# against the macro's 64 fF.
-if {$round eq "repair"} {
-    set violators_file $::flow_dir/reports/${output}_long_wires.rpt
-    report_check_types -max_slew -max_capacitance -violators > $violators_file
-    set report [open $violators_file]
-    set long_nets [dict create]
-    foreach line [split [read $report] \n] {
-        if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} continue
-        set slash [string last / $name]
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-        dict set long_nets [$net getName] $net
-    }
-    close $report
-    set buffered 0
-    set core [$block getCoreArea]
-    dict for {name net} $long_nets {
-        # a net to a chip port is a pad's bond-side net and stays as the ring has it
-        if {[llength [$net getBTerms]] > 0} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set master [[$driver getInst] getMaster]
-        if {[regexp {^sg13g2_(buf_(8|16)|tie)} [$master getName]]} continue
-        set cell [expr {[$master isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
-        # An input pad's net takes its buffer at the core edge in front of the pad's p2c pin; an SRAM's at its pin,
-        # from where legalization moves it out of the macro's halo.
-        set box [$driver getBBox]
-        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
-        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
-        insert_buffer -net [get_nets $name] -buffer_cell $cell \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_long_wire_$buffered -net_name eco_long_wire_net_$buffered
-        incr buffered
-    }
-    puts "ECO long-wire buffers: $buffered of [dict size $long_nets] nets over a limit"
-    report_slack "after long-wire buffers"
+# against the macro's 64 fF. Both rounds run this pass, because the first round's new routes can leave a net over
+# (run 17: a sg13g2_nor3_1 into 151 fF, 2.91 ns of slew, that the route stage had within its limit).
+set violators_file $::flow_dir/reports/${output}_long_wires.rpt
+report_check_types -max_slew -max_capacitance -violators > $violators_file
+set report [open $violators_file]
+set long_nets [dict create]
+foreach line [split [read $report] \n] {
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} continue
+    set slash [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    dict set long_nets [$net getName] $net
+}
+close $report
+set buffered 0
+set core [$block getCoreArea]
+dict for {name net} $long_nets {
+    # a net to a chip port is a pad's bond-side net and stays as the ring has it
+    if {[llength [$net getBTerms]] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^sg13g2_(buf_(8|16)|tie)} [$master getName]]} continue
+    set cell [expr {[$master isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    # An input pad's net takes its buffer at the core edge in front of the pad's p2c pin; an SRAM's at its pin,
+    # from where legalization moves it out of the macro's halo.
+    set box [$driver getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+    insert_buffer -net [get_nets $name] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_${round}_long_wire_$buffered -net_name eco_${round}_long_wire_net_$buffered
+    incr buffered
+}
+puts "ECO long-wire buffers: $buffered of [dict size $long_nets] nets over a limit"
+report_slack "after long-wire buffers"
 
+if {$round eq "repair"} {
     # CRITICAL WIRES
     # A failing path can hold a weak gate into a long routed wire that is still inside the slew and load limits: in
     # run 12 the worst path (-0.495 ns) ended in a sg13g2_a22oi_1 driving 204 fF (2.03 ns), and a DAC data register
     # drove 235 fF (1.36 ns from clock to output). Each net of more than 100 fF on a path with less than 0.5 ns of
     # setup slack on the extracted parasitics gets a sg13g2_buf_8 beside its driver, unless that driver is a strong
-    # buffer, a pad, a macro or a tie cell. Clock nets are left to the tree. The margin covers the difference to
-    # sign-off's extraction: in run 13 this stage read the core's paths as met, and sign-off found -0.526 ns on FIR
-    # history write data behind a sg13g2_nand2_2 into 471 fF (1.59 ns). Setup repair keeps 0.2 ns for the same reason.
+    # buffer, a pad, a macro or a tie cell. Clock nets are left to the tree. The margin was first set against the
+    # difference to sign-off's extraction, before the flow read capacitance at sign-off's scale: in run 13 this stage
+    # read the core's paths as met, and sign-off found -0.526 ns on FIR history write data behind a sg13g2_nand2_2
+    # into 471 fF (1.59 ns).
     set paths_file $::flow_dir/reports/${output}_critical_wires.rpt
     report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.5 -fields {cap} \
         -digits 4 > $paths_file
@@ -163,6 +162,14 @@ if {$round eq "repair"} {
     puts "ECO critical-wire buffers: $critical"
     report_slack "after critical-wire buffers"
 }
+
+# SETUP
+# Setup repair comes after the wire buffers, so that it judges paths with them in place; in run 17 the critical-wire
+# buffers, inserted after it, left 0.4 ns of negative slack in all that it had repaired. The second round repairs
+# again on the extraction of the first round's routes, with a smaller margin.
+set setup_margin [expr {$round eq "repair" ? 0.2 : 0.1}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffer_removal
+report_slack "after setup repair"
 
 set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
