@@ -163,6 +163,97 @@ if {$round eq "repair"} {
     report_slack "after critical-wire buffers"
 }
 
+# CLOCK SLEW
+# The tree builder can leave a leaf buffer with sinks in two groups far apart: in run 17 a leaf of the FIR command
+# gate's tree reached two registers 320 um from the others, and their clock pins saw 188 ps of slew at the typical
+# corner against 150 ps. Sinks whose clock slew is over 0.17 ns at slow (about 0.14 ns at typical) get a
+# sg13g2_buf_8 of their own at their centre, one for each leaf net.
+set clock_slew_limit 0.17
+set far_sinks [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[string map {\\[ [ \\] ]} [$inst getName]]/CLK"]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} continue
+    dict lappend far_sinks [[$clock_pin getNet] getName] [list $inst $pin $slew]
+}
+set clock_buffers 0
+dict for {leaf sinks} $far_sinks {
+    set xs 0
+    set ys 0
+    foreach sink $sinks {
+        lassign [[lindex $sink 0] getLocation] x y
+        incr xs $x
+        incr ys $y
+    }
+    set x [expr {$xs / [llength $sinks]}]
+    set y [expr {$ys / [llength $sinks]}]
+    insert_buffer -load_pins [lmap sink $sinks { lindex $sink 1 }] -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_${round}_clock_slew_$clock_buffers -net_name eco_${round}_clock_slew_net_$clock_buffers
+    puts [format "ECO clock slew: %d sinks of %s up to %.3f ns behind a sg13g2_buf_8" [llength $sinks] $leaf \
+        [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 2 }]]]
+    incr clock_buffers
+}
+puts "ECO clock-slew buffers: $clock_buffers"
+
+# EARLY LAUNCH
+# Every branch below the trunk carries its own delay cells, so a launch and a capture register on different branches
+# share little of the clock path, and the 5% derates cost up to 0.3 ns on such a path. The worst setup paths of
+# run 17 started at the resampler's sample select register (early_second), which its leaf clocked 0.41 ns after the
+# product registers that it feeds. A register that launches a failing path, whose clock arrives after the mean of
+# the registers' clocks and whose own input paths have room, takes its clock one buffer higher in its leaf tree,
+# provided that net keeps within the fanout limit. The spread of the clocks cannot grow.
+# The first round runs the pass twice, so that a register can move up two buffers.
+if {$round eq "repair"} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set arrivals {}
+        set arrival_sum 0.0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential] || ![regexp {\$_[A-Z]*_P} [$inst getName]]} continue
+            set pin [get_pins -quiet "[string map {\\[ [ \\] ]} [$inst getName]]/CLK"]
+            if {$pin eq ""} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq ""} continue
+            dict set arrivals [$inst getName] $arrival
+            set arrival_sum [expr {$arrival_sum + $arrival}]
+        }
+        set mean [expr {$arrival_sum / max(1, [dict size $arrivals])}]
+        set paths_file $::flow_dir/reports/${output}_early_launch_$pass.rpt
+        report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -format short > $paths_file
+        set report [open $paths_file]
+        set launchers {}
+        foreach line [split [read $report] \n] {
+            if {[regexp {^Startpoint: (\S+)} $line -> name] && [lsearch $launchers $name] < 0} { lappend launchers $name }
+        }
+        close $report
+        set advanced 0
+        foreach name $launchers {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            if {$inst eq "NULL" || ![dict exists $arrivals [$inst getName]]} continue
+            set arrival [dict get $arrivals [$inst getName]]
+            if {$arrival <= $mean} continue
+            set room [get_property [get_pins "$name/D"] slack_max]
+            if {$room eq "" || $room < 0.5} continue
+            set clock_pin [$inst findITerm CLK]
+            set leaf_driver [[$clock_pin getNet] getFirstOutput]
+            if {$leaf_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$leaf_driver getInst] getMaster] getName]]} continue
+            set upper [[[$leaf_driver getInst] findITerm A] getNet]
+            if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} continue
+            $clock_pin disconnect
+            $clock_pin connect $upper
+            puts [format "ECO early launch: %s from %s to %s (clock %.3f ns, mean %.3f ns, input slack %.3f ns)" \
+                $name [[$leaf_driver getNet] getName] [$upper getName] $arrival $mean $room]
+            incr advanced
+        }
+        puts "ECO early-launch registers: $advanced"
+    }
+    report_slack "after early launch"
+}
+
 # SETUP
 # Setup repair comes after the wire buffers, so that it judges paths with them in place; in run 17 the critical-wire
 # buffers, inserted after it, left 0.4 ns of negative slack in all that it had repaired. The second round repairs
