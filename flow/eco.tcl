@@ -206,8 +206,9 @@ puts "ECO clock-slew buffers: $clock_buffers"
 # run 17 started at the resampler's sample select register (early_second), which its leaf clocked 0.41 ns after the
 # product registers that it feeds. A register that launches a failing path, whose clock arrives after the mean of
 # the registers' clocks and whose own input paths have room, takes its clock one buffer higher in its leaf tree,
-# provided that net keeps within the fanout limit. The spread of the clocks cannot grow.
-# The first round runs the pass twice, so that a register can move up two buffers.
+# provided that net keeps within the fanout limit. Only the tree builder's buffers count, never a tap, the trunk or
+# their delay cells. The first round runs the pass twice, so that a register can move up two buffers at most, and a
+# register stays 0.15 ns (about one buffer) after the earliest, so the spread of the clocks cannot grow.
 if {$round eq "repair"} {
     for {set pass 1} {$pass <= 2} {incr pass} {
         set arrivals {}
@@ -222,25 +223,26 @@ if {$round eq "repair"} {
             set arrival_sum [expr {$arrival_sum + $arrival}]
         }
         set mean [expr {$arrival_sum / max(1, [dict size $arrivals])}]
+        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
         set paths_file $::flow_dir/reports/${output}_early_launch_$pass.rpt
         report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -format short > $paths_file
         set report [open $paths_file]
-        set launchers {}
+        set launchers [dict create]
         foreach line [split [read $report] \n] {
-            if {[regexp {^Startpoint: (\S+)} $line -> name] && [lsearch $launchers $name] < 0} { lappend launchers $name }
+            if {[regexp {^Startpoint: (\S+)} $line -> name]} { dict set launchers $name 1 }
         }
         close $report
         set advanced 0
-        foreach name $launchers {
+        foreach name [dict keys $launchers] {
             set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
             if {$inst eq "NULL" || ![dict exists $arrivals [$inst getName]]} continue
             set arrival [dict get $arrivals [$inst getName]]
-            if {$arrival <= $mean} continue
+            if {$arrival <= $mean || $arrival - 0.15 < $earliest} continue
             set room [get_property [get_pins "$name/D"] slack_max]
             if {$room eq "" || $room < 0.5} continue
             set clock_pin [$inst findITerm CLK]
             set leaf_driver [[$clock_pin getNet] getFirstOutput]
-            if {$leaf_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$leaf_driver getInst] getMaster] getName]]} continue
+            if {$leaf_driver eq "NULL" || ![string match clkbuf_* [[$leaf_driver getInst] getName]]} continue
             set upper [[[$leaf_driver getInst] findITerm A] getNet]
             if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} continue
             $clock_pin disconnect
