@@ -207,54 +207,54 @@ puts "ECO clock-slew buffers: $clock_buffers"
 # product registers that it feeds. A register that launches a failing path, whose clock arrives after the mean of
 # the registers' clocks and whose own input paths have room, takes its clock one buffer higher in its leaf tree,
 # provided that net keeps within the fanout limit. Only the tree builder's buffers count, never a tap, the trunk or
-# their delay cells. The first round runs the pass twice and the second once, since in run 19 the second round's own
-# new routes cost the sample select paths 0.055 ns after its repair had met them. A register stays 0.15 ns (about
-# one buffer) after the earliest, so the spread of the clocks does not grow.
-set launch_passes [expr {$round eq "repair" ? 2 : 1}]
-for {set pass 1} {$pass <= $launch_passes} {incr pass} {
-    set arrivals {}
-    set arrival_sum 0.0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential] || ![regexp {\$_[A-Z]*_P} [$inst getName]]} continue
-        set pin [get_pins -quiet "[string map {\\[ [ \\] ]} [$inst getName]]/CLK"]
-        if {$pin eq ""} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq ""} continue
-        dict set arrivals [$inst getName] $arrival
-        set arrival_sum [expr {$arrival_sum + $arrival}]
+# their delay cells. The first round runs the pass twice, so that a register can move up two buffers at most, and a
+# register stays 0.15 ns (about one buffer) after the earliest, so the spread of the clocks cannot grow.
+if {$round eq "repair"} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set arrivals {}
+        set arrival_sum 0.0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential] || ![regexp {\$_[A-Z]*_P} [$inst getName]]} continue
+            set pin [get_pins -quiet "[string map {\\[ [ \\] ]} [$inst getName]]/CLK"]
+            if {$pin eq ""} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq ""} continue
+            dict set arrivals [$inst getName] $arrival
+            set arrival_sum [expr {$arrival_sum + $arrival}]
+        }
+        set mean [expr {$arrival_sum / max(1, [dict size $arrivals])}]
+        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+        set paths_file $::flow_dir/reports/${output}_early_launch_$pass.rpt
+        report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -format short > $paths_file
+        set report [open $paths_file]
+        set launchers [dict create]
+        foreach line [split [read $report] \n] {
+            if {[regexp {^Startpoint: (\S+)} $line -> name]} { dict set launchers $name 1 }
+        }
+        close $report
+        set advanced 0
+        foreach name [dict keys $launchers] {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            if {$inst eq "NULL" || ![dict exists $arrivals [$inst getName]]} continue
+            set arrival [dict get $arrivals [$inst getName]]
+            if {$arrival <= $mean || $arrival - 0.15 < $earliest} continue
+            set room [get_property [get_pins "$name/D"] slack_max]
+            if {$room eq "" || $room < 0.5} continue
+            set clock_pin [$inst findITerm CLK]
+            set leaf_driver [[$clock_pin getNet] getFirstOutput]
+            if {$leaf_driver eq "NULL" || ![string match clkbuf_* [[$leaf_driver getInst] getName]]} continue
+            set upper [[[$leaf_driver getInst] findITerm A] getNet]
+            if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} continue
+            $clock_pin disconnect
+            $clock_pin connect $upper
+            puts [format "ECO early launch: %s from %s to %s (clock %.3f ns, mean %.3f ns, input slack %.3f ns)" \
+                $name [[$leaf_driver getNet] getName] [$upper getName] $arrival $mean $room]
+            incr advanced
+        }
+        puts "ECO early-launch registers: $advanced"
     }
-    set mean [expr {$arrival_sum / max(1, [dict size $arrivals])}]
-    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-    set paths_file $::flow_dir/reports/${output}_early_launch_$pass.rpt
-    report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -format short > $paths_file
-    set report [open $paths_file]
-    set launchers [dict create]
-    foreach line [split [read $report] \n] {
-        if {[regexp {^Startpoint: (\S+)} $line -> name]} { dict set launchers $name 1 }
-    }
-    close $report
-    set advanced 0
-    foreach name [dict keys $launchers] {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-        if {$inst eq "NULL" || ![dict exists $arrivals [$inst getName]]} continue
-        set arrival [dict get $arrivals [$inst getName]]
-        if {$arrival <= $mean || $arrival - 0.15 < $earliest} continue
-        set room [get_property [get_pins "$name/D"] slack_max]
-        if {$room eq "" || $room < 0.5} continue
-        set clock_pin [$inst findITerm CLK]
-        set leaf_driver [[$clock_pin getNet] getFirstOutput]
-        if {$leaf_driver eq "NULL" || ![string match clkbuf_* [[$leaf_driver getInst] getName]]} continue
-        set upper [[[$leaf_driver getInst] findITerm A] getNet]
-        if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} continue
-        $clock_pin disconnect
-        $clock_pin connect $upper
-        puts [format "ECO early launch: %s from %s to %s (clock %.3f ns, mean %.3f ns, input slack %.3f ns)" \
-            $name [[$leaf_driver getNet] getName] [$upper getName] $arrival $mean $room]
-        incr advanced
-    }
-    puts "ECO early-launch registers: $advanced"
+    report_slack "after early launch"
 }
-report_slack "after early launch"
 
 # SETUP
 # Setup repair comes after the wire buffers, so that it judges paths with them in place; in run 17 the critical-wire
