@@ -670,7 +670,8 @@ gate. A gate far from its clock's driver needs wire buffers as well, so once
 the gate branches are tuned the target moves later, once, by the latest gate
 branch's miss, and every region pad and gate branch is tuned to it again. On
 run 13's placement the target came to 2.47 ns from the pad's ``p2c`` pin at
-the slow corner and moved to 2.67 ns (2.73 ns in run 15), set by the history
+the slow corner and moved to 2.67 ns (2.73 ns in run 15, and 2.98 ns in run 17,
+whose estimates carry sign-off's capacitance scale), set by the history
 gates in the south channels, up to 760 um from their taps. Repeating the move only chased the
 target (2.97 ns after three), since a different one of those gates came out
 late each time. Insertion from ``p2c`` therefore stays near 2.7 ns. The
@@ -724,6 +725,21 @@ the tree, so that routing and extraction keep 0.25 ns of the 0.6 ns limit.
 
 At the fast corner every share shrinks with the cell delays, so the slow corner
 binds.
+
+Launch registers
+~~~~~~~~~~~~~~~~
+
+Each branch below the trunk has delay cells of its own, so a launch and a
+capture register on different branches share little of the clock path, and
+the 5% derates on the rest cost up to 0.3 ns of setup at the slow corner. On
+the routed database, a register that launches a failing path, arrives after
+the registers' mean and has at least 0.5 ns of slack at its own input is
+clocked from one level higher in its leaf tree, at most twice and never from a
+tap, the trunk or a delay chain. It stays at least one buffer (0.15 ns) after
+the earliest register, so the skew does not grow. In run 19 this moved 10
+registers, five of them twice, among them the resampler's sample select
+(``early_second``), whose product paths had missed by 0.289 ns in run 17, and
+``irq``'s register.
 
 ``adc_clk`` and ``spi_sck`` have small trees of their own from their pads, built
 by the tree builder. The ``dac_clk`` divider and the DAC registers sit beside

@@ -3,8 +3,8 @@ Runs
 
 The RTL was frozen as it stood for run 07 and changed twice since, for design
 review S3 before run 08, and before run 12 to take the operand selects off the
-multiplier inputs without a change of cycle (runs record 12). Runs 13 to 16
-(runs record 13) changed the flow alone. The outline derived from run 07 (die 1,768 x 3,040
+multiplier inputs without a change of cycle (runs record 12). Runs 13 to 21
+(runs records 13 and 14) changed the flow alone. The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -13,7 +13,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
 ``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
 any hold repair. Record 06 gives the clock tree stage's own figures with
-placement parasitics, and records 07 to 13 sign-off's on the extracted routed layout
+placement parasitics, and records 07 to 14 sign-off's on the extracted routed layout
 (hold there is the worst of both modes, TNS the sum of the misses that sign-off gives). Overflow is global routing's, DRC the
 detailed router's violations left. Area is the placed standard-cell area.
 
@@ -164,3 +164,48 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 7
      - 0
      - 734,580
+   * - 14 (run 17)
+     - ``1e667dd``
+     - whole sign-off from the floorplan, estimates and extraction at sign-off's capacitance scale
+     - -0.289
+     - -2.4
+     - +0.050
+     - 7
+     - 0
+     - 742,289
+   * - 14 (run 18)
+     - ``39ce669``
+     - ECO on run 17's routes; flow's own extraction, sign-off stopped
+     - -0.33
+     - -2.6
+     - +0.050
+     - 7
+     - 0
+     -
+   * - 14 (run 19)
+     - ``47b0f7a``
+     - ECO on run 17's routes with clock-slew buffers and early launch, whole sign-off
+     - -0.055
+     - -1.0
+     - +0.050
+     - 7
+     - 0
+     - 743,075
+   * - 14 (run 20)
+     - ``47b0f7a``
+     - whole sign-off from a clean checkout, database identical to run 19's
+     - RUN20WNS
+     - RUN20TNS
+     - RUN20HOLD
+     - 7
+     - 0
+     - RUN20AREA
+   * - 14 (run 21)
+     - ``3de2af6``
+     - ECO with a second-round early-launch pass, stopped: the pass moved nothing, so the round matched run 19's
+     -
+     -
+     -
+     - 7
+     - 0
+     -

@@ -164,7 +164,7 @@ def main():
         text.append("SRAM clock offsets\n------------------\n")
         text.append(
             "The table gives each SRAM's clock arrival less the mean arrival of the ``core_clk`` flops, negative when "
-            "the SRAM is clocked first. The specification's section Clock tree plans the SRAMs about 0.25 ns ahead "
+            "the SRAM is clocked first. The specification's section SRAM clock lead plans the SRAMs 0.15 ns ahead "
             "of the flops at the slow corner.\n")
         rows = []
         for name in srams:
