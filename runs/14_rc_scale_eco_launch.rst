@@ -113,3 +113,113 @@ Sign-off found one endpoint 0.055 ns short (the sample select into
 miss. Its verdict was ``SIGNOFF FAIL`` only because ``signoff/pending`` still
 held the electrical row, which sign-off asks to remove once nothing fails
 under it.
+
+Runs 20 and 21
+--------------
+
+Run 20 ran ``make signoff THREADS=10`` at commit ``47b0f7a`` from a clean
+checkout with an empty ``build/``. Every database from synthesis to the GDS
+came out bit-identical to runs 17 and 19 (SHA-256 of ``final.odb``
+``2ffbca7081b4...`` in both). Its first sign-off still read the electrical row
+in ``signoff/pending`` and gave ``SIGNOFF FAIL`` for that reason alone, so
+``make signoff`` ran again in the same checkout at commit ``9c72ac0``, which
+changes no flow file: every stage was found up to date and only sign-off and
+the own checks ran:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.054814 ns (at least 0), u_core/u_resampler/early_second$_DFF_PN0_/Q
+     to u_core/u_resampler/first_high[21]$_DFF_P_/D; 1 of 8878 endpoints miss, by 0.05481 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.94895 ns (at least 0), u_core/u_regs/irq$_DFF_PN0_/Q to irq
+   SIGNOFF OPEN tfb_chip (not signed off): 26 passed; open: mutants, routing, slack; not applicable: frozen,
+     rebuilt, levels, faults, record
+   8 passed, 0 failed
+
+Hold is +0.050 ns at fast in both modes, IR drop 0.45% on VDD and 0.36% on
+VSS, DC current at most 0.83 of the limit (a 0.10 um Metal1 VSS segment),
+power 41.0 mW, and the router, DRC and LVS are clean. ``make handoff`` then
+built the hand-off views, and ``make handoff-check`` found the pad order, board
+timing and clock report in ``doc/`` (written from run 19's identical database)
+equal to run 20's.
+
+Run 21 (commit ``3de2af6``) added the early-launch pass to the ECO's second
+round. It moved no register, because the sample select already arrived before
+the registers' mean, so the round repeated run 19's. The run was stopped and
+the change reverted.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 15
+     - run 17
+     - runs 19 and 20
+   * - setup at slow, worst core endpoint (ns)
+     - -0.147 (16)
+     - -0.289 (11)
+     - -0.055 (1)
+   * - ``irq`` output (ns)
+     - -0.903
+     - -1.119
+     - -0.949
+   * - ``dac_data[7]`` output (ns)
+     - -0.035
+     - met
+     - met
+   * - hold, worst of both modes and corners (ns)
+     - +0.024
+     - +0.050
+     - +0.050
+   * - pins over slew / load at slow
+     - 16 / 24
+     - 3 / 3
+     - 0 / 0
+   * - clock slew at typical (ps)
+     - 66.9
+     - 187.9
+     - 72.5
+   * - ``core_clk`` skew slow / fast (ns)
+     - 0.411 / 0.189
+     - 0.524 / 0.251
+     - 0.546 / 0.246
+   * - ``core_clk`` insertion slow (ns)
+     - 3.385
+     - 3.439
+     - 3.444
+   * - hold buffers (% of cell area)
+     - 1.05
+     - 1.34
+     - 1.34
+   * - cell area (um2)
+     - 734,580
+     - 742,289
+     - 743,075
+   * - verdict
+     - OPEN
+     - FAIL (clock slew)
+     - OPEN (run 20)
+
+Stricter antenna deck
+---------------------
+
+``scripts/strict_antenna.sh`` ran on run 15's GDS (about 40 minutes): 6 gates
+at a ratio up to 209 on Metal4 and above, none over 220. On run 20's GDS it
+found 10 gates at up to 257, two of them over 220. Both lie inside the output
+interpolator's coefficient SRAM (about 1,044, 2,281 um), far from its pin
+edge, so the ratio is that of a net through one of its input pins. Sign-off's
+``antenna`` check and the kit's own deck pass the GDS. Not repaired: a diode
+at that pin and a new route would need a sign-off run that this record does
+not have.
+
+Not done
+--------
+
+- The last endpoint (0.055 ns) and ``irq`` stay open. The ECO's second round
+  met the endpoint in its own extraction; the routes of its own changes took
+  it back.
+- The skew rose to 0.546 ns against the specification's aim of 0.35 ns after
+  the tree; the limit of 0.6 ns holds.
+- Run 18's sign-off was stopped, so its figures are the flow's own.

@@ -194,12 +194,12 @@ detailed router's violations left. Area is the placed standard-cell area.
    * - 14 (run 20)
      - ``47b0f7a``
      - whole sign-off from a clean checkout, database identical to run 19's
-     - RUN20WNS
-     - RUN20TNS
-     - RUN20HOLD
+     - -0.055
+     - -1.0
+     - +0.050
      - 7
      - 0
-     - RUN20AREA
+     - 743,075
    * - 14 (run 21)
      - ``3de2af6``
      - ECO with a second-round early-launch pass, stopped: the pass moved nothing, so the round matched run 19's
