@@ -256,12 +256,88 @@ if {$round eq "repair"} {
     report_slack "after early launch"
 }
 
+# LATE CAPTURE
+# In this session setup repair can size gates and swap pins, but not buffer (RSZ-0075), and a swapped net keeps the
+# parasitics that the extraction gave its old pin. In run 20 the second round's ten pin swaps read the resampler's
+# first_high[21] as +0.11 ns, and the extraction of their routes gave -0.055 ns, which sign-off confirmed. So the
+# second round swaps no pins, and a register whose input is still within the round's setup margin (0.1 ns) after
+# the first round takes its clock through a cell of its own at its clock pin: a sg13g2_buf_2 (about 0.1 ns at slow)
+# where that covers the margin, else a sg13g2_dlygate4sd1_1 (about 0.2 ns). Only a rising-edge core_clk register
+# qualifies whose input misses by less than 0.1 ns, whose launched paths keep 0.5 ns of setup slack and whose own
+# input keeps 0.05 ns of hold slack at both corners after 0.2 ns more, and its clock stays at least 0.05 ns before the
+# latest rising-edge register's, so the spread of the clocks cannot grow. Where the larger cell would pass that
+# bound, the smaller serves if it turns the slack positive (run 20's first_high[21]: -0.018 ns, 0.20 ns from the
+# latest).
+set late_capture_margin 0.1
+set late_capture_cells {sg13g2_buf_2 0.1 sg13g2_dlygate4sd1_1 0.2}
+if {$round eq "hold"} {
+    set latest 0.0
+    foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+    }
+    set core_registers [dict create]
+    foreach register [all_registers -rise_clock core_clk -cells] {
+        dict set core_registers [get_full_name $register] 1
+    }
+    set paths_file $::flow_dir/reports/${output}_late_capture.rpt
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $late_capture_margin \
+        -format end -digits 4 > $paths_file
+    set endpoints [dict create]
+    set report [open $paths_file]
+    foreach line [split [read $report] \n] {
+        if {![regexp {^(\S+)/D\s+\(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line \
+            -> name slack]} continue
+        dict set endpoints $name $slack
+    }
+    close $report
+    set delayed 0
+    dict for {name slack} $endpoints {
+        if {$slack < -$late_capture_margin || ![dict exists $core_registers $name]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set clock_pin [get_pins "$name/CLK"]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set launch [get_property [get_pins "$name/Q"] slack_max]
+        set hold [get_property [get_pins "$name/D"] slack_min]
+        if {$arrival eq "" || $launch eq "" || $hold eq ""} continue
+        if {$launch < 0.5 + 0.2 || $hold < 0.05 + 0.2} {
+            puts [format "ECO late capture: %s left (slack %.3f ns, launch %.3f, hold %.3f)" $name $slack $launch $hold]
+            continue
+        }
+        # the smallest delay that covers the margin, else the largest that still turns the slack positive
+        set room [expr {$latest - 0.05 - $arrival}]
+        set cell ""
+        foreach {candidate delay} $late_capture_cells {
+            if {$delay > $room} break
+            if {$delay > -$slack} { set cell $candidate }
+            if {$delay >= $late_capture_margin - $slack} break
+        }
+        if {$cell eq ""} {
+            puts [format "ECO late capture: %s left (slack %.3f ns, clock %.3f, latest %.3f)" $name $slack $arrival $latest]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -load_pins $clock_pin -buffer_cell $cell \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_late_capture_$delayed -net_name eco_late_capture_net_$delayed
+        puts [format "ECO late capture: %s behind a %s (slack %.3f ns, now %.3f; clock %.3f ns, now %.3f)" \
+            $name $cell $slack [get_property [get_pins "$name/D"] slack_max] $arrival \
+            [get_property $clock_pin arrival_max_rise]]
+        incr delayed
+    }
+    puts "ECO late-capture cells: $delayed"
+    report_slack "after late capture"
+}
+
 # SETUP
 # Setup repair comes after the wire buffers, so that it judges paths with them in place; in run 17 the critical-wire
 # buffers, inserted after it, left 0.4 ns of negative slack in all that it had repaired. The second round repairs
-# again on the extraction of the first round's routes, with a smaller margin.
+# again on the extraction of the first round's routes, with a smaller margin and without pin swaps (see above).
 set setup_margin [expr {$round eq "repair" ? 0.2 : 0.1}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffer_removal
+set setup_options [expr {$round eq "repair" ? {} : {-skip_pin_swap}}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffer_removal \
+    {*}$setup_options
 report_slack "after setup repair"
 
 set existing {}
