@@ -741,6 +741,20 @@ registers, five of them twice, among them the resampler's sample select
 (``early_second``), whose product paths had missed by 0.289 ns in run 17, and
 ``irq``'s register.
 
+Capture registers go the other way, in the ECO's second round, on the
+extraction of the first round's routes. A rising-edge ``core_clk`` register
+whose input is still within 0.1 ns of its setup limit takes its clock through a
+cell of its own at its clock pin: a ``sg13g2_buf_2`` (about 0.1 ns at slow)
+where that covers the 0.1 ns, else a ``sg13g2_dlygate4sd1_1`` (about 0.2 ns).
+It qualifies only if the paths that it launches keep 0.5 ns of setup slack and
+its own input keeps 0.05 ns of hold slack after 0.2 ns more, and its clock
+stays at least 0.05 ns before the latest rising-edge register's, so the skew
+does not grow. The round swaps no pins, because a swapped net keeps the
+parasitics that the extraction gave its old pin: in run 20 ten swaps read the
+product register ``first_high[21]`` at +0.11 ns, and the routes gave
+-0.055 ns. In run 22 five registers took a ``sg13g2_buf_2``, ``first_high[21]``
+among them, which sign-off then read at +0.078 ns.
+
 ``adc_clk`` and ``spi_sck`` have small trees of their own from their pads, built
 by the tree builder. The ``dac_clk`` divider and the DAC registers sit beside
 the east pads.
