@@ -266,7 +266,7 @@ delays only by the RC corners.
        ``sg13g2_buf_16`` and save about 0.015 ns. The SRAM read slack should
        be stated with the derate.
      - sign-off's slack (slow setup)
-     - open: run 20 (runs record 14) misses setup by 0.055 ns on one endpoint (run 15: 0.147 ns on 16; runs record 12: 0.495 ns on 66; release 1.0: 1.489 ns on 129); the derate is part of every figure, and the flow reads sign-off's capacitance scale since run 17
+     - closed on runs record 15: every register-to-register path meets setup at slow, +0.074 ns worst (run 20: 0.055 ns short on one endpoint; run 15: 0.147 ns on 16; runs record 12: 0.495 ns on 66; release 1.0: 1.489 ns on 129); the derate is part of every figure, and the flow reads sign-off's capacitance scale since run 17. The ``irq`` output stays 0.949 ns late, against its pad's delay rather than this derate
    * - C5
      - Chains balanced at slow do not stay balanced at fast. The north tier
        has 0.8 ns of pad chain where the middle band has four trunk stages
@@ -276,7 +276,7 @@ delays only by the RC corners.
      - Fast skew comes to 0.36 to 0.43 ns with routing, against 0.60 ns at
        slow, so the slow corner still binds.
      - ``check_clocks.tcl`` at slow and fast
-     - closed on runs record 11: 0.586 ns slow, 0.300 ns fast, so slow binds; runs record 12 had 0.746 ns slow (over the limit) and 0.327 ns fast, run 15 (runs record 13) 0.411 ns slow and 0.189 ns fast, run 20 (runs record 14) 0.546 ns slow and 0.246 ns fast
+     - closed on runs record 11: 0.586 ns slow, 0.300 ns fast, so slow binds; runs record 12 had 0.746 ns slow (over the limit) and 0.327 ns fast, run 15 (runs record 13) 0.411 ns slow and 0.189 ns fast, run 20 (runs record 14) 0.546 ns slow and 0.246 ns fast, run 23 (runs record 15) 0.546 ns slow and 0.255 ns fast
    * - C6
      - The kit's SRAM Liberty has no internal clock path, so skew is taken at
        ``A_CLK``. Its windows sample address and data 0.73 to 0.99 ns after
@@ -305,7 +305,7 @@ delays only by the RC corners.
      - A chain over 0.05 ns spends the routing share, and the routed miss is
        measured at both corners.
      - ``check_clocks.tcl``
-     - open: the tree stage warns at 0.1 ns, not at 0.05 ns; skew 0.586 ns at slow in runs record 11, 0.746 ns in runs record 12 (the tracker's step gate, 735 um from its leaf, ended 0.3 ns after the mean); run 15 (runs record 13) 0.411 ns, inside the 0.35 ns aim plus the 0.25 ns routing share, with no branch over 0.1 ns off at the tree stage; run 20 (runs record 14) 0.546 ns, over that aim but inside the limit, since the register target moved later with sign-off's capacitance scale
+     - open: the tree stage warns at 0.1 ns, not at 0.05 ns; skew 0.586 ns at slow in runs record 11, 0.746 ns in runs record 12 (the tracker's step gate, 735 um from its leaf, ended 0.3 ns after the mean); run 15 (runs record 13) 0.411 ns, inside the 0.35 ns aim plus the 0.25 ns routing share, with no branch over 0.1 ns off at the tree stage; runs 20 and 23 (runs records 14 and 15) 0.546 ns, over that aim but inside the limit, since the register target moved later with sign-off's capacitance scale
    * - C9
      - A trunk stage drives up to 0.28 pF and draws 60 uA at 137.5 MHz. Up
        to four ``sg13g2_buf_16`` (a stage, taps, a tree root) may share one

@@ -1,5 +1,5 @@
-Run 22: late capture in the ECO's second round
-==============================================
+Runs 22 and 23: late capture in the ECO's second round
+=======================================================
 
 Run 20 (runs record 14) left one register path 0.055 ns short at slow, the
 sample select into the resampler's product register ``first_high[21]``, and
@@ -139,6 +139,31 @@ tie-low net: the ``sg13g2_tielo`` stands 28 um east of the pin and the net's
 and 211. Sign-off's ``antenna`` check and the kit's own deck pass. Not
 repaired; a diode joined to that pin below Metal4 would be the repair, with a
 new route and sign-off.
+
+Run 23
+------
+
+Run 23 ran ``make signoff THREADS=10`` at commit ``d470175`` from a clean
+checkout with an empty ``build/``: 69 minutes to the GDS (a test run shared the
+machine for part of it) and 23 minutes of sign-off. The routed database came
+out bit-identical to runs 17, 19 and 20, and the final database and GDS to run
+22's (SHA-256 of ``final.odb`` ``d1559401e1f4...``, of ``final.gds``
+``951a4bd8ef79...``). Sign-off gave run 22's figures and verdict:
+
+.. code-block:: text
+
+   fail output_setup/func/slow_1p08V_125C: -0.94895 ns (at least 0), u_core/u_regs/irq$_DFF_PN0_/Q to irq;
+     1 of 19 endpoints miss, by 0.9489 ns in all
+   SIGNOFF OPEN tfb_chip (not signed off): 26 passed; open: mutants, routing, slack; not applicable: frozen,
+     rebuilt, levels, faults, record
+   8 passed, 0 failed
+
+The hand-off views were built on run 22's database, and ``make handoff-check``
+found the pad order, board timing and clock report in ``doc/`` equal to it,
+and to run 23's in run 23's checkout;
+each corner's Liberty view was written in a session of its own (``irq``'s
+clock-to-pin table starts at 5.96 ns at slow, 3.61 ns at typical and 2.47 ns
+at fast).
 
 Not done
 --------

@@ -218,3 +218,12 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 7
      - 0
      - 743,120
+   * - 15 (run 23)
+     - ``d470175``
+     - whole sign-off from a clean checkout, database identical to run 22's
+     - -0.949 (``irq``; registers +0.074)
+     - -0.9
+     - +0.050
+     - 7
+     - 0
+     - 743,120

@@ -7,26 +7,27 @@ filter, filters each bunch over its last 12 turns, holds the kick until the bunc
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
 The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. Release
-1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). The last whole run is run 20 (commit `47b0f7a`, runs record 14), made
-from a clean checkout; its final database is bit-identical to run 19's. Every stage now estimates and extracts
+1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). The last whole run is run 23 (commit `d470175`, runs record 15), made
+from a clean checkout; its final database is bit-identical to run 22's. Every stage now estimates and extracts
 parasitics at sign-off's capacitance scale for each corner, and the ECO stage buffers far clock sinks and clocks
-the registers that launch failing paths one buffer higher. The verdict is SIGNOFF OPEN: no check fails, and all
-eight own checks pass, the clock check among them (`core_clk` skew 0.546 ns at slow). It is not signed off: setup
-is 0.055 ns short at the slow corner on one endpoint, the `irq` output is 0.949 ns over its one-period budget, and
-25 of 30 mutants are caught. DRC, LVS, antenna, routing (apart from a 'tool:' row), hold, slew, load, clock slew,
+the registers that launch failing paths one buffer higher; its second round clocks a register whose input is
+still short through a buffer of its own. The verdict is SIGNOFF OPEN: no check fails, and all eight own checks
+pass, the clock check among them (`core_clk` skew 0.546 ns at slow). Every register-to-register path meets setup
+and hold at every corner. It is not signed off: the `irq` output is 0.949 ns over its one-period budget, and 25 of
+30 mutants are caught. DRC, LVS, antenna, routing (apart from a 'tool:' row), hold, slew, load, clock slew,
 the supply grid and IR drop pass.
 Every miss is listed below and in `signoff/pending`. The RTL is frozen (see below).
 
 ![routed chip](doc/final.png)
 
-The picture is the routed chip of run 19 (the same database as run 20's), made by `make image`: the eight upright SRAMs in two tiers (green),
+The picture is the routed chip of run 22 (the same database as run 23's), made by `make image`: the eight upright SRAMs in two tiers (green),
 the placed cells (grey) and the clock routing, with the trunk down the core's centre line. The supply grid and the
 signal wires are left out.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks of run 20 (runs record 14, commit `47b0f7a` for the
-flow, sign-off as of commit `9c72ac0`, which changed no flow file), unless a row says otherwise. Release 1.0's figures are in runs record 11.
+Figures from the whole sign-off and the project's own checks of run 23 (runs record 15, commit `d470175`, from a
+clean checkout), unless a row says otherwise. Release 1.0's figures are in runs record 11.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -39,9 +40,9 @@ flow, sign-off as of commit `9c72ac0`, which changed no flow file), unless a row
 | equivalence, final netlist to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl` |
 | scan shift through every chain | 8 chains | 8 of 8 | `scripts/check_scan.sh` |
 | control outputs known from the first edge of reset | no X | none | `scripts/check_control_x.sh`, RTL |
-| setup, both modes and corners, extracted | met | -0.055 ns (func, slow, 1 endpoint); `irq` output -0.949 ns; typical, fast and shift mode met | sign-off `slack` |
+| setup, both modes and corners, extracted | met | every register path met, +0.074 ns worst (func, slow); `irq` output -0.949 ns; typical, fast and shift mode met | sign-off `slack` |
 | hold, both modes and corners | met | met, +0.050 ns worst (fast) | sign-off `slack` |
-| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.546 ns slow, 0.246 ns fast; `adc_clk` 0.118 ns, `spi_sck` 0.225 ns | `scripts/check_clocks.tcl` on sign-off's parasitics |
+| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.546 ns slow, 0.255 ns fast; `adc_clk` 0.118 ns, `spi_sck` 0.225 ns | `scripts/check_clocks.tcl` on sign-off's parasitics |
 | clock insertion from the pad | 3.5 ns | `core_clk` 3.444 ns slow, 1.687 ns fast; `adc_clk` and `spi_sck` under 2.0 ns | `scripts/check_clocks.tcl` |
 | clock slew | 150 ps | 0 of 4,146 pins over at typical (72.5 ps) | sign-off `clocks` |
 | hold buffers | under 8% of cell area | 1.34% (every stage's list) | `scripts/check_hold_buffers.tcl` |
@@ -49,10 +50,10 @@ flow, sign-off as of commit `9c72ac0`, which changed no flow file), unless a row
 | die area | 5,374,720 um2 | 5,374,720 um2 | sign-off `goals` |
 | static IR drop | 3% per rail | 0.45% VDD, 0.36% VSS | sign-off `ir` |
 | supply grid fed from its pads, IOVDD and IOVSS included | all nets | passes | sign-off `grid` |
-| DC current, supply grid | within the LEF's limits | worst 0.83 of the limit (a 0.10 um Metal1 VSS segment) | `scripts/check_dc_current.py` on sign-off's currents |
+| DC current, supply grid | within the LEF's limits | worst 0.82 of the limit (a 0.10 um Metal1 VSS segment) | `scripts/check_dc_current.py` on sign-off's currents |
 | power at the workload, typical corner | | 41.0 mW | sign-off `power` |
 | routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row (bond pad pins counted as routing above Metal5) | sign-off `routing` |
-| antenna | clean | 0 nets; stricter deck on run 20's GDS: 10 gates at a ratio up to 257, 2 of them over 220, both inside the output interpolator's coefficient SRAM (run 15's GDS: 6 gates, up to 209) | sign-off `antenna`, `scripts/strict_antenna.sh` |
+| antenna | clean | 0 nets; stricter deck on run 22's GDS: 10 gates at a ratio up to 257, 2 of them over 220, both inside the output interpolator's coefficient SRAM behind a tied-low BIST address pin (run 15's GDS: 6 gates, up to 209) | sign-off `antenna`, `scripts/strict_antenna.sh` |
 | DRC | clean | clean (863 rules and density) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | slew, load and fanout | Liberty limits | met at every corner | sign-off `electrical` |
@@ -120,31 +121,32 @@ Commit `cb5cf8d`, runs record 11. From a clean checkout with an empty `build/`, 
 Verdict SIGNOFF OPEN (not signed off); all eight own checks passed. The hand-off views were built in
 `build/handoff/`, and the pad order, board timing and clock report tables in `doc/` were written from the released
 database by `make board-docs` and checked equal to it by `make handoff-check`. Those tables have since been
-written again from run 19's database, which is bit-identical to run 20's and not released. `signoff run --release` was not run,
+written again from run 22's database, which is bit-identical to run 23's and not released. `signoff run --release` was not run,
 because SIGNOFF PASS was not reached.
 
 ## Open items
 
-From run 20 (runs record 14) unless stated. Each is a row of `signoff/pending` or an own check.
+From run 23 (runs record 15) unless stated. Each is a row of `signoff/pending` or an own check.
 
-- Setup misses by 0.055 ns at the slow corner on one endpoint, the resampler's product register `first_high[21]`
-  behind its sample select. The ECO's second round met it in the flow's own extraction, and the routes of its own
-  changes took it back. Run 15 missed by 0.147 ns on 16 endpoints and run 17 by 0.289 ns on 11.
 - `irq` misses its one-period output budget by 0.949 ns: about 3.0 ns of clock insertion, 0.4 ns clock-to-output
-  and about 4.4 ns through the 16 mA pad into 10 pF exceed 7.27 ns. Register at the pad, a strong pad driver and
-  an earlier clock for its register (one buffer up the tree, 0.17 ns) were tried. The insertion grew by about 0.2 ns
-  from run 15, because the tree stage's estimates now carry sign-off's capacitance scale.
+  and about 4.4 ns through the 16 mA pad into 10 pF exceed 7.27 ns. Three attempts were made: its register at the
+  pad, a strong pad driver with the pad path's other loads behind a buffer, and an earlier clock for its register
+  (one buffer up the tree, 0.17 ns); the best figure was -0.876 ns (run 14). It stays open: the clock would have to
+  reach its register by about 2.0 ns at slow, and the 0.6 ns skew limit keeps it within 0.6 ns of the latest
+  register (3.44 ns); the kit's 30 mA pad would save about 0.3 ns. The insertion grew by about 0.2 ns from run 15,
+  because the tree stage's estimates now carry sign-off's capacitance scale.
 - `core_clk` skew is 0.546 ns at slow against 0.6 ns, up from 0.411 ns in run 15, for the same reason: the
   registers' target moved later while the falling-edge flops stay pinned below the insertion limit. The
   specification's aim of 0.35 ns after the tree is missed.
 - The stricter antenna deck finds two gates inside the output interpolator's coefficient SRAM at a ratio of 257,
-  over the 220 that may stand; sign-off's `antenna` check and the kit's deck pass them. Not repaired.
+  over the 220 that may stand, level with its pin `A_BIST_ADDR[5]` on a tie-low net; sign-off's `antenna` check and
+  the kit's deck pass them. Not repaired.
 - Mutants: 25 of 30 against 26. The five survivors show at no pin within the specification (`signoff/pending`).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
-  (pending row starting 'tool:', tried again on runs 12 to 20 and with sign-off 1.6d); the floorplan check stands in and finds no routed
+  (pending row starting 'tool:', tried again on runs 12 to 23 and with sign-off 1.6d); the floorplan check stands in and finds no routed
   net above Metal5.
-- The hand-off views were built for run 20 by `make handoff`, and `make handoff-check` found the committed pad
-  order, board timing and clock report equal to its database. Run 20 is not a release.
+- The hand-off views were built for run 22 by `make handoff`, and `make handoff-check` found the committed pad
+  order, board timing and clock report equal to its database and to run 23's (bit-identical). Runs 22 and 23 are not a release.
 - Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan check expects
   and pattern generation must count.
 - An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
