@@ -53,9 +53,11 @@ set_output_delay -clock dac_clk -max 5.8 $dac_outputs
 set_output_delay -clock dac_clk -min -1.0 $dac_outputs
 
 # The DAC registers load only in the core cycle that ends where dac_clk falls, so no word leaves on the edge where
-# dac_clk rises. Hold is therefore checked against the dac_clk rise one period before the setup edge. Every testbench
-# run fails if dac_data or kick_blank changes on a core_clk edge where dac_clk does not fall.
-set_multicycle_path -hold -end 1 -from [get_clocks core_clk] -to [get_clocks dac_clk]
+# dac_clk rises. The next word after a dac_clk rise therefore leaves one core period later, and the hold check moves
+# by one core (launch) period. Counted in dac_clk periods (-end) it would move by two core periods and pass words one
+# core period too early. Every testbench run fails if dac_data or kick_blank changes on a core_clk edge where dac_clk
+# does not fall.
+set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks dac_clk]
 
 # NORTH EDGE
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]

@@ -110,7 +110,7 @@ def input_window(port, clocks):
     return result
 
 
-def output_window(port, clocks):
+def output_window(port):
     found = checks(port)
     if set(found) != {"min", "max"}:
         return None
@@ -127,13 +127,6 @@ def output_window(port, clocks):
             result["setup_slack"] = slack
         else:
             after = slack + margin
-            # A hold multicycle moves OpenSTA's hold edge one receiving period back, while the data still change one
-            # launching period after the receiving edge (the DAC words leave only where dac_clk falls). The window is
-            # given for that real edge.
-            if check.get("multi_cycle_path"):
-                source = clocks[check["source_clock"]]
-                target = clocks[check["target_clock"]]
-                after += source["period"] - check["multi_cycle_path"] * target["period"]
             result["after"] = after
             result["required_after"] = margin
             result["hold_slack"] = after - margin
@@ -201,7 +194,7 @@ def main():
                 if window:
                     inputs.setdefault(port["port"], {})[short] = window
             elif port["direction"] == "output":
-                window = output_window(port, corner_clocks)
+                window = output_window(port)
                 if window:
                     outputs.setdefault(port["port"], {})[short] = window
             if short == "slow" and port["direction"] in ("input", "output"):
