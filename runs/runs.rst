@@ -3,8 +3,8 @@ Runs
 
 The RTL was frozen as it stood for run 07 and changed twice since, for design
 review S3 before run 08, and before run 12 to take the operand selects off the
-multiplier inputs without a change of cycle (runs record 12). Runs 13 to 23
-(runs records 13 to 15) changed the flow alone. The outline derived from run 07 (die 1,768 x 3,040
+multiplier inputs without a change of cycle (runs record 12). Runs 13 to 24
+(runs records 13 to 16) changed only the flow and, for run 24, one constraint. The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -13,7 +13,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
 ``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
 any hold repair. Record 06 gives the clock tree stage's own figures with
-placement parasitics, and records 07 to 15 sign-off's on the extracted routed layout
+placement parasitics, and records 07 to 16 sign-off's on the extracted routed layout
 (hold there is the worst of both modes, TNS the sum of the misses that sign-off gives). Overflow is global routing's, DRC the
 detailed router's violations left. Area is the placed standard-cell area.
 
@@ -221,6 +221,15 @@ detailed router's violations left. Area is the placed standard-cell area.
    * - 15 (run 23)
      - ``d470175``
      - whole sign-off from a clean checkout, database identical to run 22's
+     - -0.949 (``irq``; registers +0.074)
+     - -0.9
+     - +0.050
+     - 7
+     - 0
+     - 743,120
+   * - 16 (run 24, release 1.1)
+     - ``6d3a9cb``
+     - whole sign-off and hand-off from a clean checkout, databases identical to run 23's
      - -0.949 (``irq``; registers +0.074)
      - -0.9
      - +0.050

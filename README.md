@@ -7,8 +7,9 @@ filter, filters each bunch over its last 12 turns, holds the kick until the bunc
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
 The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. Release
-1.0 was made from a clean checkout (commit `cb5cf8d`, runs record 11). The last whole run is run 23 (commit `d470175`, runs record 15), made
-from a clean checkout; its final database is bit-identical to run 22's. Every stage now estimates and extracts
+1.1 is run 24 (commit `6d3a9cb`, runs record 16), made from a clean checkout with its hand-off views. Its databases
+are bit-identical to runs 22 and 23; only the DAC outputs' hold exception changed, which sign-off had read one
+core period too loose. Every stage now estimates and extracts
 parasitics at sign-off's capacitance scale for each corner, and the ECO stage buffers far clock sinks and clocks
 the registers that launch failing paths one buffer higher; its second round clocks a register whose input is
 still short through a buffer of its own. The verdict is SIGNOFF OPEN: no check fails, and all eight own checks
@@ -20,14 +21,14 @@ Every miss is listed below and in `signoff/pending`. The RTL is frozen (see belo
 
 ![routed chip](doc/final.png)
 
-The picture is the routed chip of run 22 (the same database as run 23's), made by `make image`: the eight upright SRAMs in two tiers (green),
+The picture is the routed chip of release 1.1 (run 24, the same database as runs 22 and 23), made by `make image`: the eight upright SRAMs in two tiers (green),
 the placed cells (grey) and the clock routing, with the trunk down the core's centre line. The supply grid and the
 signal wires are left out.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks of run 23 (runs record 15, commit `d470175`, from a
-clean checkout), unless a row says otherwise. Release 1.0's figures are in runs record 11.
+Figures from the whole sign-off and the project's own checks of run 24 (release 1.1, runs record 16, commit
+`6d3a9cb`, from a clean checkout), unless a row says otherwise. Release 1.0's figures are in runs record 11.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -41,7 +42,7 @@ clean checkout), unless a row says otherwise. Release 1.0's figures are in runs 
 | scan shift through every chain | 8 chains | 8 of 8 | `scripts/check_scan.sh` |
 | control outputs known from the first edge of reset | no X | none | `scripts/check_control_x.sh`, RTL |
 | setup, both modes and corners, extracted | met | every register path met, +0.074 ns worst (func, slow); `irq` output -0.949 ns; typical, fast and shift mode met | sign-off `slack` |
-| hold, both modes and corners | met | met, +0.050 ns worst (fast) | sign-off `slack` |
+| hold, both modes and corners | met | met, +0.050 ns worst (fast); DAC outputs +5.294 ns (slow) | sign-off `slack` |
 | clock skew, each domain and corner | 0.6 ns | `core_clk` 0.546 ns slow, 0.255 ns fast; `adc_clk` 0.118 ns, `spi_sck` 0.225 ns | `scripts/check_clocks.tcl` on sign-off's parasitics |
 | clock insertion from the pad | 3.5 ns | `core_clk` 3.444 ns slow, 1.687 ns fast; `adc_clk` and `spi_sck` under 2.0 ns | `scripts/check_clocks.tcl` |
 | clock slew | 150 ps | 0 of 4,146 pins over at typical (72.5 ps) | sign-off `clocks` |
@@ -53,7 +54,7 @@ clean checkout), unless a row says otherwise. Release 1.0's figures are in runs 
 | DC current, supply grid | within the LEF's limits | worst 0.82 of the limit (a 0.10 um Metal1 VSS segment) | `scripts/check_dc_current.py` on sign-off's currents |
 | power at the workload, typical corner | | 41.0 mW | sign-off `power` |
 | routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row (bond pad pins counted as routing above Metal5) | sign-off `routing` |
-| antenna | clean | 0 nets; stricter deck on run 22's GDS: 10 gates at a ratio up to 257, 2 of them over 220, both inside the output interpolator's coefficient SRAM behind a tied-low BIST address pin (run 15's GDS: 6 gates, up to 209) | sign-off `antenna`, `scripts/strict_antenna.sh` |
+| antenna | clean | 0 nets; stricter deck on run 22's GDS (the same as release 1.1's): 10 gates at a ratio up to 257, 2 of them over 220, both inside the output interpolator's coefficient SRAM behind a tied-low BIST address pin (run 15's GDS: 6 gates, up to 209) | sign-off `antenna`, `scripts/strict_antenna.sh` |
 | DRC | clean | clean (863 rules and density) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | slew, load and fanout | Liberty limits | met at every corner | sign-off `electrical` |
@@ -114,19 +115,21 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PD
 
 `build/` holds every generated file and may be a link to a cache folder.
 
-## Release 1.0
+## Releases
 
-Commit `cb5cf8d`, runs record 11. From a clean checkout with an empty `build/`, `make signoff THREADS=10` and then
-`make handoff THREADS=10` ran once: 47 minutes to the GDS, 22 minutes of sign-off, 4 of own checks, 2 of hand-off.
-Verdict SIGNOFF OPEN (not signed off); all eight own checks passed. The hand-off views were built in
-`build/handoff/`, and the pad order, board timing and clock report tables in `doc/` were written from the released
-database by `make board-docs` and checked equal to it by `make handoff-check`. Those tables have since been
-written again from run 22's database, which is bit-identical to run 23's and not released. `signoff run --release` was not run,
-because SIGNOFF PASS was not reached.
+| release | commit | runs record | from a clean checkout | verdict |
+|---|---|---|---|---|
+| 1.1 | `6d3a9cb` | 16 (run 24) | `make signoff THREADS=10`, `make handoff THREADS=10`: 54 minutes to the GDS, 20 of sign-off, 4 of own checks, 2 of hand-off | SIGNOFF OPEN, not signed off; eight own checks passed |
+| 1.0 | `cb5cf8d` | 11 (run 11) | the same commands: 47 minutes to the GDS, 22 of sign-off, 4 of own checks, 2 of hand-off | SIGNOFF OPEN, not signed off; eight own checks passed |
+
+For each release the hand-off views were built in `build/handoff/`, and the pad order, board timing and clock
+report tables in `doc/` were written from the released database by `make board-docs` and checked equal to it by
+`make handoff-check`. The committed tables are release 1.1's. `signoff run --release` was not run, because SIGNOFF
+PASS was not reached.
 
 ## Open items
 
-From run 23 (runs record 15) unless stated. Each is a row of `signoff/pending` or an own check.
+From run 24 (release 1.1, runs record 16) unless stated. Each is a row of `signoff/pending` or an own check.
 
 - `irq` misses its one-period output budget by 0.949 ns: about 3.0 ns of clock insertion, 0.4 ns clock-to-output
   and about 4.4 ns through the 16 mA pad into 10 pF exceed 7.27 ns. Three attempts were made: its register at the
@@ -143,13 +146,9 @@ From run 23 (runs record 15) unless stated. Each is a row of `signoff/pending` o
   the kit's deck pass them. Not repaired.
 - Mutants: 25 of 30 against 26. The five survivors show at no pin within the specification (`signoff/pending`).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
-  (pending row starting 'tool:', tried again on runs 12 to 23 and with sign-off 1.6d); the floorplan check stands in and finds no routed
+  (pending row starting 'tool:', tried again on runs 12 to 24 and with sign-off 1.6d); the floorplan check stands in and finds no routed
   net above Metal5.
-- The hand-off views were built for run 22 by `make handoff`, and `make handoff-check` found the committed pad
-  order, board timing and clock report equal to its database and to run 23's (bit-identical). Runs 22 and 23 are not a release.
 - Chains that start with falling-edge flops shift one cycle fewer than their length, which the scan check expects
   and pattern generation must count.
 - An alignment with `adc_clk` stopped through reset and sweep takes a FIFO word from before the reset as sample 0.
   The specification does not cover it, and no bench run does.
-- The DAC pins' hold edge in OpenSTA's reading of the multicycle looks one core period off; the board sheet
-  corrects for it. Not examined further.
