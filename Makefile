@@ -3,6 +3,10 @@ SHELL := /bin/bash
 
 FLOW_DIR ?= build/flow
 export FLOW_DIR
+# THREADS reaches synthesis (NUM_CORES), the OpenROAD command line, sign-off (-j), the own checks and the hand-off.
+# It does not reach the physical stages: flow/settings.tcl sets 8 threads in every stage session, and the ECO
+# rounds of flow/eco.tcl route with 14, whatever THREADS says (FLOW_THREADS overrides both). Every release was built
+# so, and the stages repeat exactly only at a fixed thread count.
 THREADS := 8
 RTL ?= $(sort $(wildcard rtl/*.v))
 
@@ -181,10 +185,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 	    -rd def=$(FLOW_DIR)/final.def -rd out=$@ > $(FLOW_DIR)/gds.log 2>&1
 	tail -1 $(FLOW_DIR)/gds.log
 
+include eco/eco.mk
+
 # SIGN-OFF
-# The whole sign-off and the project's own checks on the final database. Its failures are the next work.
-signoff: $(FLOW_DIR)/final.gds
-	THREADS=$(THREADS) scripts/run_signoff.sh
+# The whole sign-off and the project's own checks on both levels' final databases, the base and the ECO on it, side
+# by side with half the threads each. Their failures are the next work.
+signoff: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_DIR)/reports/eco1_paths.rpt
+	@mkdir -p build/checks
+	LEVEL=tfb_chip THREADS=$$(( ($(THREADS) + 1) / 2 )) scripts/run_signoff.sh > build/checks/tfb_chip.out 2>&1 & \
+	LEVEL=tfb_chip_eco1 THREADS=$$(( ($(THREADS) + 1) / 2 )) scripts/run_signoff.sh > build/checks/tfb_chip_eco1.out 2>&1; \
+	eco_status=$$?; wait $$!; base_status=$$?; \
+	for level in tfb_chip tfb_chip_eco1; do echo "=== LEVEL $$level"; cat build/checks/$$level.out; done; \
+	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
 
 image: $(FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1

@@ -65,13 +65,42 @@ at the release, because its own reset is ``rst_n`` low or ``spi_cs_n`` high.
 
 After the release the hardware clears the history and delay SRAMs (256
 cycles), and the FIFO then aligns by itself. ``kick_blank`` stays high and the
-DAC code stays at zero until the outputs are enabled and the filter has seen
+DAC code stays at the zero code until the outputs are enabled and the filter has seen
 ``FIR_TAPS + 1`` turn starts.
 
 The first ``spi_sck`` rise of a frame must come at least 100 ns after ``rst_n``
 rises and after ``spi_cs_n`` has been high for at least 50 ns. A frame cut by
 ``rst_n`` is ignored to its end, and the core accepts SPI requests again once
 it has seen ``spi_cs_n`` high.
+
+Offset-binary DAC
+-----------------
+
+Release 1.4 (``tfb_chip_eco1``) adds ``CTRL[4]``, ``DAC_OFFSET_BINARY``
+(specification, section Offset-binary DAC words). With it set, every DAC word
+leaves with bit 15 inverted, so a DAC that takes offset-binary codes sees
+mid-scale for the zero code and for every blanked word. To use it, the board:
+
+- wires ``dac_data[15:0]`` to the DAC's data inputs unchanged and sets the DAC
+  to offset-binary input;
+- keeps the kicker amplifier off, by ``kick_blank`` or by its own enable, from
+  power-up until ``CTRL[4]`` is set, because the ``dac_data`` registers reset
+  to 0x0000, which the DAC reads as negative full scale, and stay there after
+  every ``rst_n`` until the bit is set;
+- writes ``CTRL`` with bit 4 set after every ``rst_n`` and before
+  ``CTRL.OUT_EN``, from software's own copy of ``CTRL`` (``ARM`` and
+  ``DP_RESET`` at 0 unless they are meant); the first word in the new format
+  is loaded one or two core cycles after the write takes effect;
+- checks the chip by reading ``CTRL`` back, with ``OUT_EN`` at 0 and
+  ``STATUS.BLANK`` reading 1: ``ID`` is 0x7FB1 on both releases;
+- never changes the bit in traffic.
+
+A release 1.3 chip ignores the write and reads ``CTRL[4]`` as 0, and every
+word stays two's complement. An offset-binary DAC reads such a word offset by
+half scale and wrapped: zero is negative full scale, -1 positive full scale,
+and both full-scale codes land next to mid-scale. Software that reads 0 back
+must therefore keep the outputs disabled. A board that inverts bit 15 itself
+feeds an offset-binary DAC and leaves ``CTRL[4]`` at 0 on either release.
 
 SPI programming
 ---------------

@@ -41,7 +41,7 @@ Ports
    * - ``dac_data[15:0]``
      - out
      - ``dac_clk``
-     - DAC code, two's complement; ``scan_out[7:0]`` on bits 7 to 0 in test
+     - DAC code, two's complement, or offset binary with ``CTRL[4]`` set (release 1.4); ``scan_out[7:0]`` on bits 7 to 0 in test
        mode
    * - ``dac_clk``
      - out
@@ -50,7 +50,7 @@ Ports
    * - ``kick_blank``
      - out
      - ``dac_clk``
-     - high while the DAC code is forced to zero
+     - high while the DAC code is forced to the zero code (0x0000, or 0x8000 with ``CTRL[4]`` set)
    * - ``core_clk``
      - in
      -
@@ -138,7 +138,13 @@ and ignore writes.
      - 0x0000
      - [0] ``OUT_EN``; [1] ``DP_RESET``, write 1 for a datapath reset, reads
        0; [2] ``ALIGN_EDGE``; [3] ``ARM``, write 1 to arm a harmonic change,
-       reads 1 until it takes effect, writing 0 does not disarm
+       reads 1 until it takes effect, writing 0 does not disarm;
+       [4] ``DAC_OFFSET_BINARY`` (release 1.4 only; release 1.3 reads 0 and
+       ignores the write), 1 sends every DAC word with bit 15 inverted,
+       blanked and zero words included. Write ``CTRL`` from software's own
+       copy, with ``ARM`` and ``DP_RESET`` at 0 unless they are meant: a
+       read-modify-write across the turn where a change applies arms a second
+       change
    * - 0x02
      - ``STATUS``
      - R, W1C

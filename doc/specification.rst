@@ -254,7 +254,7 @@ A kicker crossing at sample ``n`` adds the kick into the four output samples
 
     y[n+j] += (K * g[fk][j]) >>> 15
 
-Output sample ``m`` is ``sat16(y[m])``. The DAC shows it, or zero while
+Output sample ``m`` is ``sat16(y[m])``. The DAC shows it, or the zero code while
 ``kick_blank`` is high, on output slot ``m``: the DAC word that corresponds to
 input sample ``m``. Slot ``m`` is put on ``dac_data`` by the ``OUT_DELAY = 20``-th
 ``core_clk`` rising edge after the ``adc_clk`` edge that captured ``x[m]``, so the
@@ -263,7 +263,7 @@ kicker's correction ``D`` is ``OUT_DELAY / 2`` samples.
 Blanking
 ~~~~~~~~
 
-``kick_blank`` is high, and the DAC code is zero, for output slot ``m`` unless
+``kick_blank`` is high, and the DAC code is the zero code, for output slot ``m`` unless
 all of these hold at processing sample ``m``: ``CTRL.OUT_EN`` is set, the core
 is aligned, the history sweep is done and the ``FIR_TAPS + 1``-th turn start
 since the alignment has been processed. The count makes sure that every tap of
@@ -473,6 +473,133 @@ chains: six in the core domain, one in the ADC domain and one in the SPI
 domain, whose falling-edge flops come first. No chain crosses a domain, so no
 lockup latch is needed. In test mode every internal reset follows ``rst_n``
 directly and the clock gates are open while ``scan_en`` is high.
+
+
+Offset-binary DAC words
+-----------------------
+
+This section holds for the second level, ``tfb_chip_eco1`` (release 1.4), made
+from release 1.3 in metals and vias alone. Release 1.3 has no such bit: there
+``CTRL[4]`` ignores writes and reads 0, and every word is two's complement.
+
+``CTRL[4]`` is ``DAC_OFFSET_BINARY``, read and write, reset 0. While it is 0
+every DAC word is two's complement, as in release 1.3. While it is 1 every word
+leaves with bit 15 inverted, blanked and zero words included, so that the
+zero code is mid-scale in either format: 0x0000 becomes 0x8000, 0x7FFF becomes
+0xFFFF and 0x8000 becomes 0x0000. Bits 14 to 0, ``dac_clk``, ``kick_blank``, the
+latency and its spread, the throughput and ``scan_out`` on
+``dac_data[7:0]`` in test mode are those of release 1.3. ``ID`` stays 0x7FB1:
+software finds the bit by writing it and reading it back, with ``OUT_EN`` at 0
+and ``STATUS.BLANK`` reading 1.
+
+Where the bit acts
+~~~~~~~~~~~~~~~~~~
+
+The ``dac_data[15]`` register loads (the loaded bit XOR ``CTRL[4]``) on every
+load, the slot loads and the blank and zero loads alike, and holds otherwise.
+Nothing but the pad's buffers stands between the register and its pad. The
+other fifteen bits load as before. At the interpolator's output word, blanked
+words would still leave as 0x0000, which an offset-binary DAC reads as negative
+full scale. A plain XOR at the register's D pin would also invert the hold
+term, and bit 15 would flip on every rise of ``dac_clk``. An XOR after the
+register would let a ``CTRL[4]`` update land inside the DAC's hold window,
+unseen by timing, because the DAC hold check rests on the multicycle exception.
+
+Switching
+~~~~~~~~~
+
+A write of ``CTRL`` updates ``CTRL[4]`` on one ``core_clk`` rising edge, the
+bit's register update, within 12 core cycles after the write's last SPI bit
+(section SPI frames of the interface). The ``dac_data`` registers load on every
+fall of ``dac_clk`` and, at an alignment that stretches a low phase of
+``dac_clk``, also on the next edge, where ``dac_clk`` stays low. The first DAC
+word in the new format is the first one loaded on a later edge than the
+update, one or two core cycles after it, and the DAC takes it on the next rise
+of ``dac_clk``. Every earlier word is in the old format. At the ports, every
+word loaded before the last ``spi_sck`` rise of the write is in the old format,
+every word loaded more than 14 core cycles after it is in the new one, and the
+format changes exactly once in between. The bit acts on one bit of one
+register, loaded whole on one edge, so no word carries half a change, and a
+switch in mid-turn, in either direction, splits the turn's words at that load.
+A kick spread over four output samples may then leave partly in each format.
+
+At a stretch, bit 15 may also change on the edge where ``dac_clk`` stays low,
+one core period before its rise, which the DAC's setup and hold windows allow
+as they allow any load on a fall.
+
+Resets, scan and the reset code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``CTRL[4]``
+     - DAC words
+   * - ``rst_n`` low
+     - cleared to 0 asynchronously with the other ``CTRL`` bits
+     - ``dac_data`` registers clear to 0x0000 and ``kick_blank`` to 1; after
+       ``rst_n`` rises, blanked words leave as 0x0000 until ``CTRL[4]`` is set
+   * - ``CTRL.DP_RESET`` alone, or a FIFO slip
+     - kept
+     - blanked words in the format that the bit selects (0x8000 while it is
+       1) through the reset, the sweep and the blanking count
+   * - ``CTRL`` write in the first core cycle after a reset ends
+     - takes the written value like any later write
+     - from the first load after the update
+   * - test mode and scan shift
+     - the register is on no scan chain. A shift runs the bus logic with
+       scanned values, so the bit may change, and pattern generation takes it
+       as unknown; ``rst_n`` clears it before functional use. This one
+       register is the exception to full scan, because a metal-only change
+       cannot stitch it without moving the chains' ends
+     - in shift, ``dac_data[15]`` shows its register's chain data as in
+       release 1.3 and ``dac_data[7:0]`` carry ``scan_out``; a capture cycle
+       loads bit 15 as in the functional mode
+
+The ``dac_data`` registers reset to 0x0000, which an offset-binary DAC reads as
+negative full scale, from ``rst_n`` low until the first load after
+``CTRL[4]`` is set. ``kick_blank`` is high through that whole time: it is 1
+from the reset, and it stays 1 until ``CTRL.OUT_EN`` is set, the core is
+aligned, the sweep is done and the blanking count has passed (section
+Blanking). A board with an offset-binary DAC gates its kicker on
+``kick_blank`` and sets ``CTRL[4]`` before ``CTRL.OUT_EN``. The integration
+notes give the board's part.
+
+``CTRL[4]`` is set during initialization, after ``rst_n`` and before
+``CTRL.OUT_EN``, only on a board with an offset-binary DAC, and it is never
+changed in traffic. A switch while kicks leave sends words offset by half
+scale until the DAC is set to match, and a single write that clears
+``OUT_EN`` and changes the bit still lets the four loads before the blank
+reaches the slots leave unblanked in the new format. A board with a two's
+complement DAC never sets the bit and needs no probe.
+
+``CTRL`` also holds ``ARM``, which a written 1 sets. Software writes ``CTRL``
+from its own copy, with ``ARM`` and ``DP_RESET`` at 0 unless they are meant: a
+read-modify-write across the turn where a harmonic change applies reads
+``ARM = 1``, writes it back after the change has consumed it, and arms a
+second change. That change toggles the map bank back with the harmonic
+unchanged, so the new harmonic runs on the old bank's map, with the stale
+``MAP_RATIO`` on its change turn, and bunches filter each other's history for
+the next ``FIR_TAPS`` turns; only a second ``STATUS.CHANGE_DONE`` shows it. A
+``CTRL[4]`` write with ``ARM`` at 0 while a change is pending leaves the
+pending change as it is.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change is made on release 1.3's base layers from its spare cells (section
+Spare cells): no cell is added, removed, moved or resized. The ``CTRL[4]``
+register is a spare ``sg13g2_sdfrbpq_1`` whose ``CLK`` joins a leaf net of a
+``core_clk`` register tap, reached from the trunk through buffers only (no
+clock gate or falling-edge inverter between), and whose ``RESET_B`` joins a
+leaf of the tree that the core reset synchronizer drives, the one that clears
+the other ``CTRL`` bits. Both leaves have room under the fanout limit of 8,
+and the clock leaf's arrival lies within 30 ps of the ``CTRL`` register's. Its
+``SCE`` and ``SCD`` stay tied low, so it stays off the chains. Its D multiplexer, the read-back term and the bit 15
+logic are spare cells too. The ECO stage picks the cells and leaves by query;
+its log and the runs record give the cells used, the leaves and the nets that
+it touched.
 
 Pads
 ----

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 root=$PWD
 out=${CONTROL_X_OUT:-$root/build/control_x}
+rtl_dir=${CONTROL_X_RTL:-rtl}
 bench=$root/tb/tfb_control_x.sv
 limit=300
 
@@ -41,7 +42,7 @@ models=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
-for macro in $(grep -oh 'RM_IHPSG13_[A-Za-z0-9_]*' rtl/*.v | sort -u); do
+for macro in $(grep -oh 'RM_IHPSG13_[A-Za-z0-9_]*' "$rtl_dir"/*.v | sort -u); do
     models+=("$kit/sg13g2_sram/verilog/$macro.v")
 done
 
@@ -108,7 +109,7 @@ check() {
 }
 
 echo "=== real RTL"
-check real "$root/rtl" "$out/real"
+check real "$(realpath "$rtl_dir")" "$out/real"
 real_status=$?
 
 if [ $selftest -eq 0 ]; then

@@ -313,13 +313,26 @@ result chains [expr {[llength $chain_problems] == 0 && $domain_counts eq {6 1 1}
 
 # SPARES
 # Every group of the specification holds its whole mix. Each spare input hangs on a net that a spare tie cell
-# drives, no other spare output has a load, and no tie net reaches a cell outside the spares.
+# drives, no other spare output has a load, and no tie net reaches a cell outside the spares. An ECO's database
+# names the spares that it used in CHECK_USED_SPARES (one name a line): exactly those are connected.
 set spare_kinds [concat [dict keys $spec_spare_mix] tie_low tie_high]
 set spare_pattern "^spare_(\\w+?)_([join $spare_kinds |])(\\d+)\$"
 set spare_found [dict create]
 set spare_problems {}
 set spare_total 0
 set tie_total 0
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+    if {![file readable $::env(CHECK_USED_SPARES)]} {
+        lappend spare_problems "no list of used spares at $::env(CHECK_USED_SPARES)"
+    } else {
+        set list_file [open $::env(CHECK_USED_SPARES)]
+        set used_spares [lsearch -all -inline -not [split [read $list_file] \n] {}]
+        close $list_file
+        if {![llength $used_spares]} { lappend spare_problems "the list of used spares is empty" }
+    }
+}
+set used_found 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} continue
@@ -332,6 +345,20 @@ foreach inst [$block getInsts] {
     } else {
         dict incr spare_found $group,$kind
         incr spare_total
+    }
+    if {$name in $used_spares} {
+        incr used_found
+        set joined 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set driver [$net getFirstOutput]
+            if {[$iterm isInputSignal] && ($driver eq "NULL" || ![string match spare_*_tie_* [[$driver getInst] getName]])} {
+                set joined 1
+            }
+        }
+        if {!$joined} { lappend spare_problems "$name is listed as used but is not connected" }
+        continue
     }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -374,8 +401,12 @@ foreach key [dict keys $spare_found] {
         break
     }
 }
+if {$used_found != [llength $used_spares]} {
+    lappend spare_problems "[expr {[llength $used_spares] - $used_found}] listed spares are not in the database"
+}
+set connected [expr {[llength $used_spares] ? "$used_found connected as listed" : "none connected"}]
 result spares [expr {[llength $spare_problems] == 0}] \
-    "[llength $spec_spare_groups] groups expected, $spare_total spares and $tie_total tie cells found[expr {[llength $spare_problems] ? ": [join [lrange $spare_problems 0 2] {; }]" : ", none connected"}]"
+    "[llength $spec_spare_groups] groups expected, $spare_total spares and $tie_total tie cells found[expr {[llength $spare_problems] ? ": [join [lrange $spare_problems 0 2] {; }]" : ", $connected"}]"
 
 if {$failures} {
     puts "floorplan check: $failures failed"

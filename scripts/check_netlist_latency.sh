@@ -23,13 +23,15 @@ make_cell_models() {
 }
 
 # BENCH SETTINGS
-# Files, top and the latency plusargs of the bench, as design.json gives them.
+# Files, top and the latency plusargs of the bench, as the design file (DESIGN, design.json by default) gives them.
+design_file=${DESIGN:-design.json}
+rtl_work=build/gatesim/latency/rtl-$(basename "$design_file" .json)-$(realpath -m "$design_file" | sha1sum | cut -c1-8)
 read_design() {
-    python3 - << 'EOF'
+    python3 - "$design_file" << 'EOF'
 import json
 import sys
 
-design = json.load(open('design.json'))
+design = json.load(open(sys.argv[1]))
 bench = design['bench']
 latency = [entry for entry in bench['plusargs'] if entry.split()[0] == '+test=latency']
 if len(latency) != 1:
@@ -92,7 +94,7 @@ check() {
     for tool in python3 yosys verilator timeout; do
         command -v $tool > /dev/null || { echo "missing tool $tool"; return 1; }
     done
-    [ -f design.json ] || { echo "missing design.json"; return 1; }
+    [ -f "$design_file" ] || { echo "missing $design_file"; return 1; }
     local settings
     settings=$(read_design) || return 1
     eval "$settings"
@@ -107,13 +109,13 @@ check() {
     grep -q "^module $chip_top\b" "$netlist" || { echo "no module $chip_top in $netlist"; return 1; }
     make_cell_models || { echo "cell models not built"; return 1; }
 
-    build_bench build/gatesim/latency/rtl "${rtl_files[@]}" || return 1
+    build_bench "$rtl_work" "${rtl_files[@]}" || return 1
     build_bench "$work" "$netlist" || return 1
-    run_bench build/gatesim/latency/rtl || { echo "RTL run failed"; return 1; }
+    run_bench "$rtl_work" || { echo "RTL run failed"; return 1; }
     run_bench "$work" || { echo "netlist run failed"; return 1; }
     local rtl_cycles
     local netlist_cycles
-    rtl_cycles=$(cat build/gatesim/latency/rtl/figure)
+    rtl_cycles=$(cat "$rtl_work/figure")
     netlist_cycles=$(cat "$work/figure")
 
     printf "%-10s %s\n" "run" "latency_cycles" "RTL" "$rtl_cycles" "netlist" "$netlist_cycles"
