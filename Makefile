@@ -22,9 +22,9 @@ STAGE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/rc.tcl $(SRAM_LEFS)
 .PHONY: test synth synth-sizes floorplan place timing-place cts groute droute eco final gds signoff check-floorplan image spares-image clean FORCE
 
 # TESTS
-# The whole CI set: model checks, sign-off's function checks, the flow through global placement, the early
-# sign-off run on the placed database, the floorplan check, and that check on a copy without one spare group, where
-# it must fail.
+# The whole CI set: model checks, sign-off's function checks, the ECO's patches applied with its model checks and
+# sign-off's lock, design and bench on the patched sources, the flow through global placement, the early sign-off run
+# on the placed database, the floorplan check, and that check on a copy without one spare group, where it must fail.
 test:
 	THREADS=$(THREADS) scripts/run_tests.sh
 

@@ -456,3 +456,201 @@ Each needed a decision on the interface or the layout.
        tied low and off the chains (specification, section Spare cells).
      - floorplan check, which fails on a copy without one group (in CI)
      - closed in release 1.3: 480 spares, none connected
+
+ECO 1 review
+------------
+
+The change of release 1.4, ``CTRL[4]`` with offset-binary DAC words made in
+metals and vias on release 1.3 (specification, section Offset-binary DAC
+words), was reviewed before the patch was written. The bench runs named here
+are those of the patched bench (``eco/bench.patch``), and the runs are those of
+the ``tfb_chip_eco1`` level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - E1
+     - Inverted at the interpolator's output word, blanked and zero words
+       still leave as 0x0000, negative full scale on an offset-binary DAC. A
+       plain XOR at the register's D pin also inverts the hold term, so bit 15
+       flips on every rise of ``dac_clk``. An XOR after the register lets an
+       update land inside the DAC's hold window, unseen, since the DAC hold
+       check rests on the multicycle exception.
+     - serious
+     - ``dac_data[15]`` loads (loaded bit XOR ``CTRL[4]``) on every load,
+       blank and zero loads included, and holds otherwise, with nothing but
+       the pad's buffers after it. The RTL patch and the ECO take that form.
+     - bench ``reload +offset_binary=case`` (words, blanked words and a
+       mid-turn switch in both formats against the patched model);
+       sign-off's equiv and rtl
+     - RELEASE
+   * - E2
+     - Without ``clock_tree`` kept, nothing reports the reconnected spare
+       flop, and an ``except`` that matches no change fails the check.
+     - moderate
+     - ``clock_tree`` is kept in the locked ``[frozen]`` table, and
+       ``signoff/tfb_chip_eco1.toml`` lists exactly the ``CTRL[4]`` flop under
+       ``except``.
+     - sign-off's frozen
+     - RELEASE
+   * - E3
+     - The reset tree fills every leaf to the fanout limit of 8 but a few, so
+       a ninth ``RESET_B`` on the ``CTRL`` leaf breaks the limit, and no
+       buffer can be added.
+     - moderate
+     - The ECO stage takes the nearest leaf with room of the tree that clears
+       the other ``CTRL`` bits, and the nearest ``core_clk`` leaf with room
+       whose arrival lies within 30 ps of the ``CTRL`` register's.
+     - sign-off's electrical and slack; recovery and removal at slow and
+       fast from ``eco/eco1_paths.tcl``
+     - RELEASE
+   * - E4
+     - Software arms a harmonic change (0x0009), the turn start applies it
+       between a read and a write of ``CTRL``, and the write of 0x0019 sets
+       ``ARM`` again, so the next turn toggles the map bank back with the
+       harmonic unchanged.
+     - serious
+     - The interface and the specification say that ``CTRL`` is written from
+       software's own copy, with ``ARM`` and ``DP_RESET`` at 0 unless they
+       are meant, and give the outcome.
+     - bench ``reload +offset_binary=case``: a ``CTRL[4]`` write with ``ARM``
+       at 0 across the turn start where the change applies, with exactly one
+       change seen; the read-modify-write order fails it (seen once)
+     - RELEASE
+   * - E5
+     - Sign-off counts every net whose shapes differ, neighbours that the
+       router moves included, so a bound on rerouted nets drawn from the
+       change is missed by an amount that nobody can predict.
+     - minor
+     - ``nets_rerouted`` is recorded as a goal without a bound. The ECO
+       stage writes the nets that it touched to ``reports/eco_nets.txt``.
+     - sign-off's frozen and goals
+     - RELEASE
+
+ECO 1 cases
+-----------
+
+A second review worked cases through the requirements, the specification and
+the change's section, without a part in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - case
+     - severity
+     - outcome
+     - covered by
+     - state
+   * - R1
+     - ``CTRL.DP_RESET`` or a FIFO slip with the bit set or clear.
+     - none
+     - The bit is kept, and blanked words leave as 0x8000 (0x0000 with the
+       bit clear) through the reset, the sweep and the blanking count. One
+       slot processed before the reset may still leave unblanked, as in
+       release 1.3.
+     - bench ``dpreset +offset_binary=resets`` (1,024 blanked words at
+       0x8000 at least)
+     - RELEASE
+   * - R2
+     - ``rst_n`` with the bit set: the DAC takes no word while ``rst_n`` is
+       low, then 0x0000, negative full scale, from the third ``core_clk`` edge
+       after the release until software sets the bit, about 1 ms with the
+       programming order. A ``CTRL`` write in the first core cycle after
+       ``rst_n`` cannot happen, since the earliest SPI write lands about 170
+       core cycles later.
+     - moderate
+     - The specification's reset table and the integration notes give the
+       code, ``kick_blank`` as the board's guard, and ``CTRL[4]`` in the first
+       ``CTRL`` write after reset (programming order, step 2).
+     - bench ``dpreset +offset_binary=resets``: bit set in the first allowed
+       frame after ``rst_n`` and after ``DP_RESET``, 0x0000 after ``rst_n``
+       until it is set
+     - RELEASE
+   * - R3
+     - The new register is on no scan chain. A shift runs the bus logic with
+       scanned values, so pattern generation takes the bit as unknown, and
+       ``dac_data[15]`` and ``bus_read_data[4]`` capture an unknown after a
+       shift. The requirements ask for full scan.
+     - moderate
+     - Not fixed: a metal-only change cannot stitch the flop without moving
+       the chains' ends, and the change keeps it off the chains. The
+       specification states it as the one exception to full scan, and
+       ``rst_n`` clears the bit before functional use.
+     - scan flush of the ECO's netlist (chains unchanged)
+     - open: listed exception
+   * - R4
+     - A clock leaf below a clock gate would lose writes, and the SPI frame
+       reset would clear the bit at the end of the frame that set it.
+     - serious if taken
+     - The specification names the leaf kinds: a ``core_clk`` register tap's
+       leaf reached through buffers only, and the tree of the core reset
+       synchronizer. The ECO stage walks from the trunk through buffers only,
+       and from the ``CTRL`` register's reset pin up to that tree's root; its
+       log names both leaves and the root.
+     - ECO stage log; sign-off's clocks and slack
+     - RELEASE
+   * - R5
+     - The update edge is inside the chip, so the first new-format word needs
+       a rule at the ports.
+     - minor
+     - The interface's meeting table gives it: old format before the write's
+       last ``spi_sck`` rise, new format more than 14 core cycles after it,
+       one change in between.
+     - bench: the first new-format word 2 to 14 core cycles after the last
+       bit (5 and 6 seen); an extra fixed stage of a few cycles would still
+       pass
+     - RELEASE
+   * - R6
+     - A probe or a switch while kicks leave sends words offset by half
+       scale, and one write that clears ``OUT_EN`` and sets the bit lets four
+       loads leave unblanked in the new format.
+     - serious
+     - The specification and the integration notes set the bit only during
+       initialization, before ``OUT_EN``, and probe only with ``OUT_EN`` at 0
+       and ``STATUS.BLANK`` at 1.
+     - text only; no bench run writes the unsafe order
+     - closed: text
+   * - R7
+     - At an alignment that stretches a low phase of ``dac_clk``, the
+       register loads on two edges in a row, so bit 15 may change on an edge
+       where ``dac_clk`` stays low.
+     - minor
+     - The specification's section Switching says so; the DAC's windows allow
+       it as they allow any load.
+     - text; no bench run lands a switch on a stretch
+     - closed: text
+   * - R8
+     - A read-modify-write across the apply turn makes the new harmonic run
+       on the old bank's map with a stale ``MAP_RATIO``.
+     - serious
+     - The specification and the interface state the consequence and keep
+       ``CTRL[4]`` out of traffic.
+     - as E4
+     - RELEASE
+   * - R9
+     - Timing of the new paths and the place of the inversion.
+     - none
+     - The ECO uses the register's existing hold select, so the ``dac_clk``
+       net takes no load, and the read-back term acts only while ``CTRL`` is
+       read.
+     - ``eco/eco1_paths.tcl`` on the ECO's extraction; sign-off's slack;
+       ``make handoff-check`` on the ECO
+     - RELEASE
+   * - R10
+     - Statements from release 1.3 read wrongly next to the bit: the blanked
+       code called zero, the latency, the board's alternative and the
+       meeting table.
+     - minor
+     - Reworded to the zero code in the selected format; the meeting table
+       and the programming order carry the bit.
+     - text only
+     - closed: text

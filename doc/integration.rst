@@ -112,15 +112,18 @@ order:
 
 1. Read ``ID`` (0x7FB1) to check the link.
 2. Set ``CTRL.ALIGN_EDGE`` for the board: 0 unless the ADC edge can fall
-   within about 1 ns of a ``core_clk`` rising edge. Then write
-   ``CTRL.DP_RESET``, so that the FIFO realigns with the chosen edge.
+   within about 1 ns of a ``core_clk`` rising edge, and, on release 1.4 with
+   an offset-binary DAC, ``CTRL[4]``. Then write ``CTRL.DP_RESET``, so that the
+   FIFO realigns with the chosen edge. Every later ``CTRL`` write carries both
+   bits from software's own copy.
 3. Load coef A and B (target 0), coef C (target 1) and both map banks
    (target 2, bank by ``SRAM_ADDR[12]``) with ``SRAM_STREAM``. A full map takes
    205 us at 20 MHz.
 4. Write the FIR coefficients, ``GAIN``, ``HARMONIC``, the kicker offset
    (``KICK_OFFSET_INT``, ``KICK_OFFSET_FRAC``, ``OFFSET_TURNS``) and
    ``IRQ_MASK``.
-5. Set ``CTRL.OUT_EN``. Kicks start after ``FIR_TAPS + 1`` turn starts.
+5. Set ``CTRL.OUT_EN``, with ``ALIGN_EDGE`` and ``CTRL[4]`` as in step 2.
+   Kicks start after ``FIR_TAPS + 1`` turn starts.
 
 The least kicker offset that still reaches the same pass is
 ``(D + WRITE_SAMPLES) * inc`` buckets, 8.5 buckets at the maximum bucket rate.

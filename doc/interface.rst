@@ -378,3 +378,15 @@ Meeting requests
      - Independent: the increment takes effect 16 samples later in any case.
    * - W1C write to ``STATUS`` as a bit is set again
      - A bit set in the same cycle as the clear stays set.
+   * - ``CTRL[4]`` write in mid-turn (release 1.4)
+     - Every DAC word loaded before the ``spi_sck`` rise of the write's last
+       bit is in the old format, every word loaded more than 14 core cycles
+       after it is in the new one, and the format changes exactly once in
+       between, whole words at a time. A kick that straddles the switch leaves
+       partly in each format.
+   * - ``CTRL`` write on the turn start where an armed change applies
+     - The change consumes an ``ARM`` written in the same cycle. A write one
+       cycle later with ``ARM`` at 1, as a read-modify-write of a copy read
+       before the change gives, arms a second change for the next turn start.
+       Written from software's own copy with ``ARM`` at 0, it changes only
+       the bits that it sets.

@@ -62,10 +62,10 @@
       "+test=harmonic",
       "+test=ramp",
       "+test=offset",
-      "+test=reload",
+      "+test=reload +offset_binary=case",
       "+test=spi",
       "+test=resets +verilator+rand+reset+2",
-      "+test=dpreset",
+      "+test=dpreset +offset_binary=resets",
       "+test=slip",
       "+test=command_resets",
       "+test=adc_stopped"

@@ -39,6 +39,13 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 	sed -E 's/\$$func\$$[^ :]*:[0-9]+\$$([0-9]+)\.\$$/_func\1_/g' $(ECO_ORFS_RESULTS)/tfb_chip/eco1/1_2_yosys.v > $@
 	tail -1 $(ECO_DIR)/synth.log
 
+# BASE CHECKSUMS
+# The ECO stands on release 1.3's database, which make rebuilds from the released sources. The rebuilt database and
+# GDS must equal run 30's byte for byte (runs record 18).
+.PHONY: check-base
+check-base: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	sed 's|build/flow/|$(FLOW_DIR)/|' runs/release_1_3.sha256 | sha256sum --check
+
 # METAL-ONLY STAGE
 # The stage reads the base level's final database, place-stage SDC and last extraction, and writes its own database,
 # DEF and netlist into ECO_DIR as a flow folder of its own, so that the extraction, GDS, hand-off and check scripts
@@ -74,7 +81,7 @@ $(ECO_DIR)/final.spef: $(ECO_DIR)/final_spef.stamp
 	tail -1 $(ECO_DIR)/extract_final.log
 $(ECO_DIR)/reports/eco1_paths.rpt: $(ECO_DIR)/final.spef eco/eco1_paths.tcl
 	FLOW_DIR=$(ECO_DIR) ECO_BASE_DIR=$(FLOW_DIR) $(OPENROAD) eco/eco1_paths.tcl > $@.log 2>&1
-	grep '^ECO ' $@.log
+	grep '^ECO ' $@.log | tee $@
 
 $(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.odb flow/gds.py flow/settings.tcl FORCE
 	$(stamp)
@@ -82,3 +89,33 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp
 	$(GDS_ENV) /usr/bin/time -f "%e s, %M kB" klayout -n sg13g2 -zz -r flow/gds.py \
 	    -rd def=$(ECO_DIR)/final.def -rd out=$@ > $(ECO_DIR)/gds.log 2>&1
 	tail -1 $(ECO_DIR)/gds.log
+
+# The whole chip as the base level's picture shows it, and the ECO's nets over the spare groups.
+eco1-image: $(ECO_DIR)/final.odb
+	IMAGE_DB=$(ECO_DIR)/final.odb IMAGE_PNG=$(ECO_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -gui -exit flow/image.tcl > $(ECO_DIR)/image.log 2>&1
+	ECO_DB=$(ECO_DIR)/final.odb ECO_PNG=doc/eco1.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit \
+	    eco/eco1_image.tcl > $(ECO_DIR)/eco1_image.log 2>&1
+	tail -1 $(ECO_DIR)/eco1_image.log
+
+# HAND-OFF OF THE ECO
+# The base level's hand-off targets, pointed at the ECO's database and sign-off, with views, work and board
+# documents apart from the base's. The ECO's folder is given as FLOW_DIR only to the hand-off rules.
+ECO_SIGNOFF_DIR = build/signoff/tfb_chip_eco1
+ECO_HANDOFF = $(MAKE) --no-print-directory -f flow/handoff.mk FLOW_DIR=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+              HANDOFF_DIR=build/handoff_eco1 HANDOFF_WORK=build/h_handoff_eco1 BOARD_DOCS_DIR=doc/eco1 THREADS=$(THREADS)
+
+.PHONY: eco1-handoff eco1-board-docs eco1-handoff-check
+
+eco1-handoff:
+	$(ECO_HANDOFF) handoff
+eco1-board-docs:
+	$(ECO_HANDOFF) board-docs
+eco1-handoff-check:
+	$(ECO_HANDOFF) handoff-check
+
+# The base level's hand-off, board documents, their check and its picture serve the ECO too.
+handoff: eco1-handoff
+board-docs: eco1-board-docs
+handoff-check: eco1-handoff-check
+image: eco1-image

@@ -36,16 +36,11 @@ foreach corner {slow fast} {
     foreach {title name} $endpoints {
         set pin [get_pins $name]
         foreach {kind delay} {setup max hold min} {
-            set report [sta::with_output_to_variable text {
-                report_checks -to $pin -path_delay $delay -corner $corner -format end -digits 3
-            }]
+            set report_file $::flow_dir/reports/eco1_endpoint.rpt
+            report_checks -to $pin -path_delay $delay -corner $corner -format end -digits 3 > $report_file
+            set text [read [open $report_file]]
             set slack ""
-            foreach line [split $text \n] {
-                if {[regexp {(-?[0-9]+\.[0-9]+)\s+\(?(MET|VIOLATED)\)?\s*$} $line -> slack]} break
-                if {[regexp {\s(-?[0-9]+\.[0-9]+)\s*$} $line -> value] && [string first [lindex [split $name /] end] $line] >= 0} {
-                    set slack $value
-                }
-            }
+            regexp {\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $text -> slack
             if {$slack eq ""} { error "ECO: no $kind check found at $name ($corner)" }
             set check [expr {[string match *RESET_B $name] ? ($kind eq "setup" ? "recovery" : "removal") : $kind}]
             puts [format "ECO %-5s %-8s %-20s %7.3f ns" $corner $check $title $slack]

@@ -73,12 +73,14 @@ $(HANDOFF_DIR)/tfb_chip_%.sdc: $(HANDOFF_WORK)/database.stamp constraints/%.sdc 
 # BOARD DOCUMENTS
 # The pad order, board timing and clock report in doc/ are written from the final database. handoff-check writes
 # them again into a scratch folder and fails on any difference.
+BOARD_DOCS_DIR ?= doc
 BOARD_DOCS_ENV = DB=$(FLOW_DIR)/final.odb SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 board-docs:
-	$(BOARD_DOCS_ENV) WORK=$(HANDOFF_WORK)/pad_order scripts/make_pad_order.sh doc/pad_order.rst
-	$(BOARD_DOCS_ENV) WORK=$(HANDOFF_WORK)/board_timing scripts/make_board_timing.sh doc/board_timing.rst
-	$(BOARD_DOCS_ENV) WORK=$(HANDOFF_WORK)/clock_report scripts/make_clock_report.sh doc/clock_report.rst
+	@mkdir -p $(BOARD_DOCS_DIR)
+	$(BOARD_DOCS_ENV) WORK=$(HANDOFF_WORK)/pad_order scripts/make_pad_order.sh $(BOARD_DOCS_DIR)/pad_order.rst
+	$(BOARD_DOCS_ENV) WORK=$(HANDOFF_WORK)/board_timing scripts/make_board_timing.sh $(BOARD_DOCS_DIR)/board_timing.rst
+	$(BOARD_DOCS_ENV) WORK=$(HANDOFF_WORK)/clock_report scripts/make_clock_report.sh $(BOARD_DOCS_DIR)/clock_report.rst
 
 handoff-check:
-	$(BOARD_DOCS_ENV) WORK=$(HANDOFF_WORK)/check scripts/check_board_docs.sh
+	$(BOARD_DOCS_ENV) WORK=$(HANDOFF_WORK)/check scripts/check_board_docs.sh $(BOARD_DOCS_DIR)

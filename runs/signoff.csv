@@ -17,3 +17,22 @@ tfb_chip,setup_slack_ns,0.085186
 tfb_chip,synth_cells,38963
 tfb_chip,timed_endpoints,19741
 tfb_chip,wire_length_um,2.82501e+06
+tfb_chip_eco1,bench_dac_interval_cycles,2
+tfb_chip_eco1,bench_latency_cycles,28
+tfb_chip_eco1,bench_latency_spread_cycles,0
+tfb_chip_eco1,bench_turn_cycles,1024
+tfb_chip_eco1,cell_area_um2,755493
+tfb_chip_eco1,core_area_um2,2.36186e+06
+tfb_chip_eco1,die_area_um2,5.37472e+06
+tfb_chip_eco1,eco_nets_rerouted,100
+tfb_chip_eco1,excepted_endpoints,2548
+tfb_chip_eco1,exceptions,26
+tfb_chip_eco1,hold_slack_ns,0.042522
+tfb_chip_eco1,max_delays_ns,99.0908
+tfb_chip_eco1,multicycles,1
+tfb_chip_eco1,period_ns,7.2727
+tfb_chip_eco1,power_mw,40.7929
+tfb_chip_eco1,setup_slack_ns,0.085107
+tfb_chip_eco1,synth_cells,38664
+tfb_chip_eco1,timed_endpoints,19745
+tfb_chip_eco1,wire_length_um,2.82758e+06

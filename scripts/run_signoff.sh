@@ -108,7 +108,7 @@ else
     step unlisted_spare_caught unlisted_spare_caught
     # The kit's stricter antenna reading: no gate over a ratio of 220.
     strict_antenna() {
-        scripts/strict_antenna.sh "$flow/final.gds" tfb_chip "$checks/strict_antenna" | tee "$checks/strict_antenna.txt"
+        scripts/strict_antenna.sh "$PWD/$flow/final.gds" tfb_chip "$PWD/$checks/strict_antenna" | tee "$checks/strict_antenna.txt"
         grep -q '^STRICT ANTENNA MARKERS [0-9]*, OVER 220 0$' "$checks/strict_antenna.txt"
     }
     step strict_antenna strict_antenna

@@ -37,9 +37,10 @@ tools() {
 }
 
 signoff_verdict() {
-    local log=$1
-    shift
-    signoff run signoff/tfb_chip.toml "$@" > "$log" 2>&1
+    local config=$1
+    local log=$2
+    shift 2
+    signoff run "$config" "$@" > "$log" 2>&1
     local status=$?
     grep -v '^        note' "$log" | tail -25
     [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log"
@@ -51,12 +52,19 @@ mkdir -p build/ci
 step tools tools
 step model python3 model/test_model.py
 step control_x scripts/check_control_x.sh
-step signoff-function signoff_verdict build/ci/function.log \
+step signoff-function signoff_verdict signoff/tfb_chip.toml build/ci/function.log \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
+
+# ECO 1 SOURCES
+# The patches apply to a copy of the sources, and the patched bench passes on the patched RTL.
+step eco-sources make eco-sources
+step eco-model python3 build/eco1/src/model/test_model.py
+step signoff-eco1-bench signoff_verdict signoff/tfb_chip_eco1.toml build/ci/eco1_bench.log \
+    --only lock,design,bench --out build/signoff/ci-eco1-bench -j "$threads"
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make place timing-place THREADS="$threads"
-step signoff-early signoff_verdict build/ci/early.log \
+step signoff-early signoff_verdict signoff/tfb_chip.toml build/ci/early.log \
     --early build/flow/place.odb --out build/signoff/ci-early -j "$threads"
 step floorplan make check-floorplan THREADS="$threads"
 
