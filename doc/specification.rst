@@ -601,6 +601,56 @@ logic are spare cells too. The ECO stage picks the cells and leaves by query;
 its log and the runs record give the cells used, the leaves and the nets that
 it touched.
 
+.. list-table:: Spares used by ECO 1
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - group
+     - function
+   * - ``spare_middle_north_east_flop7``
+     - ``sg13g2_sdfrbpq_1``
+     - middle north east
+     - the ``CTRL[4]`` register
+   * - ``spare_middle_north_east_mux2``
+     - ``sg13g2_mux2_1``
+     - middle north east
+     - its write multiplexer, selected by the ``CTRL`` write enable
+   * - ``spare_middle_north_east_buffer0``
+     - ``sg13g2_buf_2``
+     - middle north east
+     - the drive of the bit towards ``dac_data[15]``
+   * - ``spare_registers_nor0``
+     - ``sg13g2_nor2_1``
+     - registers
+     - the ``CTRL`` read select, from ``ARM``'s read term
+   * - ``spare_registers_inverter4``
+     - ``sg13g2_inv_1``
+     - registers
+     - the read term of ``bus_read_data[4]``, inverted
+   * - ``spare_registers_aoi2``
+     - ``sg13g2_a21oi_1``
+     - registers
+     - the read term cleared while ``CTRL`` is read with the bit set
+   * - ``spare_north_east_xor2``
+     - ``sg13g2_xor2_1``
+     - north east
+     - the loaded bit 15 XOR ``CTRL[4]``
+   * - ``spare_north_east_mux1``
+     - ``sg13g2_mux2_1``
+     - north east
+     - the bit 15 load select: the XOR on a load, the old D term on a hold
+
+By kind: one flop, two multiplexers and one each of buffer, NOR2, inverter,
+AOI21 and XOR2, eight of the 480 spares. The clock pin joins
+``clknet_leaf_25_clock_tap_middle_north_net`` (7 loads before, 8 after), and
+the reset pin a leaf of the core reset tree (``net23851``, 5 loads before, 6
+after). Sign-off's frozen check on the ECO's database against release 1.3's
+(runs record 19): cells added, removed, moved and resized 0, the clock tree
+changed only by the listed flop, base layers, ports, pins, pin order, outline
+and the supply grid's top metals unchanged, and 100 nets rerouted, of which
+the stage touched 27.
+
 Pads
 ----
 
@@ -1164,8 +1214,10 @@ compares the cells and their places with the start database.
 * Extract again and run sign-off with ``[frozen]`` naming the release
   database as its start and keeping ``base_layers``.
 
-The floorplan check's spares line fails on a database that uses spares, until
-the used cells are taken out of what it expects.
+The floorplan check's spares line takes the ECO's list of used spares
+(``reports/used_spares.txt`` in its folder) and accepts exactly those as
+connected. It fails on a copy of the ECO's database with one more spare
+joined that the list does not name.
 
 Antennas
 --------

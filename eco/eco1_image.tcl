@@ -21,7 +21,7 @@ foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "no net $name in $database" }
     if {[string match spare_*_tie_* $name]} continue
-    gui::highlight_net $name 2
+    gui::highlight_net $name 3
     foreach iterm [$net getITerms] {
         if {[string match spare_* [[$iterm getInst] getName]]} { lappend used [[$iterm getInst] getName] }
     }
@@ -29,7 +29,7 @@ foreach name $nets {
 set used [lsort -unique $used]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_} [$inst getName]]} continue
-    gui::highlight_inst [$inst getName] [expr {[$inst getName] in $used ? 2 : 0}]
+    gui::highlight_inst [$inst getName] [expr {[$inst getName] in $used ? 3 : 1}]
 }
 puts "ECO nets shown: [llength $nets], used spares: [llength $used]"
 
