@@ -103,7 +103,8 @@ eco1-image: $(ECO_DIR)/final.odb
 # documents apart from the base's. The ECO's folder is given as FLOW_DIR only to the hand-off rules.
 ECO_SIGNOFF_DIR = build/signoff/tfb_chip_eco1
 ECO_HANDOFF = $(MAKE) --no-print-directory -f flow/handoff.mk FLOW_DIR=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-              HANDOFF_DIR=build/handoff_eco1 HANDOFF_WORK=build/h_handoff_eco1 BOARD_DOCS_DIR=doc/eco1 THREADS=$(THREADS)
+              HANDOFF_DIR=build/handoff_eco1 HANDOFF_WORK=build/h_handoff_eco1 BOARD_DOCS_DIR=doc/eco1 THREADS=$(THREADS) \
+              HOLD_DIR=$(FLOW_DIR)
 
 .PHONY: eco1-handoff eco1-board-docs eco1-handoff-check
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Usage: scripts/make_clock_report.sh OUT.rst, with DB, SIGNOFF_DIR and FLOW_DIR naming the final database, sign-off's
-# run and the flow's reports.
+# run and the flow's reports, and HOLD_DIR the flow folder with the hold-buffer lists (FLOW_DIR by default).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,7 +11,9 @@ flow_dir=${FLOW_DIR:-build/flow}
 work=${WORK:-build/h_handoff/clock_report}
 mkdir -p "$work" "$(dirname "$out")"
 
-hold_lists="$flow_dir/reports/hold_buffers.txt $flow_dir/reports/hold_buffers_groute.txt $flow_dir/reports/hold_buffers_eco_repair.txt $flow_dir/reports/hold_buffers_eco.txt"
+# A metal-only ECO adds no hold buffer, so its folder names the base level's reports in HOLD_DIR.
+hold_dir=${HOLD_DIR:-$flow_dir}
+hold_lists="$hold_dir/reports/hold_buffers.txt $hold_dir/reports/hold_buffers_groute.txt $hold_dir/reports/hold_buffers_eco_repair.txt $hold_dir/reports/hold_buffers_eco.txt"
 for file in "$db" $hold_lists "$signoff_dir/parasitics/slow_1p08V_125C.spef" \
         "$signoff_dir/parasitics/typ_1p20V_25C.spef" "$signoff_dir/parasitics/fast_1p32V_m40C.spef"; do
     if [ ! -s "$file" ]; then

@@ -91,7 +91,8 @@ test. The outline is derived in the specification (section Floorplan) from the f
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
 | `flow/` | ORFS synthesis settings and the team's stages: floorplan and pad ring, macros, scan, power grid, placement with scan stitching, spare cells and reset trees, clock trunk and tree, global routing in three sessions, detailed routing, extraction, ECO repair on the routed database, final views, GDS with seal ring and fill, hand-off views, pictures; the generator of the SRAM LEF copies that the stages read |
 | `scripts/` | the project's own checks (floorplan, chains and spare cells, scan flush, four-state outputs, netlist latency, `irq` path, clock targets, hold-buffer area, DC current, board tables), the generators of the board tables, the run of the stricter antenna deck and its net tracer, the clock sink dump, the test and sign-off runners |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `eco/` | ECO 1: the RTL patch and the patch of bench, model and cases that make applies to a copy of the sources in `build/eco1/src`, the level's design file, the metal-only stage on the base level's final database, its path report and picture, and its make rules |
+| `signoff/` | sign-off configuration of both levels (`tfb_chip`, `tfb_chip_eco1`), the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -104,14 +105,17 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PD
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set, about 12 minutes on 8 threads: model checks, the four-state check, sign-off's lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the placed database, the floorplan and chain check, and that check again on a copy without one spare group, where it must fail; ends with a pass/fail count |
+| `make test` | the CI set, about 10 minutes on 8 threads: model checks, the four-state check, sign-off's lock, design, bench, coverage and mutants, the ECO's patches applied with the patched model checks and sign-off's lock, design and bench on `tfb_chip_eco1`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and chain check, and that check again on a copy without one spare group, where it must fail; ends with a pass/fail count |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make final`, `make gds` | the flow stages, each rerun when its inputs' content changes; databases in `build/flow/` |
-| `make signoff` | every stage to GDS, then `signoff run --record` with every check and the project's own checks (`scripts/run_signoff.sh`); its failures are the next work |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF abstract, Liberty at slow, typical and fast (each written with its corner alone loaded), netlists with and without supplies, SPEF per corner from sign-off's extraction, SDC per mode |
-| `make board-docs`, `make handoff-check` | write the pad order, board timing and clock report tables in `doc/` from the final database, or check that the committed ones agree with it |
+| `make signoff` | every stage of both levels to GDS, then for each level `signoff run --record` with every check and the project's own checks (`scripts/run_signoff.sh`, `LEVEL=tfb_chip` or `tfb_chip_eco1`), the two levels side by side with half the threads each; for the ECO also the floorplan check on a copy with an unlisted spare joined, where it must fail, and the stricter antenna deck; its failures are the next work |
+| `make check-base` | the base level to GDS, and its database and GDS compared with release 1.3's checksums (`runs/release_1_3.sha256`) |
+| `make eco-sources`, `make eco-synth`, `make eco1`, `make eco1-gds` | ECO 1: the patched sources in `build/eco1/src`, their synthesis, the metal-only stage on `build/flow/final.odb` and its GDS, in `build/eco1/` |
+| `make build/eco1/reports/eco1_paths.rpt` | setup, hold, recovery and removal of the `CTRL[4]` register and of the registers that it feeds, at slow and fast, on the ECO's extraction |
+| `make handoff` | the hand-off views in `build/handoff/` (base) and `build/handoff_eco1/` (ECO 1): GDS, LEF abstract, Liberty at slow, typical and fast (each written with its corner alone loaded), netlists with and without supplies, SPEF per corner from sign-off's extraction, SDC per mode |
+| `make board-docs`, `make handoff-check` | write the pad order, board timing and clock report tables from each level's final database, in `doc/` for the base and `doc/eco1/` for ECO 1, or check that the committed ones agree with it |
 | `make synth-sizes` | the core synthesized at 8, 12 and 16 taps |
 | `make check-floorplan` | utilization, halos, pad order, macro orientation, routing layers, scan cells, chains and spare cells of the placed database |
-| `make image` | the picture of the routed chip |
+| `make image` | the pictures of the routed chip at each level, and `doc/eco1.png`, the ECO's nets over the spare groups |
 | `make spares-image` | `doc/spares.png`, the spare groups marked on the final database, or on the one that `SPARES_DB` names |
 | `python3 tests/cases/generate.py` | rewrites the bench's cases from the model |
 | `openroad -no_init -exit scripts/power_sources.tcl` | prints the pad feed points of `signoff/tfb_chip.toml` |
@@ -121,6 +125,11 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PD
 | `scripts/check_irq_path.sh NETLIST` | checks that one register drives the `irq` pad through buffers only, and that a copy of the netlist with a gate added fails (part of `make signoff`) |
 
 `build/` holds every generated file and may be a link to a cache folder.
+
+`THREADS` (8 by default) reaches synthesis (`NUM_CORES`), the OpenROAD command line, sign-off (`-j`), the own checks and
+the hand-off. It does not reach the physical stages: `flow/settings.tcl` sets 8 threads in every stage session and
+the ECO rounds of `flow/eco.tcl` route with 14, whatever `THREADS` says, since the stages repeat exactly only at a
+fixed thread count. Every release was built so.
 
 ## Releases
 
