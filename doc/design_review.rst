@@ -490,7 +490,7 @@ the ``tfb_chip_eco1`` level.
      - bench ``reload +offset_binary=case`` (words, blanked words and a
        mid-turn switch in both formats against the patched model);
        sign-off's equiv and rtl
-     - RELEASE
+     - closed in release 1.4: bench passes on RTL and both netlists, equiv and rtl proved
    * - E2
      - Without ``clock_tree`` kept, nothing reports the reconnected spare
        flop, and an ``except`` that matches no change fails the check.
@@ -499,7 +499,7 @@ the ``tfb_chip_eco1`` level.
        ``signoff/tfb_chip_eco1.toml`` lists exactly the ``CTRL[4]`` flop under
        ``except``.
      - sign-off's frozen
-     - RELEASE
+     - closed in release 1.4: 11 of 11 items, no unmatched name
    * - E3
      - The reset tree fills every leaf to the fanout limit of 8 but a few, so
        a ninth ``RESET_B`` on the ``CTRL`` leaf breaks the limit, and no
@@ -510,7 +510,7 @@ the ``tfb_chip_eco1`` level.
        whose arrival lies within 30 ps of the ``CTRL`` register's.
      - sign-off's electrical and slack; recovery and removal at slow and
        fast from ``eco/eco1_paths.tcl``
-     - RELEASE
+     - closed in release 1.4: clock leaf 7 to 8 loads, reset leaf 5 to 6; recovery +3.442 ns slow, removal +1.038 ns fast
    * - E4
      - Software arms a harmonic change (0x0009), the turn start applies it
        between a read and a write of ``CTRL``, and the write of 0x0019 sets
@@ -523,7 +523,7 @@ the ``tfb_chip_eco1`` level.
      - bench ``reload +offset_binary=case``: a ``CTRL[4]`` write with ``ARM``
        at 0 across the turn start where the change applies, with exactly one
        change seen; the read-modify-write order fails it (seen once)
-     - RELEASE
+     - closed in release 1.4
    * - E5
      - Sign-off counts every net whose shapes differ, neighbours that the
        router moves included, so a bound on rerouted nets drawn from the
@@ -532,7 +532,7 @@ the ``tfb_chip_eco1`` level.
      - ``nets_rerouted`` is recorded as a goal without a bound. The ECO
        stage writes the nets that it touched to ``reports/eco_nets.txt``.
      - sign-off's frozen and goals
-     - RELEASE
+     - closed in release 1.4: 100 rerouted, 27 touched
 
 ECO 1 cases
 -----------
@@ -559,7 +559,7 @@ the change's section, without a part in the change.
        release 1.3.
      - bench ``dpreset +offset_binary=resets`` (1,024 blanked words at
        0x8000 at least)
-     - RELEASE
+     - closed in release 1.4
    * - R2
      - ``rst_n`` with the bit set: the DAC takes no word while ``rst_n`` is
        low, then 0x0000, negative full scale, from the third ``core_clk`` edge
@@ -574,7 +574,7 @@ the change's section, without a part in the change.
      - bench ``dpreset +offset_binary=resets``: bit set in the first allowed
        frame after ``rst_n`` and after ``DP_RESET``, 0x0000 after ``rst_n``
        until it is set
-     - RELEASE
+     - closed in release 1.4
    * - R3
      - The new register is on no scan chain. A shift runs the bus logic with
        scanned values, so pattern generation takes the bit as unknown, and
@@ -597,7 +597,7 @@ the change's section, without a part in the change.
        and from the ``CTRL`` register's reset pin up to that tree's root; its
        log names both leaves and the root.
      - ECO stage log; sign-off's clocks and slack
-     - RELEASE
+     - closed in release 1.4: ``clknet_leaf_25_clock_tap_middle_north_net``, ``u_core/core_rst_n`` tree
    * - R5
      - The update edge is inside the chip, so the first new-format word needs
        a rule at the ports.
@@ -608,7 +608,7 @@ the change's section, without a part in the change.
      - bench: the first new-format word 2 to 14 core cycles after the last
        bit (5 and 6 seen); an extra fixed stage of a few cycles would still
        pass
-     - RELEASE
+     - closed in release 1.4
    * - R6
      - A probe or a switch while kicks leave sends words offset by half
        scale, and one write that clears ``OUT_EN`` and sets the bit lets four
@@ -635,7 +635,7 @@ the change's section, without a part in the change.
      - The specification and the interface state the consequence and keep
        ``CTRL[4]`` out of traffic.
      - as E4
-     - RELEASE
+     - closed in release 1.4
    * - R9
      - Timing of the new paths and the place of the inversion.
      - none
@@ -644,7 +644,7 @@ the change's section, without a part in the change.
        read.
      - ``eco/eco1_paths.tcl`` on the ECO's extraction; sign-off's slack;
        ``make handoff-check`` on the ECO
-     - RELEASE
+     - closed in release 1.4: ``dac_data[15]`` setup +2.986 ns slow (base +4.614 ns)
    * - R10
      - Statements from release 1.3 read wrongly next to the bit: the blanked
        code called zero, the latency, the board's alternative and the

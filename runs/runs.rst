@@ -7,7 +7,8 @@ multiplier inputs without a change of cycle (runs record 12). Runs 13 to 24
 (runs records 13 to 16) changed only the flow and, for run 24, one constraint.
 Before run 26 the FIFO read side was made to wait for the fourth write pointer
 move after a reset, for a case with ``adc_clk`` stopped and no change of cycle
-otherwise (runs record 17). Runs 29 and 30 (runs record 18) changed only the flow. The outline derived from run 07 (die 1,768 x 3,040
+otherwise (runs record 17). Runs 29 and 30 (runs record 18) changed only the flow. Run 31 (runs record 19)
+rebuilt release 1.3's database unchanged and made ECO 1 on it, whose RTL change is a patch applied to a copy. The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -16,7 +17,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
 ``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
 any hold repair. Record 06 gives the clock tree stage's own figures with
-placement parasitics, and records 07 to 18 sign-off's on the extracted routed layout
+placement parasitics, and records 07 to 19 sign-off's on the extracted routed layout
 (hold there is the worst of both modes, TNS the sum of the misses that sign-off gives). Overflow is global routing's, DRC the
 detailed router's violations left. Area is the placed standard-cell area.
 
@@ -256,4 +257,13 @@ detailed router's violations left. Area is the placed standard-cell area.
      - +0.042
      - 2
      - 0
+     - 755,493
+   * - 19 (run 31, release 1.4)
+     - ``bee603e``
+     - whole sign-off of both levels and hand-off from a clean checkout; base identical to run 30's, ECO 1 from eight spares
+     - +0.085 (ECO +0.085)
+     - 0
+     - +0.042 (ECO +0.043)
+     - 2 (base; the ECO's incremental route gives none)
+     - 0 (ECO 0)
      - 755,493

@@ -7,60 +7,68 @@ filter, filters each bunch over its last 12 turns, holds the kick until the bunc
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
 The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. Release
-1.3 is run 30 (commit `f1b1631`, runs record 18), made from a clean checkout with its hand-off views. The verdict
-is SIGNOFF OPEN, not signed off. Only two rows of `signoff/pending` are left: 25 of 30 mutants are caught against
-26, and sign-off's routing check counts the bond pads' own pins as routing above Metal5 (a 'tool:' row). Every
-path meets setup and hold in both modes at every corner, and every own check passed in the run. `core_clk` is back
-inside its limits with margin at the slow corner (skew 0.508 ns, insertion 3.404 ns). The stricter antenna deck finds
-no gate over 220. The chip carries 480 spare cells for a metal-only change. DRC, LVS, antenna, hold, slew, load,
-clock slew, the supply grid and IR drop pass.
+1.4 is run 31 (commit `bee603e`, runs record 19), made from a clean checkout with its hand-off views. It has two
+levels. `tfb_chip` is release 1.3's database, rebuilt from the released sources byte for byte. `tfb_chip_eco1`
+adds `CTRL[4]`, which sends every DAC word in offset binary (bit 15 inverted, blanked and zero words included), as
+a metal-only change of that database made from eight spare cells: no cell added, removed, moved or resized. Both
+verdicts are SIGNOFF OPEN, not signed off, on the same two rows of `signoff/pending`: 25 of 30 mutants are caught
+against 26, and sign-off's routing check counts the bond pads' own pins as routing above Metal5 (a 'tool:' row).
+At both levels every path meets setup and hold in both modes at every corner, every own check passed in the run,
+and DRC, LVS, antenna, slew, load, the supply grid and IR drop pass. The ECO also passes sign-off's frozen check
+and the stricter antenna deck.
 
 ![routed chip](doc/final.png)
 
 The picture is the routed chip of release 1.3 (run 30), made by `make image`: the eight upright SRAMs in two tiers (green),
 the placed cells (grey) and the clock routing, with the trunk down the core's centre line. The supply grid and the
-signal wires are left out.
+signal wires are left out. Release 1.4's base is the same database. The ECO's nets (magenta) over the spare groups
+(yellow) are in `doc/eco1.png`, from run 31.
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks of run 30 (release 1.3, runs record 18, commit
-`f1b1631`, from a clean checkout), unless a row says otherwise. Earlier releases' figures are in runs records 11,
-16 and 17.
+Figures from the whole sign-off and the project's own checks of run 31 (release 1.4, runs record 19, commit
+`bee603e`, from a clean checkout), for both levels, unless a row says otherwise. The base level's figures equal
+release 1.3's, since its database is the same. Earlier releases' figures are in runs records 11, 16, 17 and 18.
 
-| target | limit | result | run |
-|---|---|---|---|
-| throughput, cycles per 256-bucket turn | 1,024 | 1,024 | sign-off `bench`, RTL |
-| longest interval between DAC words | 2 cycles | 2 | sign-off `bench`, RTL |
-| latency, west pads to east pads | 36 cycles | 28 | sign-off `bench`, RTL |
-| latency spread over resets | 0 | 0 | sign-off `bench`, RTL |
-| latency on the final netlist equal to RTL | equal | 28 and 28 | `scripts/check_netlist_latency.sh` |
-| bench on synthesized and final netlists | passes | passes | sign-off `gatesim` |
-| equivalence, final netlist to synthesis and RTL | proved | proved | sign-off `equiv`, `rtl` |
-| scan shift through every chain | 8 chains | 8 of 8 | `scripts/check_scan.sh` |
-| control outputs known from the first edge of reset | no X | none | `scripts/check_control_x.sh`, RTL |
-| setup, both modes and corners, extracted | met | met: func +0.085 ns slow, +2.370 ns typical, +2.648 ns fast; shift +11.428 ns slow, +10.502 ns fast | sign-off `slack` |
-| `irq`, asynchronous, two core periods from the `core_clk` edge at its pad into 10 pF | 14.545 ns | 8.104 ns slow (slack +6.441 ns), 3.464 ns fast | sign-off `slack`, board timing sheet |
-| `irq` driven by one register through buffers only | holds | holds (one buffer) | `scripts/check_irq_path.sh` on the final netlist |
-| hold, both modes and corners | met | met: func +0.108 ns slow, +0.078 ns typical, +0.042 ns fast; shift +0.108 ns slow, +0.042 ns fast | sign-off `slack` |
-| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.508 ns slow, 0.229 ns fast; `adc_clk` 0.249 and 0.119 ns; `spi_sck` 0.366 and 0.193 ns | `scripts/check_clocks.tcl` on sign-off's parasitics |
-| clock insertion from the pad | 3.5 ns | `core_clk` 3.404 ns slow, 1.650 ns fast; `adc_clk` 1.458 and 0.652 ns; `spi_sck` 2.135 and 1.148 ns | `scripts/check_clocks.tcl` |
-| clock slew | 150 ps | 0 of 4,148 pins over at typical (113.1 ps) | sign-off `clocks` |
-| hold buffers | under 8% of cell area | 1.11% (every stage's list) | `scripts/check_hold_buffers.tcl` |
-| core utilization | 52% | 53.5% | sign-off `placement`, floorplan check |
-| spare cells for a metal-only change | 1 to 2% of the cells, every region | 480 in ten groups (0.92% of 51,903 cells, 1.21% with their 150 tie cells), none connected | floorplan check |
-| cells | under 62,000 | 51,903 without fill; 36,543 buffers and ties aside | sign-off `size` |
-| die area | 5,374,720 um2 | 5,374,720 um2 | sign-off `goals` |
-| static IR drop | 3% per rail | 0.46% VDD, 0.38% VSS | sign-off `ir` |
-| supply grid fed from its pads, IOVDD and IOVSS included | all nets | passes | sign-off `grid` |
-| DC current, supply grid | within the LEF's limits | worst 0.61 of the limit (a 0.04 um Metal1 VSS segment) | `scripts/check_dc_current.py` on sign-off's currents |
-| power at the workload, typical corner | | 40.8 mW | sign-off `power` |
-| routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row (bond pad pins counted as routing above Metal5) | sign-off `routing` |
-| antenna | clean | 0 nets; stricter deck on release 1.3's GDS: 6 gates at a ratio up to 200, none over 220 (release 1.2: 236 on an SRAM address input) | sign-off `antenna`, `scripts/strict_antenna.sh` |
-| DRC | clean | clean (863 rules and density) | sign-off `drc` |
-| LVS | clean | clean | sign-off `lvs` |
-| slew, load and fanout | Liberty limits | met at every corner | sign-off `electrical` |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | sign-off `mutants` |
-| coverage, lines and branches | 90% | 97.3%, 96.0% | sign-off `coverage`, in CI |
+| target | limit | `tfb_chip` | `tfb_chip_eco1` | run |
+|---|---|---|---|---|
+| throughput, cycles per 256-bucket turn | 1,024 | 1,024 | 1,024 | sign-off `bench`, RTL |
+| longest interval between DAC words | 2 cycles | 2 | 2 | sign-off `bench`, RTL |
+| latency, west pads to east pads | 36 cycles | 28 | 28 | sign-off `bench`, RTL |
+| latency spread over resets | 0 | 0 | 0 | sign-off `bench`, RTL |
+| latency on the final netlist equal to RTL | equal | 28 and 28 | 28 and 28 | `scripts/check_netlist_latency.sh` |
+| bench on synthesized and final netlists | passes | passes | passes (patched bench) | sign-off `gatesim` |
+| equivalence, final netlist to synthesis and RTL | proved | proved | proved against the patched synthesis and RTL | sign-off `equiv`, `rtl` |
+| metal-only change: cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0; 100 nets rerouted (recorded, no bound), 27 touched by the stage | sign-off `frozen`, `goals` |
+| base layers, clock tree (but the listed flop), ports, pins, pin order, outline, top supply metals | unchanged | | unchanged (11 of 11 items) | sign-off `frozen` |
+| rebuilt base equal to release 1.3 | byte for byte | `final.odb` and `final.gds` equal run 30's | | `make check-base` |
+| scan shift through every chain | 8 chains | 8 of 8 | 8 of 8 (the `CTRL[4]` register off the chains) | `scripts/check_scan.sh` |
+| control outputs known from the first edge of reset | no X | none | none (patched RTL) | `scripts/check_control_x.sh` |
+| setup, both modes and corners, extracted | met | func +0.085 ns slow, +2.370 typical, +2.648 fast; shift +11.428 slow, +10.502 fast | the same to 1 ps | sign-off `slack` |
+| hold, both modes and corners | met | func +0.108 ns slow, +0.078 typical, +0.042 fast; shift +0.108 slow, +0.042 fast | func +0.108, +0.078, +0.043; shift +0.108, +0.043 | sign-off `slack` |
+| `dac_data[15]` register setup, slow | met | +4.614 ns | +2.986 ns | sign-off's slow parasitics, one-corner session |
+| `CTRL[4]` register recovery and removal | met | | recovery +3.442 ns slow, +5.784 fast; removal +3.044 slow, +1.038 fast | `eco/eco1_paths.tcl` on the ECO's extraction |
+| `irq`, asynchronous, two core periods from the `core_clk` edge at its pad into 10 pF | 14.545 ns | 8.104 ns slow (slack +6.441 ns), 3.464 ns fast | the same | sign-off `slack`, board timing sheet |
+| `irq` driven by one register through buffers only | holds | holds (one buffer) | holds | `scripts/check_irq_path.sh` on the final netlist |
+| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.508 ns slow, 0.229 ns fast; `adc_clk` 0.249 and 0.119 ns; `spi_sck` 0.366 and 0.193 ns | `core_clk` 0.508 and 0.230 ns; the rest the same | `scripts/check_clocks.tcl` on sign-off's parasitics |
+| clock insertion from the pad | 3.5 ns | `core_clk` 3.404 ns slow, 1.650 ns fast; `adc_clk` 1.458 and 0.652 ns; `spi_sck` 2.135 and 1.148 ns | the same | `scripts/check_clocks.tcl` |
+| clock slew | 150 ps | 0 of 4,156 pins over | 0 of 4,157 pins over | sign-off `clocks` |
+| hold buffers | under 8% of cell area | 1.11% (every stage's list) | 1.11% (none added) | `scripts/check_hold_buffers.tcl` |
+| core utilization | 52% | 53.5% | 53.5% | sign-off `placement`, floorplan check |
+| spare cells for a metal-only change | 1 to 2% of the cells, every region | 480 in ten groups (0.92% of 51,903 cells, 1.21% with their 150 tie cells), none connected | 8 used, as listed; 472 left | floorplan check |
+| cells | under 62,000 | 51,903 without fill; 36,543 buffers and ties aside | the same cells | sign-off `size` |
+| die area | 5,374,720 um2 | 5,374,720 um2 | 5,374,720 um2 | sign-off `goals` |
+| static IR drop | 3% per rail | 0.46% VDD, 0.38% VSS | 0.46% VDD, 0.38% VSS | sign-off `ir` |
+| supply grid fed from its pads, IOVDD and IOVSS included | all nets | passes | passes | sign-off `grid` |
+| DC current, supply grid | within the LEF's limits | worst 0.61 of the limit (a 0.04 um Metal1 VSS segment) | passes | `scripts/check_dc_current.py` on sign-off's currents |
+| power at the workload, typical corner | | 40.8 mW | 40.8 mW | sign-off `power` |
+| routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row | the ECO's router 0 violations; the same | sign-off `routing` |
+| antenna | clean | 0 nets; stricter deck: 6 gates at a ratio up to 200, none over 220 (release 1.3) | 0 nets; stricter deck on the ECO's GDS: 6 gates at a ratio up to 200, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
+| DRC | clean | clean (863 rules and density) | clean | sign-off `drc` |
+| LVS | clean | clean | clean | sign-off `lvs` |
+| slew, load and fanout | Liberty limits | met at every corner | met at every corner | sign-off `electrical` |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | 25 of 30, 18 of 20 | sign-off `mutants` |
+| coverage, lines and branches | 90% | 97.3%, 96.0% | 97.3%, 96.0% (patched bench on patched RTL) | sign-off `coverage` |
 
 ## RTL freeze
 
@@ -135,21 +143,30 @@ fixed thread count. Every release was built so.
 
 | release | commit | runs record | from a clean checkout | verdict |
 |---|---|---|---|---|
+| 1.4 | `bee603e` | 19 (run 31) | `make check-base THREADS=10` (49 minutes to the base GDS, equal to run 30's), `make signoff THREADS=14` (ECO synthesis, stage, extraction and GDS in 7 minutes, both levels' sign-off side by side in 23 minutes, own checks 5 minutes, the ECO's stricter antenna deck 21 minutes; 56 minutes in all), then `make handoff`, `board-docs`, `handoff-check`, `image` after a pull of `9b65218` (the ECO's clock report) | `tfb_chip` and `tfb_chip_eco1` SIGNOFF OPEN, not signed off; every own check passed at both levels |
 | 1.3 | `f1b1631` | 18 (run 30) | `make signoff THREADS=10`, `make handoff THREADS=10`: 54 minutes to the GDS, 22 of sign-off, 4 of own checks, 1 of hand-off | SIGNOFF OPEN, not signed off; all nine own checks passed in the run |
 | 1.2 | `cc553ac` | 17 (run 28) | `make signoff THREADS=10`, `make handoff THREADS=10`: 58 minutes to the GDS, 24 of sign-off, 5 of own checks, 1 of hand-off | SIGNOFF OPEN, not signed off; seven of nine own checks passed in the run, the `irq` path check after a fix of its reader |
 | 1.1 | `6d3a9cb` | 16 (run 24) | `make signoff THREADS=10`, `make handoff THREADS=10`: 54 minutes to the GDS, 20 of sign-off, 4 of own checks, 2 of hand-off | SIGNOFF OPEN, not signed off; eight own checks passed |
 | 1.0 | `cb5cf8d` | 11 (run 11) | the same commands: 47 minutes to the GDS, 22 of sign-off, 4 of own checks, 2 of hand-off | SIGNOFF OPEN, not signed off; eight own checks passed |
 
-For each release the hand-off views were built in `build/handoff/`, and the pad order, board timing and clock
-report tables in `doc/` were written from the released database by `make board-docs` and checked equal to it by
-`make handoff-check`. The committed tables and pictures are release 1.3's. `signoff run --release` was not run, because SIGNOFF
-PASS was not reached.
+For each release the hand-off views were built in `build/handoff/` (and for 1.4's ECO in `build/handoff_eco1/`),
+and the pad order, board timing and clock report tables were written from the released database by `make
+board-docs` and checked equal to it by `make handoff-check`: in `doc/` for the base, unchanged since release 1.3,
+and in `doc/eco1/` for the ECO. `doc/final.png` and `doc/spares.png` are release 1.3's, and equal run 31's base;
+`doc/eco1.png` is run 31's. `signoff run --release` was not run, because SIGNOFF PASS was not reached.
 
 ## Open items
 
-From run 30 (release 1.3, runs record 18) unless stated. Each is a row of `signoff/pending`, an own check or a
-listed finding.
+From run 31 (release 1.4, runs record 19) unless stated, at both levels unless a level is named. Each is a row of
+`signoff/pending`, an own check or a listed finding.
 
+- The ECO's `CTRL[4]` register is on no scan chain, the one exception to full scan: a metal-only change cannot
+  stitch it without moving the chains' ends (design review R3). Pattern generation takes it as unknown.
+- The patched bench bounds the first word in the new format at 2 to 14 core cycles after the write's last SPI bit
+  (5 and 6 seen), since the register update is inside the chip. No bench run lands a switch on a stretched
+  `dac_clk` low phase, or writes `CTRL` in the unsafe order of design review R6, whose outcomes are text only.
+- The default mutant draw put no mutant in the ECO's logic. A second draw (`--seed 2`, development) put one there,
+  which the bench caught, and left `ctrl_align_edge` stuck at 0 among its base-logic survivors.
 - Mutants: 25 of 30 against 26 (control 18 of 20). The survivors show at no pin within the specification: an
   SRAM's read enable held during a write (12, 14), whose output no register samples before the next read; the
   staging lock (28, 31), which needs a staging write within a read command, while SPI words come 110 core cycles
@@ -157,7 +174,7 @@ listed finding.
   write pointer move after a reset. Sign-off set aside mutant 18, of the same kind as 12 and 14, but not those two.
   Three different attempts missed the bar, and no further test within the specification was found.
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
-  (pending row starting 'tool:', tried again on runs 12 to 30 and with sign-off 1.6d); the floorplan check stands
+  (pending row starting 'tool:', tried again on runs 12 to 31 and with sign-off 1.6d, at both levels); the floorplan check stands
   in and finds no routed net above Metal5.
 - The tree stage takes the pad's fall delay for the falling-edge window as 0.951 ns, which was release 1.2's
   insertion less another register's arrival; the pad's own fall delay is 0.888 ns. The window's late bound
