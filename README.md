@@ -91,7 +91,7 @@ test. The outline is derived in the specification (section Floorplan) from the f
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (with floorplan, clocking and power), interface, design review, integration notes |
+| `doc/` | specification (with floorplan, clocking and power), interface, design review, integration notes, the board tables of the base and, in `doc/eco1/`, of ECO 1, and the pictures |
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the bit-accurate reference model and its checks |
 | `tb/` | the self-checking top-level testbench, the four-state and scan benches, gate models |
