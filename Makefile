@@ -17,7 +17,10 @@ OPENROAD = /usr/bin/time -f "%e s, %M kB" openroad -no_init -threads $(THREADS) 
 SRAM_MASTERS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(FLOW_DIR)/sram_lef/$(master).lef)
-STAGE_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/rc.tcl $(SRAM_LEFS)
+# LEVEL names the level whose figures and macro table the stages read (flow/levels/); the base level is the default.
+LEVEL ?= tfb_chip
+export LEVEL
+STAGE_SCRIPTS = flow/settings.tcl flow/levels/$(LEVEL).tcl flow/libraries.tcl flow/rc.tcl $(SRAM_LEFS)
 
 .PHONY: test synth synth-sizes floorplan place timing-place cts groute droute eco final gds signoff check-floorplan image spares-image clean FORCE
 
@@ -186,6 +189,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 	tail -1 $(FLOW_DIR)/gds.log
 
 include eco/eco.mk
+include t16/t16.mk
 
 # SIGN-OFF
 # The whole sign-off and the project's own checks on both levels' final databases, the base and the ECO on it, side

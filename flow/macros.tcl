@@ -10,7 +10,8 @@ set role_pattern {
     RM_IHPSG13_1P_256x16_c2_bm_bist {map {u_map}}
     RM_IHPSG13_1P_256x32_c2_bm_bist {delay {u_delay}}
     RM_IHPSG13_1P_64x64_c2_bm_bist {coef_a {coef_a} coef_b {coef_b} coef_c {coef_c}}
-    RM_IHPSG13_1P_256x64_c2_bm_bist {history0 {history\D*0} history1 {history\D*1} history2 {history\D*2}}
+    RM_IHPSG13_1P_256x64_c2_bm_bist {history0 {history\D*0} history1 {history\D*1} history2 {history\D*2}
+                                     history3 {history\D*3}}
 }
 set srams [dict create]
 foreach inst [$block getInsts] {
@@ -30,9 +31,25 @@ foreach inst [$block getInsts] {
         error "SRAM [$inst getName] ($master) has no place in the floorplan"
     }
 }
-foreach role {map delay coef_a coef_b coef_c history0 history1 history2} {
+# The level's macro table names every SRAM that the netlist must hold, and no other.
+set table_roles {}
+set orientation [dict create]
+set south_roles {}
+foreach {role tier orient} $macro_table {
+    lappend table_roles $role
+    dict set orientation $role $orient
+    if {$tier eq "south"} {
+        lappend south_roles $role
+    }
+}
+foreach role $table_roles {
     if {![dict exists $srams $role]} {
         error "no SRAM found for $role"
+    }
+}
+foreach role [dict keys $srams] {
+    if {$role ni $table_roles} {
+        error "SRAM [[dict get $srams $role] getName] ($role) is not in the level's macro table"
     }
 }
 
@@ -47,10 +64,10 @@ proc turned_height {role} {
     global srams
     return [expr {[[[dict get $srams $role] getMaster] getWidth] / 1000.0}]
 }
-proc place {role x y orientation} {
-    global srams
+proc place {role x y} {
+    global srams orientation
     set inst [dict get $srams $role]
-    $inst setOrient $orientation
+    $inst setOrient [dict get $orientation $role]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
 }
@@ -67,38 +84,68 @@ set core_top [expr {[$core yMax] / 1000.0}]
 # clock trunk and the SPI and register logic below the north pads.
 set x [expr {$core_left + $edge_gap}]
 set y [expr {$core_top - [turned_height coef_a]}]
-place coef_a $x $y R90
+place coef_a $x $y
 set coef_a_right [expr {$x + [turned_width coef_a]}]
 
 set column_left [expr {$core_right - $edge_gap - max([turned_width delay], [turned_width map])}]
 set y [expr {$core_top - [turned_height delay]}]
-place delay $column_left $y R270
+place delay $column_left $y
 set y [expr {$y - $stack_gap - [turned_height map]}]
-place map $column_left $y R270
+place map $column_left $y
 set x [expr {$column_left - $min_channel - [turned_width coef_c]}]
 set y [expr {$core_top - [turned_height coef_c]}]
-place coef_c $x $y R90
+place coef_c $x $y
 
 # coef B splits what is left between the resampler channel and the centre gap evenly. At the minimum channel, the two
 # coefficient lanes spilled across coef B, whose Metal3 is blocked, into the centre gap.
 set spare [expr {$x - $coef_a_right - [turned_width coef_b]}]
 set x [expr {$coef_a_right + max($min_channel, round($spare / 2.0))}]
 set y [expr {$core_top - [turned_height coef_b]}]
-place coef_b $x $y R270
+place coef_b $x $y
 
 # SOUTH TIER
-# History 0 and history 1 face one channel, history 2 faces the second channel from the east edge. History 1 splits
-# the width between the macros evenly. At the minimum channel, history 0's lane spilled across history 1 over Metal3
-# that the macro blocks, and with two thirds to the first channel, history 2's multiplier spread into the middle band
-# and missed setup by 1.6 ns.
+# The table's order runs from the west edge to the east edge. Two neighbours stand back to back, their halos
+# touching, where the western one faces west and the eastern one east; every other gap is a channel. The channels
+# share the width that the macros and backs leave evenly, the last one taking the rounding. In the base level, history
+# 0 and history 1 face one channel and history 2 faces the second from the east edge: at the minimum channel, history
+# 0's lane spilled across history 1 over Metal3 that the macro blocks, and with two thirds to the first channel,
+# history 2's multiplier spread into the middle band and missed setup by 1.6 ns.
+proc faces_east {role} {
+    global orientation
+    return [expr {[dict get $orientation $role] in {R90 MXR90}}]
+}
+set gaps {}
+set channels 0
+foreach west [lrange $south_roles 0 end-1] east [lrange $south_roles 1 end] {
+    if {![faces_east $west] && [faces_east $east]} {
+        lappend gaps back
+    } else {
+        lappend gaps channel
+        incr channels
+    }
+}
+set first [lindex $south_roles 0]
+set last [lindex $south_roles end]
+set first_right [expr {$core_left + $edge_gap + [turned_width $first]}]
+set last_left [expr {$core_right - $edge_gap - [turned_width $last]}]
+set spare [expr {$last_left - $first_right}]
+foreach role [lrange $south_roles 1 end-1] {
+    set spare [expr {$spare - [turned_width $role]}]
+}
+foreach gap $gaps {
+    if {$gap eq "back"} {
+        set spare [expr {$spare - 2 * $macro_halo}]
+    }
+}
 set x [expr {$core_left + $edge_gap}]
-place history0 $x $core_bottom R90
-set history0_right [expr {$x + [turned_width history0]}]
-set x [expr {$core_right - $edge_gap - [turned_width history2]}]
-place history2 $x $core_bottom R270
-set spare [expr {$x - $history0_right - [turned_width history1]}]
-set x [expr {$history0_right + max($min_channel, round($spare / 2.0))}]
-place history1 $x $core_bottom R270
+place $first $x $core_bottom
+set right $first_right
+foreach role [lrange $south_roles 1 end-1] gap [lrange $gaps 0 end-1] {
+    set x [expr {$right + ($gap eq "back" ? 2 * $macro_halo : max($min_channel, round($spare / double($channels))))}]
+    place $role $x $core_bottom
+    set right [expr {$x + [turned_width $role]}]
+}
+place $last $last_left $core_bottom
 
 # HALOS
 # Rows under the macros and their halos are cut, and a hard blockage over each halo keeps the global placer out too.
@@ -114,12 +161,13 @@ foreach inst [dict values $srams] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 
 # CHANNEL REPORT
-foreach {name left right} {
-    "resampler channel" coef_a coef_b
-    "output interpolator channel" coef_c delay
-    "history 0 to 1 channel" history0 history1
-    "history 1 to 2 channel" history1 history2
-} {
+set gap_names {}
+foreach west [lrange $south_roles 0 end-1] east [lrange $south_roles 1 end] gap $gaps {
+    lappend gap_names "$west to $east [expr {$gap eq "back" ? "backs" : "channel"}]" $west $east
+}
+foreach {name left right} [list \
+    "resampler channel" coef_a coef_b \
+    "output interpolator channel" coef_c delay {*}$gap_names] {
     set width [expr {([[[dict get $srams $right] getBBox] xMin] - [[[dict get $srams $left] getBBox] xMax]) / 1000.0}]
     puts [format "%-28s %7.2f um" $name $width]
 }

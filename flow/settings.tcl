@@ -24,7 +24,6 @@ set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
 # CORE SIZE
 set target_utilization 0.52
-set cell_area_estimate 720000.0     ;# um2, cells after scan, clock tree and repair in the first full pass, rounded up; fixed at RTL freeze
 set utilization_tolerance 0.03
 
 # MACROS
@@ -61,3 +60,12 @@ set place_density 0.60
 
 # TIMING
 set report_paths 20
+
+# LEVEL
+# The core's cell area and the macro table differ by level and stand in a file of each level's own, which every stage
+# and the floorplan check read alike. LEVEL names the level; the base level is the default.
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "tfb_chip"}]
+if {![file exists flow/levels/$level.tcl]} {
+    error "no level file flow/levels/$level.tcl"
+}
+source flow/levels/$level.tcl
