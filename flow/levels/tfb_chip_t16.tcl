@@ -1,9 +1,9 @@
 # LEVEL tfb_chip_t16: the derivative, 16 turn taps and nine SRAMs, on the base's pad ring, die height and rules.
 
 # CORE SIZE
-# Provisional: the base's 720,000 um2 scaled by synthesis (38,599 / 35,832 cells without buffers), for the first
-# placement only, whose cell area after scan, clock tree and hold repair then fixes the derivative's outline.
-set cell_area_estimate 776000.0     ;# um2
+# The first placement stood on the base's 720,000 um2 scaled by synthesis (776,000 um2). Its 788,041 um2 of cells
+# after scan, clock tree and hold repair, rounded up, fix the derivative's outline (scripts/derive_outline.tcl).
+set cell_area_estimate 790000.0     ;# um2
 
 # MACRO TABLE
 # As the base level's table (flow/levels/tfb_chip.tcl says how it is read). The south tier holds two mirrored pairs:
