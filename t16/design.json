@@ -53,22 +53,22 @@
     ],
     "inc": [],
     "data": [
-      "build/t16/src/tests/cases"
+      "build/t16/src/tests/cases/t16"
     ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=harmonic",
-      "+test=ramp",
+      "+test=ramp +t16=fullscale",
       "+test=offset",
       "+test=reload +offset_binary=case",
-      "+test=spi",
+      "+test=spi +t16=coefficients",
       "+test=resets +verilator+rand+reset+2",
       "+test=dpreset +offset_binary=resets",
-      "+test=slip",
+      "+test=slip +t16=offset_binary",
       "+test=command_resets",
-      "+test=adc_stopped"
+      "+test=adc_stopped +t16=blanking"
     ]
   },
   "spec": "doc/specification.rst",
