@@ -192,15 +192,30 @@ include eco/eco.mk
 include t16/t16.mk
 
 # SIGN-OFF
-# The whole sign-off and the project's own checks on both levels' final databases, the base and the ECO on it, side
-# by side with half the threads each. Their failures are the next work.
-signoff: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_DIR)/reports/eco1_paths.rpt
+# The whole sign-off and the project's own checks on the final database of every level, side by side: the base, the
+# ECO on it and the derivative. THREADS is shared out, a third each to the base and the ECO and the rest to the
+# derivative (2, 2 and 4 at 8). Each level writes its own log and ends with its own verdict line, so an open or
+# failed level leaves the others' verdicts as they are, and the target fails when any level fails. Their failures
+# are the next work.
+signoff: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_DIR)/reports/eco1_paths.rpt \
+        t16-gds t16-synth
 	@mkdir -p build/checks
-	LEVEL=tfb_chip THREADS=$$(( ($(THREADS) + 1) / 2 )) scripts/run_signoff.sh > build/checks/tfb_chip.out 2>&1 & \
-	LEVEL=tfb_chip_eco1 THREADS=$$(( ($(THREADS) + 1) / 2 )) scripts/run_signoff.sh > build/checks/tfb_chip_eco1.out 2>&1; \
-	eco_status=$$?; wait $$!; base_status=$$?; \
-	for level in tfb_chip tfb_chip_eco1; do echo "=== LEVEL $$level"; cat build/checks/$$level.out; done; \
-	[ $$base_status -eq 0 ] && [ $$eco_status -eq 0 ]
+	@share=$$(( $(THREADS) / 3 > 0 ? $(THREADS) / 3 : 1 )); \
+	rest=$$(( $(THREADS) - 2 * share > 0 ? $(THREADS) - 2 * share : 1 )); \
+	echo "threads: tfb_chip $$share, tfb_chip_eco1 $$share, tfb_chip_t16 $$rest"; \
+	LEVEL=tfb_chip THREADS=$$share scripts/run_signoff.sh > build/checks/tfb_chip.out 2>&1 & base=$$!; \
+	LEVEL=tfb_chip_eco1 THREADS=$$share scripts/run_signoff.sh > build/checks/tfb_chip_eco1.out 2>&1 & eco=$$!; \
+	LEVEL=tfb_chip_t16 THREADS=$$rest scripts/run_signoff.sh > build/checks/tfb_chip_t16.out 2>&1 & t16=$$!; \
+	failed=""; \
+	wait $$base || failed="$$failed tfb_chip"; \
+	wait $$eco || failed="$$failed tfb_chip_eco1"; \
+	wait $$t16 || failed="$$failed tfb_chip_t16"; \
+	for level in tfb_chip tfb_chip_eco1 tfb_chip_t16; do echo "=== LEVEL $$level"; cat build/checks/$$level.out; done; \
+	echo "=== VERDICTS"; \
+	for level in tfb_chip tfb_chip_eco1 tfb_chip_t16; do \
+	    grep "^VERDICT $$level:" build/checks/$$level.out || echo "VERDICT $$level: none, the run stopped early"; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed levels:$$failed"; exit 1; }
 
 image: $(FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1

@@ -4,7 +4,7 @@
 ECO_DIR ?= build/eco1
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
-ECO_BASE_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.v model/*.py tests/cases/*))
+ECO_BASE_SOURCES = $(RTL) $(sort $(wildcard tb/*.sv tb/*.v model/*.py tests/cases/*.* tests/cases/*/*))
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 .PHONY: eco-sources eco-synth
@@ -41,10 +41,18 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 
 # BASE CHECKSUMS
 # The ECO stands on release 1.3's database, which make rebuilds from the released sources. The rebuilt database and
-# GDS must equal run 30's byte for byte (runs record 18).
+# GDS must equal run 30's byte for byte (runs record 18). The base is rebuilt and compared in build/flow alone, with
+# its own sources and level, whatever FLOW_DIR, LEVEL or RTL say: in another folder the base's stages would
+# overwrite that folder's level.
+BASE_DIR = build/flow
 .PHONY: check-base
-check-base: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
-	sed 's|build/flow/|$(FLOW_DIR)/|' runs/release_1_3.sha256 | sha256sum --check
+check-base:
+	@if [ "$(FLOW_DIR)" != "$(BASE_DIR)" ]; then \
+	    echo "check-base: FLOW_DIR=$(FLOW_DIR) ignored, the base level is rebuilt and compared in $(BASE_DIR)"; \
+	fi
+	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) LEVEL=tfb_chip RTL="$(sort $(wildcard rtl/*.v))" \
+	    $(BASE_DIR)/final.odb $(BASE_DIR)/final.gds
+	sha256sum --check runs/release_1_3.sha256
 
 # METAL-ONLY STAGE
 # The stage reads the base level's final database, place-stage SDC and last extraction, and writes its own database,

@@ -74,7 +74,9 @@ $(HANDOFF_DIR)/tfb_chip_%.sdc: $(HANDOFF_WORK)/database.stamp constraints/%.sdc 
 # The pad order, board timing and clock report in doc/ are written from the final database. handoff-check writes
 # them again into a scratch folder and fails on any difference.
 BOARD_DOCS_DIR ?= doc
-BOARD_DOCS_ENV = DB=$(FLOW_DIR)/final.odb SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
+HOLD_DIR ?= $(FLOW_DIR)
+BOARD_DOCS_ENV = DB=$(FLOW_DIR)/final.odb SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_DIR=$(FLOW_DIR) HOLD_DIR=$(HOLD_DIR) \
+                 FLOW_THREADS=$(THREADS)
 
 board-docs:
 	@mkdir -p $(BOARD_DOCS_DIR)

@@ -187,6 +187,16 @@ proc average {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# SRAM INSTANCES
+# Every SRAM's clock pin must be counted as a sink of some domain, so the macros are listed by master beforehand.
+set sram_instances {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] >= 0} {
+        lappend sram_instances [$inst getName]
+    }
+}
+set sram_counted [dict create]
+
 set failures 0
 set sink_total 0
 foreach domain $domains {
@@ -270,6 +280,7 @@ foreach domain $domains {
                 }
                 lappend sram_latencies [list $latency [file dirname $name] $internal]
                 dict incr counts sram
+                dict set sram_counted [file dirname $name] $domain
             } else {
                 lappend flop_latencies $latency
                 dict incr counts flop
@@ -336,6 +347,22 @@ set outside [expr {[llength [all_registers -clock_pins -edge_triggered]] - $sink
 puts ""
 puts "registers clocked by none of these domains: $outside"
 puts "spare flops with their clock tied: $spare_flops"
+
+# SRAM CLOCK PINS
+set uncounted {}
+foreach name $sram_instances {
+    if {![dict exists $sram_counted [string map {\\ ""} $name]] && ![dict exists $sram_counted $name]} {
+        lappend uncounted $name
+    }
+}
+set sram_ok [expr {[llength $sram_instances] > 0 && [llength $uncounted] == 0}]
+puts [format "SRAM clock pins counted in skew and insertion: %d of %d SRAMs in the database%s  %s" \
+    [dict size $sram_counted] [llength $sram_instances] \
+    [expr {[llength $uncounted] ? ", not counted: [join [lrange $uncounted 0 3] {, }]" : ""}] \
+    [expr {$sram_ok ? "PASS" : "FAIL"}]]
+if {!$sram_ok} {
+    incr failures
+}
 if {$failures > 0} {
     puts "CLOCKS FAIL"
     exit 1

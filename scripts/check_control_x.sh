@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 root=$PWD
 out=${CONTROL_X_OUT:-$root/build/control_x}
 rtl_dir=${CONTROL_X_RTL:-rtl}
-bench=$root/tb/tfb_control_x.sv
+bench=${CONTROL_X_BENCH:-$root/tb/tfb_control_x.sv}
 limit=300
 
 selftest=0

@@ -137,8 +137,66 @@ foreach macro $macros {
         lappend problems [format "%s pin edge (%s) faces only %.1f um" $name [expr {$east ? "east" : "west"}] [um $free]]
     }
 }
-result macros [expr {[llength $macros] == 8 && [llength $problems] == 0}] \
-    "[llength $macros] SRAMs[expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
+# The level file sourced through the settings gives the macro table.
+set table_problems {}
+if {![info exists macro_table]} {
+    lappend table_problems "flow/levels/$level.tcl sets no macro_table"
+    set macro_table {}
+}
+set table_roles [lmap {role tier orient} $macro_table {set role}]
+result macros [expr {[llength $table_roles] > 0 && [llength $macros] == [llength $table_roles] && [llength $problems] == 0}] \
+    "[llength $macros] SRAMs, [llength $table_roles] in the $level table[expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
+
+# MACRO TABLE
+# The level's table (flow/levels/) gives each SRAM's tier and orientation, and each tier's macros from west to east.
+# A macro must lie east of the one before it in its tier, or share its column, as the delay and map macros do.
+proc sram_role {name} {
+    if {[regexp {u_(coef_[abc]|delay|map)/u_macro$} $name -> role]} {
+        return $role
+    }
+    if {[regexp {g_history\\?\[(\d+)\\?\]\.u_history/u_macro$} $name -> index]} {
+        return history$index
+    }
+    return ""
+}
+
+set placed_roles [dict create]
+foreach macro $macros {
+    set role [sram_role [$macro getName]]
+    if {$role eq "" || $role ni $table_roles} {
+        lappend table_problems "[$macro getName] has no row in the table"
+    } elseif {[dict exists $placed_roles $role]} {
+        lappend table_problems "two SRAMs for $role"
+    } else {
+        dict set placed_roles $role $macro
+    }
+}
+set core_centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set previous [dict create]
+foreach {role tier orient} $macro_table {
+    if {![dict exists $placed_roles $role]} {
+        lappend table_problems "no SRAM for $role"
+        continue
+    }
+    set macro [dict get $placed_roles $role]
+    set box [$macro getBBox]
+    if {[$macro getOrient] ne $orient} {
+        lappend table_problems "$role is [$macro getOrient], not $orient"
+    }
+    set placed_tier [expr {[$box yMin] > $core_centre_y ? "north" : "south"}]
+    if {$placed_tier ne $tier} {
+        lappend table_problems "$role stands in the $placed_tier tier, not the $tier tier"
+    }
+    if {[dict exists $previous $tier]} {
+        lassign [dict get $previous $tier] west_role west_box
+        if {[$box xMin] < [$west_box xMax] && [$box xMin] != [$west_box xMin]} {
+            lappend table_problems "$role is not east of $west_role"
+        }
+    }
+    dict set previous $tier [list $role $box]
+}
+result "macro table" [expr {[llength $table_problems] == 0}] \
+    "[dict size $placed_roles] of [llength $table_roles] $level SRAMs by tier, orientation and west-to-east order[expr {[llength $table_problems] ? ": [join [lrange $table_problems 0 3] {; }]" : ""}]"
 
 # PADS
 # A pad belongs to the die edge nearest to it. West and east edges are read north to south, north and south edges
@@ -407,6 +465,51 @@ if {$used_found != [llength $used_spares]} {
 set connected [expr {[llength $used_spares] ? "$used_found connected as listed" : "none connected"}]
 result spares [expr {[llength $spare_problems] == 0}] \
     "[llength $spec_spare_groups] groups expected, $spare_total spares and $tie_total tie cells found[expr {[llength $spare_problems] ? ": [join [lrange $spare_problems 0 2] {; }]" : ", $connected"}]"
+
+# SPARE SHARE
+# Each region's spares against its standard cells, fill, decap and taps aside. The tiers end at their macros' halos
+# and the middle band lies between them. The aim of 1 to 2% in every region is printed and not judged, because the
+# spares alone stand under 1% of the routed base level's cells.
+set north_bottom [$core yMax]
+set south_top [$core yMin]
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box yMin] > $core_centre_y} {
+        set north_bottom [expr {min($north_bottom, [$box yMin] - $halo)}]
+    } else {
+        set south_top [expr {max($south_top, [$box yMax] + $halo)}]
+    }
+}
+set region_counts [dict create]
+foreach region {north middle south} {
+    dict set region_counts $region {cells 0 spares 0 ties 0}
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set box [$inst getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set region [expr {$centre_y >= $north_bottom ? "north" : ($centre_y <= $south_top ? "south" : "middle")}]
+    dict update region_counts $region counts {
+        dict incr counts cells
+        if {[string match spare_*_tie_* [$inst getName]]} {
+            dict incr counts ties
+        } elseif {[string match spare_* [$inst getName]]} {
+            dict incr counts spares
+        }
+    }
+}
+set shares {}
+set tied_shares {}
+foreach region {north middle south} {
+    set counts [dict get $region_counts $region]
+    set cells [expr {max(1, [dict get $counts cells])}]
+    lappend shares [format "%s %.2f%% of %d" $region [expr {100.0 * [dict get $counts spares] / $cells}] \
+        [dict get $counts cells]]
+    lappend tied_shares [format "%.2f%%" [expr {100.0 * ([dict get $counts spares] + [dict get $counts ties]) / $cells}]]
+}
+puts [format "%-5s %-22s %s" INFO "spare share" \
+    "[join $shares {, }]; with tie cells [join $tied_shares {, }] (aim 1 to 2% in every region, not judged)"]
 
 if {$failures} {
     puts "floorplan check: $failures failed"

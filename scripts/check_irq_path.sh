@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 netlist=${1:-build/flow/final.v}
-work=build/checks/irq_path
+work=${WORK:-build/checks/irq_path}
 libraries=${FLOW_HOME:-}/platforms/ihp-sg13g2/lib
 check=(python3 scripts/check_irq_path.py --port irq --register '^\\u_core/u_regs/irq\$'
        --liberty "$libraries/sg13g2_stdcell_slow_1p08V_125C.lib"

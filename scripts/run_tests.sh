@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the project's tests in order and ends with a pass/fail count.
+# Runs the project's tests and ends with a pass/fail count.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -7,6 +7,17 @@ threads=${THREADS:-8}
 passed=0
 failed=0
 failures=()
+
+# The derivative's steps run beside the base's on the cores that the base leaves, when there are two or more, and
+# after them otherwise.
+spare_cores=$(( $(nproc) - threads ))
+if [ $spare_cores -ge 2 ]; then
+    t16_threads=$(( spare_cores < threads ? spare_cores : threads ))
+    t16_beside=1
+else
+    t16_threads=$threads
+    t16_beside=0
+fi
 
 step() {
     local name=$1
@@ -46,7 +57,42 @@ signoff_verdict() {
     [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log"
 }
 
+# DERIVATIVE tfb_chip_t16
+# Its patched sources, model checks and sign-off's function checks, then the flow through global placement and the
+# early run on the placed database. On the synthesized netlist the early run fails the two llrf_data exceptions,
+# whose paths end on scan inputs that only the placement's stitching joins. The steps write one log and a count of
+# their own.
+t16_model() {
+    local test
+    local status=0
+    for test in build/t16/src/model/test_model*.py; do
+        [ -f "$test" ] || { echo "no model tests in build/t16/src/model"; return 1; }
+        echo "$test"
+        python3 "$test" || status=1
+    done
+    return $status
+}
+t16_steps() {
+    passed=0
+    failed=0
+    failures=()
+    echo "derivative steps with $t16_threads threads"
+    step t16-sources make t16-sources
+    step t16-model t16_model
+    step signoff-t16-function signoff_verdict signoff/tfb_chip_t16.toml build/ci/t16_function.log \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci-t16-function -j "$t16_threads"
+    step t16-flow make t16-place THREADS="$t16_threads"
+    step signoff-t16-early signoff_verdict signoff/tfb_chip_t16.toml build/ci/t16_early.log \
+        --early build/t16/place.odb --out build/signoff/ci-t16-early -j "$t16_threads"
+    echo "$passed ${failures[*]:-}" > build/ci/t16.count
+}
+
 mkdir -p build/ci
+rm -f build/ci/t16.log build/ci/t16.count
+if [ $t16_beside -eq 1 ]; then
+    t16_steps > build/ci/t16.log 2>&1 &
+    t16_job=$!
+fi
 
 # FUNCTION
 step tools tools
@@ -84,6 +130,46 @@ spares_caught() {
     [ $status -ne 0 ] && grep -q '^FAIL  spares ' "$log"
 }
 step spares-caught spares_caught
+
+# TURNED SRAM ON A BAD COPY
+# The floorplan check must fail at its macro table line on a copy of the placed database with history 1 turned.
+turned_sram_caught() {
+    local copy=build/ci/place_turned_sram.odb
+    local log=build/ci/floorplan_turned_sram.log
+    rm -f "$copy"
+    TURN_SOURCE=build/flow/place.odb TURN_COPY="$copy" openroad -no_init -exit tests/cases/turn_sram.tcl \
+        > build/ci/turn_sram.log 2>&1 || { tail -5 build/ci/turn_sram.log; return 1; }
+    [ -f "$copy" ] || { echo "no copy written"; return 1; }
+    CHECK_DB="$copy" openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl > "$log" 2>&1
+    local status=$?
+    grep -E '^(PASS|FAIL) +macro|^floorplan check' "$log"
+    [ $status -ne 0 ] && grep -q '^FAIL  macro table ' "$log"
+}
+step turned-sram-caught turned_sram_caught
+
+# DERIVATIVE RESULTS
+# The derivative's log follows the base's steps, and its count joins theirs. A derivative run that left no count
+# has failed.
+if [ $t16_beside -eq 1 ]; then
+    echo "=== DERIVATIVE tfb_chip_t16, run beside the steps above (build/ci/t16.log)"
+    wait $t16_job
+else
+    echo "=== DERIVATIVE tfb_chip_t16, run after the steps above (build/ci/t16.log)"
+    ( t16_steps ) > build/ci/t16.log 2>&1
+fi
+cat build/ci/t16.log
+if [ -s build/ci/t16.count ]; then
+    read -r t16_passed t16_failures < build/ci/t16.count
+    passed=$((passed + t16_passed))
+    for name in $t16_failures; do
+        failed=$((failed + 1))
+        failures+=("$name")
+    done
+else
+    failed=$((failed + 1))
+    failures+=("derivative-count")
+    echo "the derivative's steps left no count"
+fi
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

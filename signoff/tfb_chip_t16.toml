@@ -118,8 +118,8 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [power]
 workload = "test=workload"
 # One point on each strip of each supply pad's strap, and on each I/O bus wire inside the I/O supply pads, as
-# scripts/power_sources.tcl prints them.
-sources.VDD = [["TopMetal2", 1467.25, 2502.25], ["TopMetal2", 1467.25, 2469.75], ["TopMetal2", 1467.25, 662.25], ["TopMetal2", 1467.25, 629.75], ["TopMetal2", 1308.25, 2739.25], ["TopMetal2", 1275.75, 2739.25], ["TopMetal2", 1182.25, 300.75], ["TopMetal2", 1149.75, 300.75], ["TopMetal2", 300.75, 1736.25], ["TopMetal2", 300.75, 1703.75]]
-sources.VSS = [["TopMetal2", 1457.50, 2420.64], ["TopMetal2", 1457.50, 2398.91], ["TopMetal2", 1457.50, 558.46], ["TopMetal2", 1457.50, 530.49], ["TopMetal1", 1401.32, 2729.50], ["TopMetal1", 1371.44, 2729.50], ["TopMetal1", 1370.25, 310.50], ["TopMetal1", 1337.75, 310.50], ["TopMetal2", 310.50, 1666.13], ["TopMetal2", 310.50, 1643.40]]
-sources.IOVDD = [["TopMetal1", 1549.25, 2670.00], ["TopMetal1", 1521.75, 2670.00], ["TopMetal1", 1549.25, 462.00], ["TopMetal1", 1521.75, 462.00], ["TopMetal1", 374.00, 2821.25], ["TopMetal1", 374.00, 2793.75], ["TopMetal1", 414.00, 218.75], ["TopMetal1", 414.00, 246.25], ["TopMetal1", 218.75, 2680.00], ["TopMetal1", 246.25, 2680.00]]
-sources.IOVSS = [["TopMetal1", 1580.75, 2578.00], ["TopMetal1", 1498.00, 2578.00], ["TopMetal1", 1608.25, 2578.00], ["TopMetal1", 1580.75, 370.00], ["TopMetal1", 1498.00, 370.00], ["TopMetal1", 1608.25, 370.00], ["TopMetal1", 476.00, 2852.75], ["TopMetal1", 476.00, 2770.00], ["TopMetal1", 476.00, 2880.25], ["TopMetal1", 602.00, 187.25], ["TopMetal1", 602.00, 270.00], ["TopMetal1", 602.00, 159.75], ["TopMetal1", 187.25, 2600.00], ["TopMetal1", 270.00, 2600.00], ["TopMetal1", 159.75, 2600.00]]
+# scripts/power_sources.tcl prints them on the derivative's floorplan (DB=build/t16/pdn.odb).
+sources.VDD = [["TopMetal2", 1603.25, 2502.25], ["TopMetal2", 1603.25, 2469.75], ["TopMetal2", 1603.25, 662.25], ["TopMetal2", 1603.25, 629.75], ["TopMetal2", 1424.25, 2739.25], ["TopMetal2", 1391.75, 2739.25], ["TopMetal2", 1282.25, 300.75], ["TopMetal2", 1249.75, 300.75], ["TopMetal2", 300.75, 1736.25], ["TopMetal2", 300.75, 1703.75]]
+sources.VSS = [["TopMetal2", 1593.50, 2420.64], ["TopMetal2", 1593.50, 2398.91], ["TopMetal2", 1593.50, 558.46], ["TopMetal2", 1593.50, 530.49], ["TopMetal1", 1534.55, 2729.50], ["TopMetal1", 1502.05, 2729.50], ["TopMetal1", 1492.25, 310.50], ["TopMetal1", 1459.75, 310.50], ["TopMetal2", 310.50, 1666.13], ["TopMetal2", 310.50, 1643.40]]
+sources.IOVDD = [["TopMetal1", 1685.25, 2670.00], ["TopMetal1", 1657.75, 2670.00], ["TopMetal1", 1685.25, 462.00], ["TopMetal1", 1657.75, 462.00], ["TopMetal1", 382.00, 2821.25], ["TopMetal1", 382.00, 2793.75], ["TopMetal1", 426.00, 218.75], ["TopMetal1", 426.00, 246.25], ["TopMetal1", 218.75, 2680.00], ["TopMetal1", 246.25, 2680.00]]
+sources.IOVSS = [["TopMetal1", 1716.75, 2578.00], ["TopMetal1", 1634.00, 2578.00], ["TopMetal1", 1744.25, 2578.00], ["TopMetal1", 1716.75, 370.00], ["TopMetal1", 1634.00, 370.00], ["TopMetal1", 1744.25, 370.00], ["TopMetal1", 496.00, 2852.75], ["TopMetal1", 496.00, 2770.00], ["TopMetal1", 496.00, 2880.25], ["TopMetal1", 636.00, 187.25], ["TopMetal1", 636.00, 270.00], ["TopMetal1", 636.00, 159.75], ["TopMetal1", 187.25, 2600.00], ["TopMetal1", 270.00, 2600.00], ["TopMetal1", 159.75, 2600.00]]

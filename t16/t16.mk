@@ -42,3 +42,6 @@ t16-gds: t16-sources
 	$(T16_MAKE) gds
 t16-check-floorplan: t16-sources
 	$(T16_MAKE) check-floorplan
+
+# Hand-off, board documents, pictures and checks of the derivative
+include $(wildcard t16/handoff.mk)
