@@ -43,14 +43,16 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 # The ECO stands on release 1.3's database, which make rebuilds from the released sources. The rebuilt database and
 # GDS must equal run 30's byte for byte (runs record 18). The base is rebuilt and compared in build/flow alone, with
 # its own sources and level, whatever FLOW_DIR, LEVEL or RTL say: in another folder the base's stages would
-# overwrite that folder's level.
+# overwrite that folder's level. Run 30 gave the OpenROAD sessions 10 threads on their command line, which the
+# database records from the timing pass of global routing on, so the check passes THREADS=10 whatever THREADS says.
+# At 8 the DEF, netlist and GDS are the same and final.odb differs (runs record 20).
 BASE_DIR = build/flow
 .PHONY: check-base
 check-base:
 	@if [ "$(FLOW_DIR)" != "$(BASE_DIR)" ]; then \
 	    echo "check-base: FLOW_DIR=$(FLOW_DIR) ignored, the base level is rebuilt and compared in $(BASE_DIR)"; \
 	fi
-	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) LEVEL=tfb_chip RTL="$(sort $(wildcard rtl/*.v))" \
+	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) LEVEL=tfb_chip RTL="$(sort $(wildcard rtl/*.v))" THREADS=10 \
 	    $(BASE_DIR)/final.odb $(BASE_DIR)/final.gds
 	sha256sum --check runs/release_1_3.sha256
 
