@@ -6,7 +6,8 @@ export FLOW_DIR
 # THREADS reaches synthesis (NUM_CORES), the OpenROAD command line, sign-off (-j), the own checks and the hand-off.
 # It does not reach the physical stages: flow/settings.tcl sets 8 threads in every stage session, and the ECO
 # rounds of flow/eco.tcl route with 14, whatever THREADS says (FLOW_THREADS overrides both). Every release was built
-# so, and the stages repeat exactly only at a fixed thread count.
+# so, and the stages repeat exactly only at a fixed thread count. The command line's count still reaches the database
+# from global routing's timing session on, with every geometry the same, so check-base passes THREADS=10 as run 30.
 THREADS := 8
 RTL ?= $(sort $(wildcard rtl/*.v))
 
