@@ -102,6 +102,25 @@ and both full-scale codes land next to mid-scale. Software that reads 0 back
 must therefore keep the outputs disabled. A board that inverts bit 15 itself
 feeds an offset-binary DAC and leaves ``CTRL[4]`` at 0 on either release.
 
+16-tap derivative
+-----------------
+
+``tfb_chip_t16`` is the same chip at 16 FIR turn taps, in the same package
+and on the same board: the pads, their order, the supplies, the clocks and the
+board timing are the base's. Its die is 1,904 x 3,040 um, 136 um wider than
+the base's (specification, section Outline at 16 taps). Software tells it apart
+by ``ID``, which reads 0x7FB2 (0x7FB1 on ``tfb_chip`` and ``tfb_chip_eco1``),
+and then:
+
+- programs ``FIR_COEF0`` to ``FIR_COEF15`` (0x10 to 0x1F), where the base
+  uses 0 to 11 and reads 12 to 15 as zero;
+- expects the blank to last until the 17th turn start after ``rst_n``,
+  ``CTRL.DP_RESET`` or a FIFO slip, four turns longer than the base's;
+- finds ``CTRL[4]`` in every chip, as ordinary logic on a scan chain, so the
+  probe of section Offset-binary DAC is not needed;
+- cannot load or read history 3 over SPI, because target 6 is the delay SRAM
+  at every tap count; the hardware sweep clears it with the others.
+
 SPI programming
 ---------------
 

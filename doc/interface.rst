@@ -3,6 +3,9 @@ Koklass-TFB interface
 
 This document gives what is seen at the pads and through the SPI registers. The
 processing that links them is in the specification (``doc/specification.rst``).
+It holds for the three levels: ``tfb_chip`` (release 1.3), ``tfb_chip_eco1``
+(release 1.4) and the derivative ``tfb_chip_t16`` at 16 turn taps. The pads are
+the same at every level, and section Registers by level gives what differs.
 
 Ports
 -----
@@ -41,8 +44,9 @@ Ports
    * - ``dac_data[15:0]``
      - out
      - ``dac_clk``
-     - DAC code, two's complement, or offset binary with ``CTRL[4]`` set (release 1.4); ``scan_out[7:0]`` on bits 7 to 0 in test
-       mode
+     - DAC code, two's complement, or offset binary with ``CTRL[4]`` set
+       (``tfb_chip_eco1``, ``tfb_chip_t16``); ``scan_out[7:0]`` on bits 7 to
+       0 in test mode
    * - ``dac_clk``
      - out
      -
@@ -130,8 +134,8 @@ and ignore writes.
    * - 0x00
      - ``ID``
      - R
-     - 0x7FB1
-     - chip identifier
+     - 0x7FB1, 0x7FB2 in ``tfb_chip_t16``
+     - chip identifier, by level below
    * - 0x01
      - ``CTRL``
      - RW
@@ -139,8 +143,9 @@ and ignore writes.
      - [0] ``OUT_EN``; [1] ``DP_RESET``, write 1 for a datapath reset, reads
        0; [2] ``ALIGN_EDGE``; [3] ``ARM``, write 1 to arm a harmonic change,
        reads 1 until it takes effect, writing 0 does not disarm;
-       [4] ``DAC_OFFSET_BINARY`` (release 1.4 only; release 1.3 reads 0 and
-       ignores the write), 1 sends every DAC word with bit 15 inverted,
+       [4] ``DAC_OFFSET_BINARY`` (``tfb_chip_eco1`` and ``tfb_chip_t16``;
+       ``tfb_chip`` reads 0 and ignores the write), 1 sends every DAC word
+       with bit 15 inverted,
        blanked and zero words included. Write ``CTRL`` from software's own
        copy, with ``ARM`` and ``DP_RESET`` at 0 unless they are meant: a
        read-modify-write across the turn where a change applies arms a second
@@ -225,7 +230,7 @@ and ignore writes.
      - RW
      - 0x0000
      - [15:0] signed tap, Q1.15; only the first ``FIR_TAPS`` exist, the
-       others read zero
+       others read zero and ignore writes (by level below)
    * - 0x20 to 0x27
      - ``STAGE0`` to ``STAGE7``
      - RW
@@ -295,13 +300,51 @@ The delay word of slot ``s`` is at address ``s ^ (128 * MAP_BANK[2])``. After a
 harmonic change the words of the last old turn stay at the address that the
 old epoch's half gave them.
 
-In a 16-tap build the fourth history SRAM has no target. Only the sweep and
-the datapath write it.
+In ``tfb_chip_t16`` history 3 has no target, because target 6 is the delay
+SRAM at every tap count. SPI can neither load nor read it, and only the sweep
+and the datapath write it. A command to a target without an SRAM (7 to 15)
+completes at once and writes nothing, and a read command fills the staging
+registers with zero.
 
 A read of target 0 returns coef A in [63:0] and coef B in [127:64]. An SRAM
 command completes within 8 core cycles, well before the next SPI word can
 arrive. A staging register that is written while a read command runs takes the
 SPI value.
+
+Registers by level
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - ``tfb_chip``
+     - ``tfb_chip_eco1``
+     - ``tfb_chip_t16``
+   * - ``ID`` (0x00)
+     - 0x7FB1
+     - 0x7FB1
+     - 0x7FB2
+   * - ``CTRL[4]``
+     - reads 0, ignores writes
+     - ``DAC_OFFSET_BINARY``, reset 0
+     - ``DAC_OFFSET_BINARY``, reset 0
+   * - ``FIR_COEF0`` to ``FIR_COEF11`` (0x10 to 0x1B)
+     - in use
+     - in use
+     - in use
+   * - ``FIR_COEF12`` to ``FIR_COEF15`` (0x1C to 0x1F)
+     - read zero, ignore writes
+     - read zero, ignore writes
+     - in use
+   * - SRAM targets 3, 4, 5
+     - history 0, 1, 2
+     - history 0, 1, 2
+     - history 0, 1, 2; history 3 has no target
+
+Software reads ``ID`` to tell the tap count and whether ``CTRL[4]`` exists.
+``tfb_chip_eco1`` keeps 0x7FB1, so there the bit is found by writing it and
+reading it back, with ``OUT_EN`` at 0.
 
 Meeting requests
 ----------------
@@ -378,7 +421,7 @@ Meeting requests
      - Independent: the increment takes effect 16 samples later in any case.
    * - W1C write to ``STATUS`` as a bit is set again
      - A bit set in the same cycle as the clear stays set.
-   * - ``CTRL[4]`` write in mid-turn (release 1.4)
+   * - ``CTRL[4]`` write in mid-turn (``tfb_chip_eco1``, ``tfb_chip_t16``)
      - Every DAC word loaded before the ``spi_sck`` rise of the write's last
        bit is in the old format, every word loaded more than 14 core cycles
        after it is in the new one, and the format changes exactly once in

@@ -11,7 +11,9 @@ bunch reaches the kicker and drives a 16-bit DAC at 68.75 MSPS.
 The chip is the single level ``tfb_chip``: a pad ring of 73 pads around the core
 ``tfb_core``. The core runs on ``core_clk`` at 137.5 MHz (7.2727 ns). Ports and
 registers are in the interface document (``doc/interface.rst``), which also
-gives the outcome wherever two requests can meet on one resource.
+gives the outcome wherever two requests can meet on one resource. The
+derivative ``tfb_chip_t16`` is the same chip at 16 turn taps with nine SRAMs
+(section Derivative at 16 taps).
 
 Sample stream
 -------------
@@ -144,7 +146,8 @@ History SRAM ``k`` (``k = 0 .. FIR_TAPS/4 - 1``) lane ``j`` (bits
 
 The row written back is the history shifted by one turn: ``hist'[1] = v`` and
 ``hist'[m] = hist[m-1]`` for ``m = 2 .. 12``. Lane 3 of history 2 holds
-``hist[12]``, which no tap uses.
+``hist[12]``, which no tap uses. Section Derivative at 16 taps gives the
+filter at 16 taps.
 
 The row is read at ``t0+5`` and written back at ``t0+12``, so a crossing at
 sample ``n + 4`` or later reads what the crossing at ``n`` wrote, and one at
@@ -481,6 +484,8 @@ Offset-binary DAC words
 This section holds for the second level, ``tfb_chip_eco1`` (release 1.4), made
 from release 1.3 in metals and vias alone. Release 1.3 has no such bit: there
 ``CTRL[4]`` ignores writes and reads 0, and every word is two's complement.
+The derivative ``tfb_chip_t16`` has the same bit in its RTL (section Derivative
+at 16 taps).
 
 ``CTRL[4]`` is ``DAC_OFFSET_BINARY``, read and write, reset 0. While it is 0
 every DAC word is two's complement, as in release 1.3. While it is 1 every word
@@ -681,7 +686,8 @@ Sizing
 
 ``FIR_TAPS`` may be 8, 12 or 16, and the chip is built at 12. Every four taps
 add one history SRAM and one multiplier, so 12 taps give three history SRAMs
-and eight macros in all.
+and eight macros in all. The derivative is built at 16 (section Derivative at
+16 taps).
 
 Floorplan
 ---------
@@ -1286,3 +1292,318 @@ The pads' ``iovdd`` and ``iovss`` buses join by abutment. A TopMetal1 wire lies
 on each bus row along each edge, over the cells' own bus shapes, so that the
 I/O supplies can be traced from their own pads. The wires add no shape to the
 GDS.
+
+Derivative at 16 taps
+---------------------
+
+The third level, ``tfb_chip_t16``, is the same chip built at ``FIR_TAPS = 16``
+for rings that need a longer turn filter. It goes into the same package on the
+same board, on a new mask set, and keeps the 73 pads in the order of section
+Pads, the clocks, the modes, the board budgets, the throughput and the latency
+bound. Because the mask set is new, it also carries ECO 1's ``CTRL[4]`` as
+ordinary logic in its RTL. Everything that this section does not name is as in
+the sections above.
+
+Its sources are a copy of the base's that make writes into the derivative's
+build folder: the frozen RTL with ECO 1's RTL patch and the derivative's own
+patch (``t16/rtl.patch``) applied. The derivative's patch sets ``FIR_TAPS`` to
+16 and ``ID`` to 0x7FB2 and changes nothing else, so every difference below is
+what the parameter switches on in the RTL. The bench checks it at 16 taps
+against the model at 16 taps.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``tfb_chip`` and ``tfb_chip_eco1``
+     - ``tfb_chip_t16``
+   * - FIR turn taps
+     - 12
+     - 16
+   * - history SRAMs, 256x64
+     - history 0 to 2
+     - history 0 to 3
+   * - FIR multipliers
+     - 3
+     - 4
+   * - SRAM macros
+     - 8, 508,625 um2
+     - 9, 601,805 um2 (one more ``RM_IHPSG13_1P_256x64_c2_bm_bist``,
+       784.48 x 118.78 um)
+   * - coefficient registers in use
+     - ``FIR_COEF0`` to ``FIR_COEF11`` (0x10 to 0x1B); 0x1C to 0x1F read zero
+     - ``FIR_COEF0`` to ``FIR_COEF15`` (0x10 to 0x1F)
+   * - ``ID``
+     - 0x7FB1
+     - 0x7FB2
+   * - blanking after an alignment
+     - until the 13th turn start
+     - until the 17th turn start
+   * - FIR sum before gain and saturation
+     - 36 bits, at most 12 x 2^30
+     - 36 bits, at most 16 x 2^30 = 2^34
+   * - SRAM command targets of the history SRAMs
+     - 3, 4, 5
+     - 3, 4, 5; history 3 has none
+   * - ``CTRL[4]``
+     - none in ``tfb_chip``; a spare flop off the chains in ``tfb_chip_eco1``
+     - a register of the RTL, on a ``core_clk`` scan chain
+   * - cells at synthesis without buffers (runs record 01)
+     - 35,832
+     - 38,599
+   * - cells in the final database, limit
+     - 51,903 (run 30), 62,000
+     - 56,912 (runs record 20), 66,800
+   * - die
+     - 1,768 x 3,040 um
+     - 1,904 x 3,040 um (section Outline at 16 taps)
+
+Software tells the levels apart by ``ID``. A chip that reads 0x7FB2 has 16
+taps and ``CTRL[4]``, so the write and read-back probe of section
+Offset-binary DAC words is not needed there.
+
+The following stay as in the base:
+
+* the pads and their order, the four clocks, the ``func`` and ``shift`` modes
+  and the eight scan chains on the same pads, balanced again over the
+  derivative's flops,
+* the board budgets of the interface document,
+* one bucket every four core cycles (1,024 cycles for a 256-bucket turn) and
+  one DAC word every two core cycles, because each history SRAM still gets one
+  read at ``t0+5`` and one write-back at ``t0+12`` per bucket, as in section
+  Pipeline and latency,
+* the latency bound of 36 core cycles with no spread after any reset,
+* the die height of 3,040 um, the core height of 2,300 um, 52% utilization,
+  the 20 um halos, channels of at least 150 um and signal routing on Metal2 to
+  Metal5,
+* the clock targets, the hold-buffer limit, the supply grid and the 3% drop
+  limit per rail.
+
+Filter at 16 taps
+~~~~~~~~~~~~~~~~~
+
+History 3 holds ``hist[13]`` to ``hist[16]``, and lane 3 of history 2
+(``hist[12]``) now moves into lane 0 of history 3 on the write-back::
+
+    acc  = FIR_COEF[0] * v + sum over m=1..15 of FIR_COEF[m] * hist[m]
+    kick = sat16( ((acc >>> 15) * GAIN) >>> 8 )      (GAIN unsigned, Q8.8)
+
+The row written back is ``hist'[1] = v`` and ``hist'[m] = hist[m-1]`` for
+``m = 2 .. 16``. Lane 3 of history 3 holds ``hist[16]``, which no tap uses.
+Each multiplier takes four slots per bucket, so the four multipliers give 16
+slots: 15 stored taps and the newest, which history 3's multiplier takes in
+its lane 3 slot.
+
+The tap accumulator and the sum with the newest tap are 36 bits wide in the
+RTL at every tap count. The width does not follow ``FIR_TAPS``. A product is at
+most 2^30 in magnitude, with both operands at -32768, so sixteen products reach
+2^34 and need all 36 bits with the sign. That extreme is reached when every
+coefficient and every value is -32768. After the shift by 15 the sum is 21
+bits, and neither the gain products nor their sum can wrap before the
+saturation.
+
+The RTL sums the stored products in the same four cycles at every tap count,
+with four products instead of three in each cycle's partial sum, and adds the
+newest tap in the same cycle as the base. The derivative therefore has the
+base's pipeline stages, and its latency stays at 28 cycles. Only
+the partial sum grows, by one adder. In the first full pass (run 33) the
+partial sums met their cycle at slow with 0.12 ns to spare on the flow's last
+extraction, and the three
+paths that missed were the tracker's (runs record 20).
+
+The derivative's latency, measured as in section Pipeline and latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ``tfb_chip_t16``
+     - run
+   * - latency on RTL
+     - 36 cycles
+     - 28
+     - sign-off ``bench`` at 16 taps, run 33
+   * - latency on the final netlist
+     - equal to RTL
+     - 28
+     - ``scripts/check_netlist_latency.sh`` on the derivative's final netlist,
+       run 33
+   * - latency spread over resets
+     - 0
+     - 0
+     - sign-off ``bench`` at 16 taps, run 33
+
+SRAM commands at 16 taps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Targets 3 upwards are the history SRAMs, but target 6 is the delay SRAM at
+every tap count. History 3 therefore has no command target. SPI can neither
+load nor read it, and only the sweep and the datapath write it. The sweep
+clears it with the other history SRAMs after every reset.
+
+Offset-binary bit in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL[4]`` (``DAC_OFFSET_BINARY``) works as section Offset-binary DAC words
+defines, with the switching rule and meeting table given there. In the
+derivative it is an ordinary register of ``tfb_regs``, written with the other
+``CTRL`` bits.
+
+* ``rst_n`` clears it to 0 asynchronously with the other ``CTRL`` bits.
+  ``CTRL.DP_RESET`` and a FIFO slip keep it.
+* It becomes a scan flop like every other register and is stitched into
+  whichever of the six ``core_clk`` chains its place gives. The exception to
+  full scan of ``tfb_chip_eco1`` does not apply. In test mode its reset
+  follows ``rst_n`` like every internal reset.
+* The ``dac_data[15]`` register loads (the loaded bit XOR ``CTRL[4]``) on every
+  load, the slot loads and the blank and zero loads alike, and holds
+  otherwise. Nothing but the pad's buffers follows the register.
+
+While the bit is 1, blanked and zero words therefore leave as 0x8000, through
+a datapath reset, a FIFO slip, the sweep and the blanking count, and so does a
+slot that a tag miss leaves at zero. After ``rst_n`` the bit is 0, and blanked
+words leave as 0x0000 until software sets it, with ``kick_blank`` high all that
+time.
+
+Outline at 16 taps
+~~~~~~~~~~~~~~~~~~
+
+The die height is set by the west pads, as in the base. The width follows from
+52% utilization with the derivative's own cell area after scan, clock tree and
+hold repair. Since that area is only known from a placement, we place first on
+a provisional outline, derived from the base's 720,000 um2 scaled by the
+synthesized cell counts. That placement, taken through scan, the clock tree and
+hold repair, gives the cell area from which the outline is derived once, as the
+base's was (``scripts/derive_outline.tcl`` prints the derivation from a
+database). The derived outline replaces the provisional cell area in the
+level file (``flow/levels/tfb_chip_t16.tcl``), the first full pass runs on it,
+and it is fixed for the derivative once it joins the limits.
+
+.. list-table:: Provisional outline, for the first placement only
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - cell area
+     - 720,000 um2 x 38,599 / 35,832 (runs record 01, after the multiplier
+       split), rounded up
+     - 776,000 um2
+   * - core width
+     - (776,000 + 601,805) um2 / 0.52 / 2,300 um
+     - 1,152.0 um
+   * - die width
+     - core width plus 370 um on each side, rounded up to an even micron
+     - 1,894 um
+   * - die
+     - 1,894 x 3,040 um
+     - 5,757,760 um2
+   * - core as laid out
+     - die width less 370 um on each side
+     - 1,154 um
+
+.. list-table:: Outline of ``tfb_chip_t16``
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - die height
+     - as the base's, 30 west pads and no supply fillers
+     - 3,040 um
+   * - core height
+     - as the base's
+     - 2,300 um
+   * - cell area
+     - after scan, clock tree and hold repair, from the placement on the
+       provisional outline (runs record 20), 788,041 um2 rounded up
+     - 790,000 um2
+   * - core width
+     - (790,000 + 601,805) um2 / 0.52 / 2,300 um
+     - 1,163.7 um
+   * - die width
+     - core width plus 370 um on each side, rounded up to an even micron
+     - 1,904 um
+   * - die area
+     - 1,904 x 3,040 um
+     - 5,788,160 um2
+
+Floorplan at 16 taps
+~~~~~~~~~~~~~~~~~~~~
+
+Each level states its macro order, tier and orientation in a table of its own,
+in its level file under ``flow/levels/``. ``flow/macros.tcl`` places the south
+tier from that table, in order from the west edge, and takes every macro's
+orientation from it. The floorplan check holds the placed database to the same
+table. R90 puts a turned macro's pin edge on the east side and R270 on the
+west side. The outer columns stand 40 um inside the core's side edges. Two
+neighbours stand back to back with their halos touching where the western one
+faces west and the eastern one east, and every other gap between neighbours is
+a channel. The channels share the width left by the macros and backs evenly.
+
+.. list-table:: South tier, from the west edge
+   :header-rows: 1
+
+   * - place
+     - ``tfb_chip`` and ``tfb_chip_eco1``
+     - ``tfb_chip_t16``
+   * - 1, at the west edge
+     - history 0, R90, pin edge east
+     - history 0, R90, pin edge east
+   * - gap
+     - first channel
+     - first channel
+   * - 2
+     - history 1, R270, pin edge west
+     - history 1, R270, pin edge west
+   * - gap
+     - second channel, bounded by history 1's back
+     - backs, halos touching (40 um)
+   * - 3
+     - history 2, R270, pin edge west, at the east edge
+     - history 2, R90, pin edge east
+   * - gap
+     -
+     - second channel
+   * - 4
+     -
+     - history 3, R270, pin edge west, at the east edge
+
+The north tier's entries are the same at every level: coef A R90, coef B R270,
+coef C R90, and delay and map R270 in one column.
+
+The derivative's south tier is two mirrored pairs. Each channel serves two
+macros and two multipliers, as the first channel does in the base. Each channel
+is (core width - 2 x 40 - 4 x 118.78 - 2 x 20) / 2 wide. By that rule it is
+about 279 um on the provisional outline, against the base's 296 um, and
+284 um on the derived outline (the macro stage's channel
+report). The 16-bit lane that history 1 hands to history 2 on the write-back
+leaves history 1's output register in the first channel and reaches history
+2's write port in the second, so it is a registered path around the two backs.
+
+The north tier keeps its content and its rule. Coef C stays the least channel
+(150 um) from the delay and map column, and coef B splits the rest evenly
+between the resampler channel and the centre gap. The wider core goes there,
+about 306 um each on the provisional outline against 243 um in the base. The
+ten spare groups keep their names, with ``south_west`` in the first south
+channel and ``south_east`` in the second, between history 2 and history 3.
+
+Clock tree and supply at 16 taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk stays on the core's centre line, and each south channel keeps its
+own gate tap. The channels' centres lie about 279 um from the centre line on
+the provisional outline, against about 207 um in the base. We estimate the
+extra wire at 10 to 20 ps of branch delay, against the 96 ps between the base's
+insertion (3.404 ns at slow, run 30) and the 3.5 ns limit. The derivative's
+tree aims at the base's target arrival, and the clock check
+(``scripts/check_clocks.tcl``) judges it on its routed database at slow and
+fast, with each SRAM clock pin counted, against the same skew and insertion
+limits.
+
+The supply grid, the pad feeds and the drop limit are the base's. History 3
+gets the same Metal5 straps on its supply bars as every other turned SRAM.
