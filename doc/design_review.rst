@@ -654,3 +654,264 @@ the change's section, without a part in the change.
        and the programming order carry the bit.
      - text only
      - closed: text
+
+Derivative review
+-----------------
+
+The derivative ``tfb_chip_t16`` (specification, section Derivative at 16 taps)
+changes the architecture, so its plan went through the same review, on the
+requirements and the plan alone. No serious fault was shown. The review's
+recomputed budgets agreed with the plan to within a few per cent: the macro
+area, the pads, channels above 150 um, hold cells at about 1.2% of the cell
+area, 16 multiplier slots for 15 stored taps and the newest, and 0x1C to 0x1F
+free for the new taps. The bench runs named here are those of the derivative's
+bench at 16 taps, and the runs are those of the ``tfb_chip_t16`` level. Each
+row stays open until its test or run has been done. Run 33 is the derivative's
+first full pass (runs record 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - T1
+     - ``CTRL[4]`` set, then ``CTRL.DP_RESET``. The registers keep the bit,
+       and the blank lasts the sweep and 17 turn starts. If the forced zero
+       were applied after the format, the DAC would sit at negative full
+       scale through the blank and then step by half its range.
+     - serious if taken
+     - None new. ECO 1's form (E1) applies the bit on every load, blank and
+       zero loads included, so blanked words leave as 0x8000. The derivative
+       keeps that form in its RTL.
+     - bench at 16 taps with the bit set across a datapath reset, a FIFO
+       realignment and a turn-tag mismatch, every blanked word 0x8000
+     - closed: the derivative's ``slip`` run with ``+t16=offset_binary``
+       finds every blanked word 0x8000 through a datapath reset and a FIFO
+       realignment and every word 0x8000 during a tag miss, at 16 taps on
+       RTL and on both netlists (sign-off ``bench`` and ``gatesim``, run 33)
+   * - T2
+     - The base's south tier places history 2 alone with a macro's back
+       across its channel, and its channel split counts four halos. Four
+       history macros in two mirrored pairs need six halos and other
+       orientations, so a shared script must change. That puts the base's
+       byte-identical rebuild and ECO 1 at risk, and the floorplan check's
+       orientations differ by level.
+     - moderate
+     - Each level states its macro order, tier and orientation in a table in
+       its level file, which the unchanged placement code and the floorplan
+       check read. Every change to a shared script is followed by ``make
+       check-base``.
+     - ``make check-base`` equal to run 30's checksums after the derivative's
+       script changes; the floorplan check on both levels (``make
+       check-floorplan``, ``make t16-check-floorplan``)
+     - closed: ``make check-base`` after the script changes gave run 30's
+       ``final.odb`` and ``final.gds`` (runs record 20); the floorplan check's macro table line passed on
+       the base's and the ECO's released databases and on the derivative's
+       placed and final ones (run 33), and fails on a copy with history 1
+       turned
+   * - T3
+     - With a third level, a miss on the derivative would make the whole
+       ``make signoff`` run OPEN, and the released base and ECO 1 would read
+       as reopened. CI also grows.
+     - minor
+     - The README gives each level's verdict, and a row of the derivative
+       does not reopen the base or ECO 1. CI's time with three levels is
+       measured and held within its 20 minutes.
+     - the README's verdict table per level; the CI log's time
+     - closed: the README gives each level's verdict on its own row, and
+       CI with the derivative's steps (sources, model, function checks,
+       placement and early run, beside the base's) passed 17 of 17 steps in
+       606 s on a clean clone (runs record 20); ``make signoff`` with three
+       levels has not run whole
+   * - T4
+     - Sixteen full-scale products reach 2^34 and need 36 bits. A sum sized
+       for 12 taps would wrap in that case.
+     - serious if taken
+     - None in the RTL. The tap accumulator and the filter sum are 36 bits at
+       every tap count, which holds sixteen full-scale products, and the
+       saturation acts after the gain as in the base.
+     - bench case at 16 taps with every coefficient and history value at
+       full scale of both signs, against the model at 16 taps
+     - closed: the derivative's ``ramp`` run with ``+t16=fullscale``
+       reaches 2^34 in the all-0x8000 case and saturates both ways in the
+       mixed-sign case, equal to the model (run 33); a 35-bit sum fails it
+   * - T5
+     - The south channels' gate taps sit about 70 um further from the centre
+       line, an estimated 10 to 20 ps more branch delay, against 96 ps of
+       margin (3.404 ns at slow in run 30 against 3.5 ns).
+     - minor
+     - The derivative's tree uses the base's target and taps, and its first
+       tree is judged on insertion and skew with each SRAM clock pin
+       counted.
+     - ``check_clocks.tcl`` at slow and fast on the derivative's first routed
+       database, on sign-off's parasitics
+     - closed, with little room: run 33 gives ``core_clk`` insertion
+       3.464 ns and skew 0.586 ns at slow, 1.659 ns and 0.306 ns at fast,
+       with all nine SRAM clock pins counted. Insertion came 60 ps later
+       than the base's, not 10 to 20 ps
+
+Derivative cases
+----------------
+
+A second review of the derivative worked four cases through its section
+(specification, section Derivative at 16 taps), the sections that it relies
+on, the requirements and the derivative's RTL, the frozen RTL with ECO 1's and
+the derivative's patches applied, without a part in the section. Where a case
+needed it, we ran the model at 16 taps or a unit simulation (Icarus) of
+``tfb_fir`` at 16 taps with a behavioural stand-in for the 256x64 macro. Those
+runs are the review's own and are not kept in the repository. We ran no bench,
+flow stage or sign-off. No bench run at 16 taps exists yet, because the
+derivative's bench patch is not in the repository, so every row stays open
+until its bench case or run has been done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - V1
+     - ``rst_n``, or ``CTRL.DP_RESET`` with ``CTRL[4]`` set, then 17 turn
+       starts. The blank, the zero code (0x0000 after ``rst_n``, which clears
+       ``OUT_EN`` and the bit, and 0x8000 after ``DP_RESET``), the sweep of
+       all four history SRAMs and the count are as stated. The first crossing
+       after the alignment is turn start 1, because ``marker_pending`` is one
+       after either reset. That turn runs from the alignment to the first turn
+       marker, so it is partial and its slots are numbered from an arbitrary
+       bucket. When the blank lifts at the 17th turn start, some reads take
+       kicks filtered in turn 16. These are the kicker reads that wrap into
+       turn 16 at a same-pass offset and, with ``OFFSET_TURNS = 1``, every
+       read of turn 17 that finds its kick. Their ``FIR_COEF15`` tap holds
+       turn 1, which is another bunch's value where turn 1 reached the slot
+       and the sweep's zero elsewhere. The claim of section Blanking that
+       every tap holds a real turn before a kick leaves therefore fails for
+       one pass. The base has the same gap at its 13th
+       turn start, so row 11 is only partly closed.
+     - moderate
+     - Either the blank holds until turn start ``FIR_TAPS + 2``, the 18th at
+       16 taps (``TURNS_NEEDED`` in ``tfb_core.v`` and the model's count), or
+       section Blanking states that the first pass after the blank may carry
+       the partial first turn or the sweep's zeros in its oldest tap. The
+       choice concerns every level, since the base counts the same way.
+     - The model at 16 taps, with 32 buckets, two samples a bucket, the
+       alignment 10 buckets after a marker and only ``FIR_COEF15`` set, gives
+       7 kicks of turn 17 that differ from the filter on real turns at a
+       12-bucket offset, and 29 at a 2-bucket offset with
+       ``OFFSET_TURNS = 1``. None differ with the alignment on a marker or
+       after turn 17, and 12 taps give the same counts at turn 13. A bench
+       case at 16 taps with that set-up must check against a filter of real
+       turns, because the model follows the same count.
+     - open
+   * - V2
+     - Harmonic 128 to 256 and back, with history 3 holding ``hist[13]`` to
+       ``hist[16]``. Every history SRAM is read at the source row and written
+       at the home row in the same cycles, and history 3's lane 0 takes
+       history 2's lane 3 from the same read. After 128 to 256, rows 128 to
+       255 of all four SRAMs hold new slots 0 to 127 and rows 0 to 127 hold
+       new slots 128 to 255, each with old slot ``s >> 1``'s values behind its
+       newest. History 3's values carry, and slots ``2j`` and ``2j + 1`` are
+       filtered on old slot ``j``'s history for 15 turns. Back at 128, new
+       slot ``s`` keeps row ``map[2s]`` in all four SRAMs. The answer is
+       right, but section Harmonic change and the map still gives 12 turns to
+       a row and the SRAM slot table lists history 0 to 2, and the
+       derivative's section does not say that history 3 follows the same
+       rows. The harmonic cases write only ``FIR_COEF0`` to ``FIR_COEF11`` and
+       arm the first change after 16 turn starts, so at 16 taps history 3
+       never reaches the DAC and the change meets the turn start where the
+       blank lifts.
+     - minor
+     - One sentence in section Derivative at 16 taps: history 3 is read at
+       the source row and written at the home row like the others, and a row
+       holds 16 turns. The derivative's harmonic cases write 16 coefficients
+       with ``FIR_COEF12`` to ``FIR_COEF15`` nonzero and arm the change after
+       the 17th turn start.
+     - Unit run of ``tfb_fir`` at 16 taps at the full bucket rate with the
+       maps of section Harmonic change and the map. Its 896 kicks and every
+       word of the four history SRAMs agree with a row model, and no slot
+       reads a row already rewritten in its turn. A mutant that feeds history
+       3 from history 1 gives 256 differing words. Bench ``harmonic``,
+       ``harmonic_up`` and ``harmonic_down`` at 16 taps.
+     - open: unit run passes, no bench run at 16 taps
+   * - V3
+     - Every coefficient and every history value at full scale of both signs
+       at 16 taps. The section is right and complete. Each product is at most
+       2^30, and the two 28-bit partial sums of each cycle hold the four
+       split products with room to spare. The 36-bit accumulator and filter
+       sum hold 16 x 2^30 = 2^34, which needs all 36 bits. After the shift,
+       2^19 fits the 21-bit register, and the gain products and the 29-bit
+       shifted sum hold 2^19 x 65,535 / 256 before the saturation. Nothing
+       wraps.
+     - none
+     - None to the text. The bench case of row T4 must fill the history
+       through the ADC input, with the resampler saturated for 16 turns,
+       because history 3 has no SRAM command target. It also needs 16
+       coefficients.
+     - Unit run of ``tfb_fir`` at 16 taps against the section's formula.
+       With everything at -32768 the sum is 2^34, 524,288 after the shift,
+       and the kick is 0x0800, 0x7FFF and 0x7FFF at ``GAIN`` 0x0001, 0x0100
+       and 0xFFFF. With -32768 against 32767 the shifted sum is -524,272 and
+       the kick 0xF800, 0x8000 and 0x8000. With 32767 squared it is 524,256
+       and 0x07FF. 64 random buckets at the full rate agree. The bench case
+       of row T4.
+     - open: unit run passes, bench case not yet written
+   * - V4
+     - ``CTRL[4]`` through resets and scan. The section and section
+       Offset-binary DAC words give it correctly. ``rst_n`` clears it through
+       the core reset synchronizer (``rst_n`` itself in test mode). The
+       datapath reset, a FIFO slip and a tag miss leave it alone, and the
+       ``dac_data`` register loads blanked and zero words as 0x8000 while it
+       is 1. A tag miss gives 0x8000 only where no neighbouring kick overlaps
+       the slot, as the section's wording allows. ``scan_replace`` makes the
+       register a scan flop on a ``core_clk`` chain, so a shift shows chain
+       data on ``dac_data[15:8]`` and a capture loads a known bit. One point
+       is missing. The ``CTRL`` write that requests ``DP_RESET`` also loads
+       bit 4 from its own word, like ``OUT_EN``, so a write of 0x0002 clears
+       the bit. The reset keeps it, but the write does not.
+     - minor
+     - The section says that the write which requests the datapath reset
+       carries bit 4 from software's own copy of ``CTRL``.
+     - Bench at 16 taps: ``dpreset +offset_binary=resets``, and ``slip`` and
+       ``offset`` with the bit set, every blanked word 0x8000 (row T1). The
+       scan shift simulation through every chain of the derivative's netlist,
+       with the ``CTRL[4]`` flop in a ``core_clk`` chain's list, and the
+       four-state simulation after ``rst_n``.
+     - open
+   * - V5
+     - Software on a 0x7FB2 chip programs it after ``rst_n`` from the
+       integration notes, which name no derivative. Step 1 of the programming
+       order expects ``ID`` 0x7FB1, ``CTRL[4]`` is given for release 1.4
+       only, and step 4 does not say that ``FIR_COEF12`` to ``FIR_COEF15``
+       must be written. The derivative's section relies on these notes for
+       the board's part of the bit.
+     - minor
+     - The integration notes give each level's ``ID``, ``CTRL[4]`` on
+       ``tfb_chip_t16`` and its 16 coefficients.
+     - text only
+     - open
+   * - V6
+     - The section says that the bench checks the derivative against the
+       model at 16 taps. At 16 taps the model takes target 6 as history 3,
+       because its history targets (3 to ``2 + FIR_TAPS / 4``) are tested
+       before the delay target, and it returns ``ID`` 0x7FB1. A two-word
+       ``SRAM_STREAM`` load to target 6, address 5, writes lanes 12 to 15 of
+       history row 5 and leaves delay word 5 at zero, where the RTL writes the
+       delay word. Case ``readback`` reads the delay SRAM in traffic, so its
+       expected words would be wrong at 16 taps. The derivative's bench patch
+       does not exist yet, and the bench and ``generate.py`` still have 12
+       taps and 0x7FB1.
+     - moderate
+     - The model takes at most three history targets (3 to 5) at every tap
+       count and its ``ID`` by level. The derivative's bench patch sets 16
+       taps, 0x7FB2 and the cases' 16 coefficients.
+     - A model unit test at 16 taps for a load and read of target 6 and for
+       ``ID``. Case ``readback`` at 16 taps.
+     - open
