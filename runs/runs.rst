@@ -8,7 +8,9 @@ multiplier inputs without a change of cycle (runs record 12). Runs 13 to 24
 Before run 26 the FIFO read side was made to wait for the fourth write pointer
 move after a reset, for a case with ``adc_clk`` stopped and no change of cycle
 otherwise (runs record 17). Runs 29 and 30 (runs record 18) changed only the flow. Run 31 (runs record 19)
-rebuilt release 1.3's database unchanged and made ECO 1 on it, whose RTL change is a patch applied to a copy. The outline derived from run 07 (die 1,768 x 3,040
+rebuilt release 1.3's database unchanged and made ECO 1 on it, whose RTL change is a patch applied to a copy.
+Runs 32 and 33 (runs record 20) are the 16-tap derivative ``tfb_chip_t16``, whose sources are the frozen RTL with
+ECO 1's patch and its own (``FIR_TAPS`` 16, ``ID`` 0x7FB2) applied to a copy, on an outline of its own. The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -17,7 +19,7 @@ Each row is a run that reached the stage named. Slack is at the slow corner
 with 5% derate and 0.22 ns setup uncertainty. Up to record 05 it is from
 ``build/flow/reports/timing_place.rpt`` with ideal clocks, and hold is before
 any hold repair. Record 06 gives the clock tree stage's own figures with
-placement parasitics, and records 07 to 19 sign-off's on the extracted routed layout
+placement parasitics, as does run 32 of record 20, and records 07 to 20 sign-off's on the extracted routed layout
 (hold there is the worst of both modes, TNS the sum of the misses that sign-off gives). Overflow is global routing's, DRC the
 detailed router's violations left. Area is the placed standard-cell area.
 
@@ -267,3 +269,21 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 2 (base; the ECO's incremental route gives none)
      - 0 (ECO 0)
      - 755,493
+   * - 20 (run 32, ``tfb_chip_t16``)
+     - ``6004b2e``
+     - the derivative placed on the provisional outline through the tree stage, for its outline
+     - -0.562 (tree stage, estimate)
+     -
+     - +0.021
+     -
+     -
+     - 788,041
+   * - 20 (run 33, ``tfb_chip_t16``)
+     - ``5b553b3``
+     - the derivative's first full pass on its derived outline, 1,904 x 3,040 um, with the whole sign-off
+     - -0.209
+     - -0.505
+     - +0.050
+     - 59
+     - 0 (sign-off's DRC: 1 ``TM1.b``)
+     - 840,212
