@@ -710,7 +710,8 @@ first full pass (runs record 20).
        script changes; the floorplan check on both levels (``make
        check-floorplan``, ``make t16-check-floorplan``)
      - closed: ``make check-base`` after the script changes gave run 30's
-       ``final.odb`` and ``final.gds`` (runs record 20); the floorplan check's macro table line passed on
+       ``final.odb`` and ``final.gds`` and ECO 1 on it release 1.4's
+       (runs record 20); the floorplan check's macro table line passed on
        the base's and the ECO's released databases and on the derivative's
        placed and final ones (run 33), and fails on a copy with history 1
        turned

@@ -219,6 +219,13 @@ alone, run again at 10 threads on the rebuilt ``grt_design.odb``, wrote run
    build/flow/final.odb: OK
    build/flow/final.gds: OK
 
+On that rebuilt base, ``make eco1 eco1-gds THREADS=14`` (as release 1.4 was
+made) wrote the ECO's ``final.odb`` and ``final.gds`` equal byte for byte to
+run 31's (``81f8a789c3c2...`` and ``003261cc1394...``), and sign-off's
+``gatesim`` with the changed base bench passed 24 of 24 items on the rebuilt
+base's synthesized and final netlists. The released levels' whole sign-off was
+not run again.
+
 Not run or not met
 ------------------
 
