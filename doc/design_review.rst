@@ -841,7 +841,11 @@ until its bench case or run has been done.
        reads a row already rewritten in its turn. A mutant that feeds history
        3 from history 1 gives 256 differing words. Bench ``harmonic``,
        ``harmonic_up`` and ``harmonic_down`` at 16 taps.
-     - open: unit run passes, no bench run at 16 taps
+     - closed: the sentence is in section Derivative at 16 taps, and the
+       derivative's ``harmonic`` run (cases regenerated at 16 taps with
+       ``FIR_COEF12`` to ``FIR_COEF15`` nonzero, the change armed after the
+       blank, and the generator's check that the kicks after each change
+       depend on history 3) passed in run 33
    * - V3
      - Every coefficient and every history value at full scale of both signs
        at 16 taps. The section is right and complete. Each product is at most
@@ -863,7 +867,8 @@ until its bench case or run has been done.
        the kick 0xF800, 0x8000 and 0x8000. With 32767 squared it is 524,256
        and 0x07FF. 64 random buckets at the full rate agree. The bench case
        of row T4.
-     - open: unit run passes, bench case not yet written
+     - closed: the derivative's ``ramp`` run with ``+t16=fullscale``, which
+       fills the history through the ADC input, passed in run 33 (row T4)
    * - V4
      - ``CTRL[4]`` through resets and scan. The section and section
        Offset-binary DAC words give it correctly. ``rst_n`` clears it through
@@ -885,7 +890,9 @@ until its bench case or run has been done.
        scan shift simulation through every chain of the derivative's netlist,
        with the ``CTRL[4]`` flop in a ``core_clk`` chain's list, and the
        four-state simulation after ``rst_n``.
-     - open
+     - closed: the sentence is in section Derivative at 16 taps; in run 33
+       the bench runs of row T1 passed, the scan check found the register on
+       chain 4, and the four-state check passed
    * - V5
      - Software on a 0x7FB2 chip programs it after ``rst_n`` from the
        integration notes, which name no derivative. Step 1 of the programming
@@ -897,7 +904,7 @@ until its bench case or run has been done.
      - The integration notes give each level's ``ID``, ``CTRL[4]`` on
        ``tfb_chip_t16`` and its 16 coefficients.
      - text only
-     - open
+     - closed: section 16-tap derivative of the integration notes
    * - V6
      - The section says that the bench checks the derivative against the
        model at 16 taps. At 16 taps the model takes target 6 as history 3,
@@ -915,4 +922,7 @@ until its bench case or run has been done.
        taps, 0x7FB2 and the cases' 16 coefficients.
      - A model unit test at 16 taps for a load and read of target 6 and for
        ``ID``. Case ``readback`` at 16 taps.
-     - open
+     - closed: the derivative's bench patch gives the model its history
+       targets 3 to 5 at every tap count and ``ID`` by tap count, with model
+       checks at 12 and 16 taps (38 of 38), and ``readback`` at 16 taps
+       passed in run 33

@@ -1395,7 +1395,10 @@ The row written back is ``hist'[1] = v`` and ``hist'[m] = hist[m-1]`` for
 ``m = 2 .. 16``. Lane 3 of history 3 holds ``hist[16]``, which no tap uses.
 Each multiplier takes four slots per bucket, so the four multipliers give 16
 slots: 15 stored taps and the newest, which history 3's multiplier takes in
-its lane 3 slot.
+its lane 3 slot. History 3 is read at the source row and written back at the
+home row in the same cycles as the other history SRAMs, so a harmonic change
+moves its rows with theirs (section Harmonic change and the map), and a row
+holds 16 turns of its slot.
 
 The tap accumulator and the sum with the newest tap are 36 bits wide in the
 RTL at every tap count. The width does not follow ``FIR_TAPS``. A product is at
@@ -1454,7 +1457,10 @@ derivative it is an ordinary register of ``tfb_regs``, written with the other
 ``CTRL`` bits.
 
 * ``rst_n`` clears it to 0 asynchronously with the other ``CTRL`` bits.
-  ``CTRL.DP_RESET`` and a FIFO slip keep it.
+  ``CTRL.DP_RESET`` and a FIFO slip keep it. The ``CTRL`` write that requests
+  the datapath reset loads bit 4 from its own word like every other bit, so
+  software writes it from its own copy of ``CTRL`` (a write of 0x0002 clears
+  the bit).
 * It becomes a scan flop like every other register and is stitched into
   whichever of the six ``core_clk`` chains its place gives. The exception to
   full scan of ``tfb_chip_eco1`` does not apply. In test mode its reset
