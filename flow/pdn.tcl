@@ -145,6 +145,35 @@ proc free_stretch {net layer low high reach_low reach_high along} {
     return $best
 }
 
+# A strip that would stand closer than the layer's spacing to one of its own net's core straps, without touching it,
+# gives up that side. In run 33 a core VSS strap ran into the north ring 0.78 um beside a strip and broke TopMetal1
+# spacing, since the stretch above avoids other nets only. Straps that cross a strip merge with it and stay.
+proc keep_clear {net layer strap along} {
+    global um
+    lassign $strap x0 y0 x1 y1
+    set spacing [$layer getSpacing]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "STRIPE"} continue
+            set dx [expr {max([$box xMin] - $x1, $x0 - [$box xMax])}]
+            set dy [expr {max([$box yMin] - $y1, $y0 - [$box yMax])}]
+            if {($dx < 0 && $dy < 0) || $dx >= $spacing || $dy >= $spacing} continue
+            set across [expr {$along eq "x" ? $dx : $dy}]
+            if {$across < 0} {
+                error "[$net getName] strap [$box xMin] [$box yMin] [$box xMax] [$box yMax] ends within the spacing of a pad strip's end"
+            }
+            if {$along eq "x"} {
+                if {[$box xMin] >= $x1} { set x1 [expr {[$box xMin] - 2 * $um}] } else { set x0 [expr {[$box xMax] + 2 * $um}] }
+            } else {
+                if {[$box yMin] >= $y1} { set y1 [expr {[$box yMin] - 2 * $um}] } else { set y0 [expr {[$box yMax] + 2 * $um}] }
+            }
+            puts [format "%s pad strip trimmed clear of its own strap at x %.2f um" [$net getName] \
+                [expr {[$box xMin] / double($um)}]]
+        }
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
 proc ring_segment {net layer side} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -210,6 +239,7 @@ proc connect_pad {inst net} {
         } else {
             set strap [list $low_edge [lindex $reach 0] $high_edge [lindex $reach 1]]
         }
+        set strap [keep_clear $net $strap_layer $strap $along]
         odb::dbSBox_create $swire $strap_layer {*}$strap STRIPE
         dict lappend pad_straps [$inst getName] [list $strap_layer {*}[overlap $strap [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]]]]
         if {$strap_layer ne $ring_layer} {
