@@ -82,7 +82,17 @@ set core_top [expr {[$core yMax] / 1000.0}]
 # coef A and coef B face the resampler channel near the west edge, coef C and the delay and map column face the
 # output interpolator channel near the east edge. The gap between the pairs, on the core's centre line, takes the
 # clock trunk and the SPI and register logic below the north pads.
+# A level that sets north_pin_phase moves each macro whose pin edge faces east by less than a global-routing cell,
+# so that the edge lies that far inside a cell. Global routing overflowed on Metal3 in the cell next to coef A's and
+# coef C's pin edges where the edge lay 0.8, 1.9 or 6.4 um inside its cell, and at no edge that lay 3.2 to 4.0 um
+# inside (runs record 21).
+proc pin_phase_shift {right} {
+    global north_pin_phase routing_cell
+    if {![info exists north_pin_phase]} { return 0.0 }
+    return [expr {fmod($north_pin_phase - fmod($right, $routing_cell) + $routing_cell, $routing_cell)}]
+}
 set x [expr {$core_left + $edge_gap}]
+set x [expr {$x + [pin_phase_shift [expr {$x + [turned_width coef_a]}]]}]
 set y [expr {$core_top - [turned_height coef_a]}]
 place coef_a $x $y
 set coef_a_right [expr {$x + [turned_width coef_a]}]
@@ -92,16 +102,31 @@ set y [expr {$core_top - [turned_height delay]}]
 place delay $column_left $y
 set y [expr {$y - $stack_gap - [turned_height map]}]
 place map $column_left $y
-set x [expr {$column_left - $min_channel - [turned_width coef_c]}]
-set y [expr {$core_top - [turned_height coef_c]}]
-place coef_c $x $y
 
-# coef B splits what is left between the resampler channel and the centre gap evenly. At the minimum channel, the two
-# coefficient lanes spilled across coef B, whose Metal3 is blocked, into the centre gap.
-set spare [expr {$x - $coef_a_right - [turned_width coef_b]}]
-set x [expr {$coef_a_right + max($min_channel, round($spare / 2.0))}]
-set y [expr {$core_top - [turned_height coef_b]}]
-place coef_b $x $y
+# A level that sets north_channels gives the resampler channel and the centre gap their widths, and the output
+# interpolator channel takes the rest. Otherwise coef C stands the least channel from the delay and map column and
+# coef B splits what is left between the resampler channel and the centre gap evenly. At the minimum channel, the
+# two coefficient lanes spilled across coef B, whose Metal3 is blocked, into the centre gap.
+if {[info exists north_channels]} {
+    set x [expr {$coef_a_right + [dict get $north_channels resampler]}]
+    set y [expr {$core_top - [turned_height coef_b]}]
+    place coef_b $x $y
+    set x [expr {$x + [turned_width coef_b] + [dict get $north_channels centre]}]
+    set x [expr {$x + [pin_phase_shift [expr {$x + [turned_width coef_c]}]]}]
+    if {$column_left - $x - [turned_width coef_c] < $min_channel} {
+        error "the output interpolator channel is narrower than $min_channel um"
+    }
+    set y [expr {$core_top - [turned_height coef_c]}]
+    place coef_c $x $y
+} else {
+    set x [expr {$column_left - $min_channel - [turned_width coef_c]}]
+    set y [expr {$core_top - [turned_height coef_c]}]
+    place coef_c $x $y
+    set spare [expr {$x - $coef_a_right - [turned_width coef_b]}]
+    set x [expr {$coef_a_right + max($min_channel, round($spare / 2.0))}]
+    set y [expr {$core_top - [turned_height coef_b]}]
+    place coef_b $x $y
+}
 
 # SOUTH TIER
 # The table's order runs from the west edge to the east edge. Two neighbours stand back to back, their halos
@@ -167,6 +192,7 @@ foreach west [lrange $south_roles 0 end-1] east [lrange $south_roles 1 end] gap 
 }
 foreach {name left right} [list \
     "resampler channel" coef_a coef_b \
+    "centre gap" coef_b coef_c \
     "output interpolator channel" coef_c delay {*}$gap_names] {
     set width [expr {([[[dict get $srams $right] getBBox] xMin] - [[[dict get $srams $left] getBBox] xMax]) / 1000.0}]
     puts [format "%-28s %7.2f um" $name $width]

@@ -11,13 +11,15 @@ set cell_area_estimate 720000.0     ;# um2, cells after scan, clock tree and rep
 # their halos touching. The delay and map macros share the north tier's east column, stacked.
 # History 0 and history 1 face one channel, history 2 faces the second channel from the east edge, across history 1's
 # back.
-set macro_table {
+set north_tier {
     coef_a   north R90
     coef_b   north R270
     coef_c   north R90
     delay    north R270
     map      north R270
+}
+set macro_table [concat $north_tier {
     history0 south R90
     history1 south R270
     history2 south R270
-}
+}]

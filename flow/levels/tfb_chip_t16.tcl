@@ -1,4 +1,5 @@
 # LEVEL tfb_chip_t16: the derivative, 16 turn taps and nine SRAMs, on the base's pad ring, die height and rules.
+source flow/levels/tfb_chip.tcl
 
 # CORE SIZE
 # The first placement stood on the base's 720,000 um2 scaled by synthesis (776,000 um2). Its 788,041 um2 of cells
@@ -6,17 +7,36 @@
 set cell_area_estimate 790000.0     ;# um2
 
 # MACRO TABLE
-# As the base level's table (flow/levels/tfb_chip.tcl says how it is read). The south tier holds two mirrored pairs:
-# history 0 at the west edge faces history 1 across the first channel, history 2 faces history 3 at the east edge
-# across the second, and history 1 and history 2 stand back to back in the middle.
-set macro_table {
-    coef_a   north R90
-    coef_b   north R270
-    coef_c   north R90
-    delay    north R270
-    map      north R270
+# The base level's north tier. The south tier holds two mirrored pairs: history 0 at the west edge faces history 1
+# across the first channel, history 2 faces history 3 at the east edge across the second, and history 1 and history 2
+# stand back to back in the middle.
+set macro_table [concat $north_tier {
     history0 south R90
     history1 south R270
     history2 south R90
     history3 south R270
-}
+}]
+
+# NORTH CHANNELS
+# The resampler channel and the centre gap keep the base's widths, and the output interpolator channel takes the
+# derivative's extra width. By the pins on its edges, 684 in the base's 243 um resampler channel, the interpolator
+# channel needs 226 um for coef C's 342 and the delay and map macros' 186 and 106. In run 33 the extra width went to
+# the resampler channel and the centre gap, the interpolator channel kept 150 um and global routing overflowed at coef
+# C's pin edge. With 226 um there and 303 um in the centre gap, the register file and SPI logic spread into the gap
+# and its read paths led global routing's slack at -1.70 ns, against -1.45 ns with the centre gap at 243 um and the
+# clock target 0.13 ns earlier (runs record 21).
+set north_channels {resampler 243.0 centre 243.0}
+set north_pin_phase 3.6             ;# um inside a global-routing cell, for the pin edges that face east
+set routing_cell 7.2                ;# um, the global router's cell, 15 Metal2 pitches
+
+# SPARES
+# The base level's mix in every group, one and a half times over in the tiers and the register group and twice in
+# the middle band, brings each region to 1 to 2% of its cells (specification, section Spare cells at 16 taps). The
+# floorplan check fails a region under spare_share_floor.
+set spare_scale {north 1.5 registers 1.5 south 1.5 middle 2.0}
+set spare_ties_by_pin 1
+set spare_share_floor 1.0           ;# percent of a region's cells
+
+# ECO ROUNDS
+# The routed ECO rounds buffer with sg13g2_buf_2 and up (flow/eco.tcl says why).
+set eco_dont_use {sg13g2_buf_1}
