@@ -107,9 +107,10 @@ dict for {group place} $groups {
     set cells {}
     set low_pins {}
     set high_pins {}
+    set scale [expr {[info exists spare_scale] ? [dict get $spare_scale [lindex [split $group _] 0]] : 1}]
     foreach {kind master_name number} $spare_mix {
         set master [[ord::get_db] findMaster $master_name]
-        for {set index 0} {$index < $number} {incr index} {
+        for {set index 0} {$index < round($number * $scale)} {incr index} {
             set inst [odb::dbInst_create $block $master spare_${group}_$kind$index]
             lappend cells $inst
             foreach iterm [$inst getITerms] {
@@ -122,6 +123,15 @@ dict for {group place} $groups {
                 }
             }
         }
+    }
+
+    # A level that sets spare_ties_by_pin orders the tied inputs by pin name, so that no tie net joins two pins of one
+    # cell. In run 33 sign-off's extraction lost the 0.48 um jumper between a spare flop's D and SCD pins on one tie
+    # net while LVS passed.
+    if {[info exists spare_ties_by_pin] && $spare_ties_by_pin} {
+        set low_pins [lmap pair [lsort -index 0 [lmap iterm $low_pins {list [[$iterm getMTerm] getName] $iterm}]] {
+            lindex $pair 1
+        }]
     }
 
     set ties_before [dict create]

@@ -442,7 +442,9 @@ foreach inst [$block getInsts] {
 }
 foreach group $spec_spare_groups {
     set missing {}
+    set scale [expr {[info exists spare_scale] ? [dict get $spare_scale [lindex [split $group _] 0]] : 1}]
     dict for {kind number} $spec_spare_mix {
+        set number [expr {round($number * $scale)}]
         set count [expr {[dict exists $spare_found $group,$kind] ? [dict get $spare_found $group,$kind] : 0}]
         if {$count != $number} { lappend missing "$count of $number $kind" }
     }
@@ -468,8 +470,8 @@ result spares [expr {[llength $spare_problems] == 0}] \
 
 # SPARE SHARE
 # Each region's spares against its standard cells, fill, decap and taps aside. The tiers end at their macros' halos
-# and the middle band lies between them. The aim of 1 to 2% in every region is printed and not judged, because the
-# spares alone stand under 1% of the routed base level's cells.
+# and the middle band lies between them. A level that sets spare_share_floor fails a region under it. The released
+# levels set none, since their spares alone stand under 1% of the routed cells, and their shares are printed only.
 set north_bottom [$core yMax]
 set south_top [$core yMin]
 foreach macro $macros {
@@ -508,8 +510,20 @@ foreach region {north middle south} {
         [dict get $counts cells]]
     lappend tied_shares [format "%.2f%%" [expr {100.0 * ([dict get $counts spares] + [dict get $counts ties]) / $cells}]]
 }
-puts [format "%-5s %-22s %s" INFO "spare share" \
-    "[join $shares {, }]; with tie cells [join $tied_shares {, }] (aim 1 to 2% in every region, not judged)"]
+if {[info exists spare_share_floor]} {
+    set low {}
+    foreach region {north middle south} {
+        set counts [dict get $region_counts $region]
+        if {100.0 * [dict get $counts spares] / max(1, [dict get $counts cells]) < $spare_share_floor} {
+            lappend low $region
+        }
+    }
+    result "spare share" [expr {[llength $low] == 0}] \
+        "[join $shares {, }] (at least $spare_share_floor% in every region[expr {[llength $low] ? ", under it: [join $low {, }]" : ""}])"
+} else {
+    puts [format "%-5s %-22s %s" INFO "spare share" \
+        "[join $shares {, }]; with tie cells [join $tied_shares {, }] (aim 1 to 2% in every region, not judged)"]
+}
 
 if {$failures} {
     puts "floorplan check: $failures failed"

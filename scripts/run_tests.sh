@@ -84,6 +84,9 @@ t16_steps() {
     step t16-flow make t16-place THREADS="$t16_threads"
     step signoff-t16-early signoff_verdict signoff/tfb_chip_t16.toml build/ci/t16_early.log \
         --early build/t16/place.odb --out build/signoff/ci-t16-early -j "$t16_threads"
+    step t16-floorplan make t16-check-floorplan THREADS="$t16_threads"
+    step t16-spare-share-caught bad_copy_caught spares_north tests/cases/move_spares_north.tcl build/t16/place.odb \
+        "spare share" tfb_chip_t16
     echo "$passed ${failures[*]:-}" > build/ci/t16.count
 }
 
@@ -114,38 +117,26 @@ step signoff-early signoff_verdict signoff/tfb_chip.toml build/ci/early.log \
     --early build/flow/place.odb --out build/signoff/ci-early -j "$threads"
 step floorplan make check-floorplan THREADS="$threads"
 
-# SPARES CHECK ON A BAD COPY
-# The floorplan check must fail at its spares line on a copy of the placed database without one spare group. A
-# check that stops before that line fails this step as well.
-spares_caught() {
-    local copy=build/ci/place_without_spares.odb
-    local log=build/ci/floorplan_without_spares.log
+# CHECKS ON BAD COPIES
+# The floorplan check must fail at the named line on a copy of a placed database that a script in tests/cases has
+# spoiled: without one spare group, with history 1 turned, and for the derivative with its middle-band spares moved
+# into the north tier. A check that stops before that line fails the step as well.
+bad_copy_caught() {
+    local name=$1 case_script=$2 source=$3 line=$4 level=$5
+    local copy=build/ci/place_$name.odb
+    local log=build/ci/floorplan_$name.log
     rm -f "$copy"
-    DROP_SOURCE=build/flow/place.odb DROP_COPY="$copy" openroad -no_init -exit tests/cases/drop_spare_group.tcl \
-        > build/ci/drop_spare_group.log 2>&1 || { tail -5 build/ci/drop_spare_group.log; return 1; }
+    CASE_SOURCE="$source" CASE_COPY="$copy" openroad -no_init -exit "$case_script" > "build/ci/$name.log" 2>&1 \
+        || { tail -5 "build/ci/$name.log"; return 1; }
     [ -f "$copy" ] || { echo "no copy written"; return 1; }
-    CHECK_DB="$copy" openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl > "$log" 2>&1
+    LEVEL=$level CHECK_DB="$copy" CHECK_CHAINS="$(dirname "$source")/reports/scan_chains.txt" \
+        openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl > "$log" 2>&1
     local status=$?
-    grep -E '^(PASS|FAIL) |^floorplan check' "$log"
-    [ $status -ne 0 ] && grep -q '^FAIL  spares ' "$log"
+    grep -E "^(PASS|FAIL) +$line|^floorplan check" "$log"
+    [ $status -ne 0 ] && grep -q "^FAIL  $line " "$log"
 }
-step spares-caught spares_caught
-
-# TURNED SRAM ON A BAD COPY
-# The floorplan check must fail at its macro table line on a copy of the placed database with history 1 turned.
-turned_sram_caught() {
-    local copy=build/ci/place_turned_sram.odb
-    local log=build/ci/floorplan_turned_sram.log
-    rm -f "$copy"
-    TURN_SOURCE=build/flow/place.odb TURN_COPY="$copy" openroad -no_init -exit tests/cases/turn_sram.tcl \
-        > build/ci/turn_sram.log 2>&1 || { tail -5 build/ci/turn_sram.log; return 1; }
-    [ -f "$copy" ] || { echo "no copy written"; return 1; }
-    CHECK_DB="$copy" openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl > "$log" 2>&1
-    local status=$?
-    grep -E '^(PASS|FAIL) +macro|^floorplan check' "$log"
-    [ $status -ne 0 ] && grep -q '^FAIL  macro table ' "$log"
-}
-step turned-sram-caught turned_sram_caught
+step spares-caught bad_copy_caught without_spares tests/cases/drop_spare_group.tcl build/flow/place.odb spares tfb_chip
+step turned-sram-caught bad_copy_caught turned_sram tests/cases/turn_sram.tcl build/flow/place.odb "macro table" tfb_chip
 
 # DERIVATIVE RESULTS
 # The derivative's log follows the base's steps, and its count joins theirs. A derivative run that left no count

@@ -1,6 +1,6 @@
 # A copy of a placed database without one group of spare cells, for the floorplan check to fail on.
-set source [expr {[info exists ::env(DROP_SOURCE)] ? $::env(DROP_SOURCE) : "build/flow/place.odb"}]
-set copy [expr {[info exists ::env(DROP_COPY)] ? $::env(DROP_COPY) : "build/ci/place_without_spares.odb"}]
+set source [expr {[info exists ::env(CASE_SOURCE)] ? $::env(CASE_SOURCE) : "build/flow/place.odb"}]
+set copy [expr {[info exists ::env(CASE_COPY)] ? $::env(CASE_COPY) : "build/ci/place_without_spares.odb"}]
 set group [expr {[info exists ::env(DROP_GROUP)] ? $::env(DROP_GROUP) : "north_centre"}]
 
 source flow/libraries.tcl

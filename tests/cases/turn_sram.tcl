@@ -1,7 +1,7 @@
 # A copy of a database with one SRAM turned to face the other way in its own box, for the floorplan check's macro
 # table line to fail on.
-set source [expr {[info exists ::env(TURN_SOURCE)] ? $::env(TURN_SOURCE) : "build/flow/place.odb"}]
-set copy [expr {[info exists ::env(TURN_COPY)] ? $::env(TURN_COPY) : "build/ci/place_turned_sram.odb"}]
+set source [expr {[info exists ::env(CASE_SOURCE)] ? $::env(CASE_SOURCE) : "build/flow/place.odb"}]
+set copy [expr {[info exists ::env(CASE_COPY)] ? $::env(CASE_COPY) : "build/ci/place_turned_sram.odb"}]
 set pattern [expr {[info exists ::env(TURN_SRAM)] ? $::env(TURN_SRAM) : "*g_history*1*u_macro"}]
 
 source flow/libraries.tcl
