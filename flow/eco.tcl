@@ -67,6 +67,12 @@ global_route -start_incremental
 # (RSZ-0075), so setup repair sizes gates and swaps pins only, and buffer removal, which stops in the incremental
 # global router (GRT-0703), is left out. Hold repair inserts its delay cells as usual. Each new or changed net gets the
 # resizer's wire-load estimate (EST-0027) until the next extraction.
+# A level that sets eco_dont_use keeps those cells out of the rounds' repairs. In run 33 the second round's fanout
+# repair put sg13g2_buf_1 cells (300 fF at most) on nets that it judged by their wire-load estimate, and two of them
+# drove up to 388 fF once routed, with no later round to see it.
+if {[info exists eco_dont_use]} {
+    set_dont_use $eco_dont_use
+}
 repair_design
 report_slack "after repair_design"
 
