@@ -23,7 +23,7 @@ LEVEL ?= tfb_chip
 export LEVEL
 STAGE_SCRIPTS = flow/settings.tcl flow/levels/$(LEVEL).tcl flow/libraries.tcl flow/rc.tcl $(SRAM_LEFS)
 
-.PHONY: test synth synth-sizes floorplan place timing-place cts groute droute eco final gds signoff check-floorplan image spares-image clean FORCE
+.PHONY: test synth synth-sizes floorplan place timing-place cts groute droute eco final gds signoff check-floorplan image spares-image congestion-image clean FORCE
 
 # TESTS
 # The whole CI set: model checks, sign-off's function checks, the ECO's patches applied with its model checks and
@@ -193,14 +193,34 @@ include eco/eco.mk
 include t16/t16.mk
 
 # SIGN-OFF
-# The whole sign-off and the project's own checks on the final database of every level, side by side: the base, the
-# ECO on it and the derivative. THREADS is shared out, a third each to the base and the ECO and the rest to the
-# derivative (2, 2 and 4 at 8). Each level writes its own log and ends with its own verdict line, so an open or
-# failed level leaves the others' verdicts as they are, and the target fails when any level fails. Their failures
-# are the next work.
-signoff: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_DIR)/reports/eco1_paths.rpt \
-        t16-gds t16-synth
+# Every level is built first, each at its own thread count, since the command line's count reaches the database: the
+# base at 10 as run 30 and the ECO at 14 as run 31, so that both equal their releases byte for byte, and the derivative
+# at 8 as run 34. The base and the derivative build side by side, and the ECO follows the base. Then the whole
+# sign-off and the project's own checks run on every level side by side. THREADS is shared out there, a third each
+# to the base and the ECO and the rest to the derivative (2, 2 and 4 at 8). Each level writes its own log and ends
+# with its own verdict line, so an open or failed level leaves the others' verdicts as they are, and the target fails
+# when any level fails. Their failures are the next work.
+BUILD_THREADS_BASE = 10
+BUILD_THREADS_ECO = 14
+BUILD_THREADS_T16 = 8
+signoff:
 	@mkdir -p build/checks
+	@$(MAKE) --no-print-directory FLOW_DIR=build/flow LEVEL=tfb_chip RTL="$(sort $(wildcard rtl/*.v))" \
+	    THREADS=$(BUILD_THREADS_BASE) build/flow/final.gds > build/checks/build_tfb_chip.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(BUILD_THREADS_T16) t16-gds t16-synth \
+	    > build/checks/build_tfb_chip_t16.log 2>&1 & t16=$$!; \
+	failed=""; \
+	wait $$base || failed="$$failed tfb_chip"; \
+	if [ -z "$$failed" ]; then \
+	    $(MAKE) --no-print-directory FLOW_DIR=build/flow THREADS=$(BUILD_THREADS_ECO) $(ECO_DIR)/final.gds \
+	        $(ECO_DIR)/synth.v $(ECO_DIR)/reports/eco1_paths.rpt > build/checks/build_tfb_chip_eco1.log 2>&1 \
+	        || failed="$$failed tfb_chip_eco1"; \
+	fi; \
+	wait $$t16 || failed="$$failed tfb_chip_t16"; \
+	for level in tfb_chip tfb_chip_eco1 tfb_chip_t16; do \
+	    echo "=== BUILD $$level"; tail -3 build/checks/build_$$level.log 2>/dev/null || echo "not built"; \
+	done; \
+	[ -z "$$failed" ] || { echo "builds failed:$$failed"; exit 1; }
 	@share=$$(( $(THREADS) / 3 > 0 ? $(THREADS) / 3 : 1 )); \
 	rest=$$(( $(THREADS) - 2 * share > 0 ? $(THREADS) - 2 * share : 1 )); \
 	echo "threads: tfb_chip $$share, tfb_chip_eco1 $$share, tfb_chip_t16 $$rest"; \
@@ -220,6 +240,14 @@ signoff: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_DIR
 
 image: $(FLOW_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+
+# The global-routing congestion map over the macros and pads, from the final global-routing session's database.
+CONGESTION_PNG ?= doc/congestion.png
+congestion-image: $(FLOW_DIR)/grt.odb
+	CONGESTION_PNG=$(CONGESTION_PNG) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) -exit \
+	    flow/congestion_image.tcl > $(FLOW_DIR)/congestion_image.log 2>&1
+	magick $(CONGESTION_PNG) -resize 500x -colors 32 PNG8:$(CONGESTION_PNG)
+	grep -E 'Total wire overflow|congestion picture' $(FLOW_DIR)/congestion_image.log
 
 # The spare groups marked on the final database, or on the one that SPARES_DB names.
 SPARES_DB ?= $(FLOW_DIR)/final.odb

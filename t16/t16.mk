@@ -10,7 +10,7 @@ T16_RTL = $(patsubst rtl/%,$(T16_SRC)/rtl/%,$(RTL))
 T16_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(T16_DIR) LEVEL=tfb_chip_t16 RTL="$(T16_RTL)" THREADS=$(THREADS)
 
 .PHONY: t16-sources t16-synth t16-place t16-timing-place t16-cts t16-groute t16-droute t16-final t16-gds \
-        t16-check-floorplan
+        t16-check-floorplan t16-congestion-image
 
 t16-sources: $(T16_SRC)/applied
 
@@ -42,6 +42,8 @@ t16-gds: t16-sources
 	$(T16_MAKE) gds
 t16-check-floorplan: t16-sources
 	$(T16_MAKE) check-floorplan
+t16-congestion-image: t16-sources
+	$(T16_MAKE) congestion-image CONGESTION_PNG=doc/t16_congestion.png
 
 # Hand-off, board documents, pictures and checks of the derivative
 include $(wildcard t16/handoff.mk)
