@@ -58,11 +58,11 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +t16=output",
       "+test=harmonic",
       "+test=ramp +t16=fullscale",
-      "+test=offset",
-      "+test=reload +offset_binary=case",
+      "+test=offset +t16=real_turns",
+      "+test=reload +offset_binary=case +t16=command",
       "+test=spi +t16=coefficients",
       "+test=resets +verilator+rand+reset+2",
       "+test=dpreset +offset_binary=resets",
