@@ -114,8 +114,10 @@ and then:
 
 - programs ``FIR_COEF0`` to ``FIR_COEF15`` (0x10 to 0x1F), where the base
   uses 0 to 11 and reads 12 to 15 as zero;
-- expects the blank to last until the 17th turn start after ``rst_n``,
-  ``CTRL.DP_RESET`` or a FIFO slip, four turns longer than the base's;
+- expects the blank to last until the 18th turn start after ``rst_n``,
+  ``CTRL.DP_RESET`` or a FIFO slip, five turns longer than the base's, so
+  that every kick is filtered on full turns only (specification, section
+  Blanking at 16 taps);
 - finds ``CTRL[4]`` in every chip, as ordinary logic on a scan chain, so the
   probe of section Offset-binary DAC is not needed;
 - cannot load or read history 3 over SPI, because target 6 is the delay SRAM
@@ -142,7 +144,10 @@ order:
    (``KICK_OFFSET_INT``, ``KICK_OFFSET_FRAC``, ``OFFSET_TURNS``) and
    ``IRQ_MASK``.
 5. Set ``CTRL.OUT_EN``, with ``ALIGN_EDGE`` and ``CTRL[4]`` as in step 2.
-   Kicks start after ``FIR_TAPS + 1`` turn starts.
+   Kicks start after ``FIR_TAPS + 1`` turn starts (``FIR_TAPS + 2`` on
+   ``tfb_chip_t16``). On the released levels the first pass after the blank
+   may carry, in the oldest tap of some kicks, the partial turn in which the
+   alignment fell or the sweep's zeros (specification, section Blanking).
 
 The least kicker offset that still reaches the same pass is
 ``(D + WRITE_SAMPLES) * inc`` buckets, 8.5 buckets at the maximum bucket rate.

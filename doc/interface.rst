@@ -389,7 +389,9 @@ Meeting requests
        value. With the SRAM free, and the request taken by the first
        ``core_clk`` rising edge after the ``spi_sck`` rise of the command
        word's last bit, that edge is the sixth rising edge after that rise,
-       or the seventh for the delay SRAM, whose inputs are registered. Each
+       or the seventh for the delay SRAM, whose inputs are registered. In
+       ``tfb_chip_t16`` it is the seventh, or the eighth for the delay SRAM,
+       because its register file registers the command strobes. Each
        cycle in which the datapath holds the SRAM moves it one edge later.
        Outside the setup window of the next row, no word is written in part
        and no other word changes. History and delay words are cleared by the

@@ -269,8 +269,24 @@ Blanking
 ``kick_blank`` is high, and the DAC code is the zero code, for output slot ``m`` unless
 all of these hold at processing sample ``m``: ``CTRL.OUT_EN`` is set, the core
 is aligned, the history sweep is done and the ``FIR_TAPS + 1``-th turn start
-since the alignment has been processed. The count makes sure that every tap of
-the filter holds a real turn before a kick leaves.
+since the alignment has been processed. ``tfb_chip_t16`` waits for the
+``FIR_TAPS + 2``-th (section Blanking at 16 taps).
+
+The first turn after an alignment is partial. It runs from the alignment to
+the first turn marker, and its slots are numbered from wherever the alignment
+fell. The filter of turn ``n`` reads turns ``n - FIR_TAPS + 1`` to ``n``, so
+turn ``FIR_TAPS + 1`` is the first whose oldest tap holds a full turn. A kick
+that leaves in turn ``T`` was filtered in turn ``T`` or ``T - 1``, because the
+delay SRAM keeps one word a slot and the tag check rejects any older word.
+
+At ``tfb_chip`` and ``tfb_chip_eco1`` the blank therefore lifts one turn early
+for part of the kicks. In the first pass after the blank, a kick filtered in
+turn ``FIR_TAPS`` may leave: a read that wraps into the turn before at a
+same-pass offset, and with ``OFFSET_TURNS = 1`` every read that finds its kick.
+The oldest tap of such a kick holds either the partial first turn, which can be
+another bunch's value, or the zero that the history sweep wrote. From the next
+turn on every tap holds a full turn. The released levels keep this behaviour
+with their frozen RTL (design review, row V1).
 
 Pipeline and latency
 --------------------
@@ -1307,9 +1323,11 @@ the sections above.
 Its sources are a copy of the base's that make writes into the derivative's
 build folder: the frozen RTL with ECO 1's RTL patch and the derivative's own
 patch (``t16/rtl.patch``) applied. The derivative's patch sets ``FIR_TAPS`` to
-16 and ``ID`` to 0x7FB2 and changes nothing else, so every difference below is
-what the parameter switches on in the RTL. The bench checks it at 16 taps
-against the model at 16 taps.
+16 and ``ID`` to 0x7FB2, lifts the blank one turn later (section Blanking at
+16 taps) and registers the SRAM command strobes (section SRAM commands at 16
+taps). Every other difference below is what the parameter switches on in the
+RTL. The bench checks it at 16 taps against the model at 16 taps, and the
+blank against real turns as well.
 
 What differs
 ~~~~~~~~~~~~
@@ -1341,7 +1359,7 @@ What differs
      - 0x7FB2
    * - blanking after an alignment
      - until the 13th turn start
-     - until the 17th turn start
+     - until the 18th turn start (section Blanking at 16 taps)
    * - FIR sum before gain and saturation
      - 36 bits, at most 12 x 2^30
      - 36 bits, at most 16 x 2^30 = 2^34
@@ -1440,6 +1458,25 @@ The derivative's latency, measured as in section Pipeline and latency:
      - 0
      - sign-off ``bench`` at 16 taps, run 33
 
+Blanking at 16 taps
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL lifts the blank at the ``FIR_TAPS + 2``-th turn start
+after the alignment, the 18th. A kick that leaves in turn ``T`` of 18 or later
+was filtered in turn 17 or later, whose oldest tap is turn 2 or later, a full
+turn. This holds for every ``OFFSET_TURNS`` value and every kicker offset:
+a read whose ``tk`` names an older turn finds a newer word in the delay SRAM,
+and the tag check gives it ``K = 0``. The blank after an alignment is one turn
+longer than at the released levels, 1,024 core cycles (7.4 us) at 256 buckets.
+
+The bench checks it with a case that does not rest on the model
+(``+test=offset +t16=real_turns``). Only ``FIR_COEF15`` is set, so every kick is the gain
+applied to its bunch's value 15 turns earlier. The bench computes that value
+from the stimulus itself and checks every kick that leaves, with the alignment
+on a turn marker and 2 and 10 buckets after one, at ``OFFSET_TURNS`` 0 and 1
+and at a same-pass offset. On the released levels' count the case fails, and
+it is not run there.
+
 SRAM commands at 16 taps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1447,6 +1484,17 @@ Targets 3 upwards are the history SRAMs, but target 6 is the delay SRAM at
 every tap count. History 3 therefore has no command target. SPI can neither
 load nor read it, and only the sweep and the datapath write it. The sweep
 clears it with the other history SRAMs after every reset.
+
+A write to a staging register, ``SRAM_ADDR``, ``SRAM_CMD`` or ``SRAM_STREAM``
+takes effect one core cycle later than at the released levels. The register
+file decodes the bus address into registered strobes first, so that no decode
+gate drives the 128 staging bits and the command port across the register
+block (runs record 21). The bus word holds from one bus write to the next,
+which comes at least 16 ``spi_sck`` periods later. An SRAM therefore takes a
+command on the seventh ``core_clk`` edge after the command word's last bit, or
+the eighth for the delay SRAM, one edge later than at the released levels (the
+interface document's meeting table gives the case). A write still takes effect
+within 12 core cycles of its last bit.
 
 Offset-binary bit in the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1591,12 +1639,58 @@ report). The 16-bit lane that history 1 hands to history 2 on the write-back
 leaves history 1's output register in the first channel and reaches history
 2's write port in the second, so it is a registered path around the two backs.
 
-The north tier keeps its content and its rule. Coef C stays the least channel
-(150 um) from the delay and map column, and coef B splits the rest evenly
-between the resampler channel and the centre gap. The wider core goes there,
-about 306 um each on the provisional outline against 243 um in the base. The
-ten spare groups keep their names, with ``south_west`` in the first south
+The north tier keeps its content and orientations, and its widths are the
+derivative's own. The two channels each serve two pin edges. By the pins on
+them, 684 in the base's 243 um resampler channel, the output interpolator
+channel needs about 226 um for coef C's 342 pins and the delay and map
+macros' 186 and 106, against the base's 150 um. The resampler channel and the
+centre gap keep the base's 243 um, and the output interpolator channel takes
+the rest of the wider core. The centre gap holds no pin edge, and when it was
+wider the register file and the SPI logic spread into it, away from their
+loads. A pin edge that faces east stands in the middle of a global-routing
+cell (7.2 um), since global routing overflowed on Metal3 beside the edges that
+stood 0.8, 1.9 and 6.4 um inside a cell and at none that stood 3.2 to 4.0 um
+inside. coef A and coef C therefore move east by less than a cell. Runs record
+21 gives the trials.
+
+.. list-table:: North tier, from the west edge
+   :header-rows: 1
+
+   * - gap
+     - ``tfb_chip`` and ``tfb_chip_eco1``
+     - ``tfb_chip_t16``, run 33
+     - ``tfb_chip_t16``
+   * - west edge to coef A
+     - 40 um
+     - 40 um
+     - 44.4 um
+   * - resampler channel
+     - 243.0 um
+     - 311.0 um
+     - 243.0 um
+   * - centre gap
+     - 242.8 um
+     - 310.7 um
+     - 247.5 um
+   * - output interpolator channel
+     - 150.0 um
+     - 150.0 um
+     - 276.8 um
+
+The ten spare groups keep their names, with ``south_west`` in the first south
 channel and ``south_east`` in the second, between history 2 and history 3.
+
+Spare cells at 16 taps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds more of each kind in the same ten groups, so that every
+region reaches 1 to 2% of its cells. The mix of section Spare cells is taken
+one and a half times in the north and south tier groups and in the register
+group, and twice in the middle band, rounded half up: 74 cells a group in the
+tiers and the register group and 96 in the middle band, 828 in all. The tied
+inputs of a group are ordered by pin name before they are shared out among
+the tie cells, so that no tie net joins two pins of one cell. The floorplan
+check holds each region of the derivative to at least 1%.
 
 Clock tree and supply at 16 taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1611,5 +1705,21 @@ tree aims at the base's target arrival, and the clock check
 fast, with each SRAM clock pin counted, against the same skew and insertion
 limits.
 
+In run 33 the insertion came out 3.464 ns, 60 ps later than the base's. The
+extra wire was not the cause. The clock stage sets the registers' target from
+the slowest region and then moves it later by the latest gate branch's miss
+after tuning (section Clock tree). That branch was history 2's datapath gate
+at 0.153 ns, against 0.093 ns for the base's latest, so the derivative's
+target stood 0.060 ns later, and the falling-edge registers, which set the
+insertion, aim at a window that follows the latest rising register. With the
+north tier of section Floorplan at 16 taps the latest gate branch came within
+the stage's 0.05 ns tolerance in the trial placements, and the target did not
+move (runs record 21).
+
 The supply grid, the pad feeds and the drop limit are the base's. History 3
-gets the same Metal5 straps on its supply bars as every other turned SRAM.
+gets the same Metal5 straps on its supply bars as every other turned SRAM. A
+pad's feed strip gives up its side where one of its own net's core straps
+would otherwise stand within the layer's spacing of it. In run 33 a core VSS
+strap ran into the north ring 0.78 um beside the north VSS pad's strip and
+broke the TopMetal1 spacing. The rule changes nothing at the released levels,
+whose grid stage writes the same database as before.
