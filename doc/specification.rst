@@ -1643,11 +1643,12 @@ The north tier keeps its content and orientations, and its widths are the
 derivative's own. The two channels each serve two pin edges. By the pins on
 them, 684 in the base's 243 um resampler channel, the output interpolator
 channel needs about 226 um for coef C's 342 pins and the delay and map
-macros' 186 and 106, against the base's 150 um. The resampler channel and the
-centre gap keep the base's 243 um, and the output interpolator channel takes
-the rest of the wider core. The centre gap holds no pin edge, and when it was
-wider the register file and the SPI logic spread into it, away from their
-loads. A pin edge that faces east stands in the middle of a global-routing
+macros' 186 and 106, against the base's 150 um, and it gets that. The centre
+gap holds no pin edge and keeps the base's 243 um, since when it was wider
+the register file and the SPI logic spread into it, away from their loads.
+The resampler channel takes the rest, because the 16-tap FIR's larger share
+of the middle band pushes the tracker north and leaves the resampler less
+room beside it. A pin edge that faces east stands in the middle of a global-routing
 cell (7.2 um), since global routing overflowed on Metal3 beside the edges that
 stood 0.8, 1.9 and 6.4 um inside a cell and at none that stood 3.2 to 4.0 um
 inside. coef A and coef C therefore move east by less than a cell. Runs record
@@ -1667,15 +1668,15 @@ inside. coef A and coef C therefore move east by less than a cell. Runs record
    * - resampler channel
      - 243.0 um
      - 311.0 um
-     - 243.0 um
+     - 290.0 um
    * - centre gap
      - 242.8 um
      - 310.7 um
-     - 247.5 um
+     - 243.7 um
    * - output interpolator channel
      - 150.0 um
      - 150.0 um
-     - 276.8 um
+     - 233.6 um
 
 The ten spare groups keep their names, with ``south_west`` in the first south
 channel and ``south_east`` in the second, between history 2 and history 3.

@@ -18,14 +18,15 @@ set macro_table [concat $north_tier {
 }]
 
 # NORTH CHANNELS
-# The resampler channel and the centre gap keep the base's widths, and the output interpolator channel takes the
-# derivative's extra width. By the pins on its edges, 684 in the base's 243 um resampler channel, the interpolator
-# channel needs 226 um for coef C's 342 and the delay and map macros' 186 and 106. In run 33 the extra width went to
-# the resampler channel and the centre gap, the interpolator channel kept 150 um and global routing overflowed at coef
-# C's pin edge. With 226 um there and 303 um in the centre gap, the register file and SPI logic spread into the gap
-# and its read paths led global routing's slack at -1.70 ns, against -1.45 ns with the centre gap at 243 um and the
-# clock target 0.13 ns earlier (runs record 21).
-set north_channels {resampler 243.0 centre 243.0}
+# By the pins on its edges, 684 in the base's 243 um resampler channel, the output interpolator channel needs 226 um
+# for coef C's 342 and the delay and map macros' 186 and 106, and it gets that. The centre gap, which has no pin edge,
+# keeps the base's 243 um, and the resampler channel takes the rest. In run 33 the extra width went to the resampler
+# channel and the centre gap, the interpolator channel kept 150 um and global routing overflowed at coef C's pin
+# edge; with 303 um in the centre gap (a trial) the register file and SPI logic spread into it. In run 34, with the
+# resampler channel at the base's 243 um, the 16-tap FIR's larger share of the middle band pushed the tracker north
+# and left the resampler a strip 177 um wide (352 um in the base), and its multiplier missed setup by 0.68 ns
+# (runs record 21).
+set north_channels {resampler 290.0 centre 243.0}
 set north_pin_phase 3.6             ;# um inside a global-routing cell, for the pin edges that face east
 set routing_cell 7.2                ;# um, the global router's cell, 15 Metal2 pitches
 
