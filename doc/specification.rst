@@ -1329,6 +1329,10 @@ taps). Every other difference below is what the parameter switches on in the
 RTL. The bench checks it at 16 taps against the model at 16 taps, and the
 blank against real turns as well.
 
+The derivative's RTL is frozen as of commit ``ed5c941``, which holds the patch
+with both changes. After the freeze a change needs a reason from a report, a
+review or a failing test, as at the released levels.
+
 What differs
 ~~~~~~~~~~~~
 

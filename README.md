@@ -109,11 +109,13 @@ test. The outline is derived in the specification (section Floorplan) from the f
 | die height | 30 west pads at the 80 um pitch, two 180 um corners, 140 um bond allowance at each end, no supply fillers |
 | core | 1,027.7 x 2,298.2 um as placed, derived as (720,000 um2 of cells + 508,625 um2 of macros) / 0.52 |
 
-The derivative changes no RTL beyond `t16/rtl.patch` (`FIR_TAPS` 16, `ID` 0x7FB2) and ECO 1's patch, and its
-latency stays 28 cycles. Its outline is derived in the specification (section Outline at 16 taps) from its own
-placement on a provisional outline: 788,041 um2 of cells after scan, clock tree and hold repair, rounded up to
-790,000 um2, give a core 1,163.7 um wide and a die of 1,904 x 3,040 um (5,788,160 um2), which joins the
-derivative's limits next.
+The derivative's RTL is frozen as of commit `ed5c941` (runs record 21): the frozen RTL with ECO 1's patch and
+`t16/rtl.patch`, which sets `FIR_TAPS` 16 and `ID` 0x7FB2, lifts the blank at turn start `FIR_TAPS + 2` (design
+review V1) and registers the SRAM command strobes off the address decode. Its latency stays 28 cycles. After the
+freeze an RTL change of the derivative needs a reason from a report, a review or a failing test, as the base's does.
+Its outline is derived in the specification (section Outline at 16 taps) from its own placement on a provisional
+outline: 788,041 um2 of cells after scan, clock tree and hold repair, rounded up to 790,000 um2, give a core
+1,163.7 um wide and a die of 1,904 x 3,040 um (5,788,160 um2), which the derivative's limits hold as a goal.
 
 ## Layout of the repository
 
