@@ -105,7 +105,9 @@ First review
      - moderate
      - Blanking holds until ``FIR_TAPS + 1`` turn starts after alignment.
      - bench ``dpreset``
-     - closed: passes on RTL
+     - closed: passes on RTL; for one pass after the blank the oldest tap of
+       some kicks may still hold the partial first turn (row V1, stated in
+       section Blanking, fixed at 16 taps)
    * - 12
      - A gap in ``adc_clk`` makes reads meet writes and nothing flags it.
      - moderate
@@ -811,7 +813,12 @@ until its bench case or run has been done.
        after turn 17, and 12 taps give the same counts at turn 13. A bench
        case at 16 taps with that set-up must check against a filter of real
        turns, because the model follows the same count.
-     - open
+     - closed: fixed in the derivative's RTL (the blank lifts at turn start
+       ``FIR_TAPS + 2``, commit ``ed5c941``) and stated for the released
+       levels in section Blanking, whose frozen RTL keeps the count. The
+       bench's real-turn case at 16 taps (``+test=offset +t16=real_turns``)
+       failed on the old count and passes on the new (runs record 21). It is
+       not run at the released levels, where it would fail by design.
    * - V2
      - Harmonic 128 to 256 and back, with history 3 holding ``hist[13]`` to
        ``hist[16]``. Every history SRAM is read at the source row and written
