@@ -341,6 +341,14 @@ Registers by level
      - history 0, 1, 2
      - history 0, 1, 2
      - history 0, 1, 2; history 3 has no target
+   * - SRAM command taken, from the command word's last bit
+     - sixth ``core_clk`` edge, seventh for the delay SRAM
+     - sixth, seventh for the delay SRAM
+     - seventh, eighth for the delay SRAM
+   * - blank after an alignment
+     - until the 13th turn start
+     - until the 13th turn start
+     - until the 18th turn start
 
 Software reads ``ID`` to tell the tap count and whether ``CTRL[4]`` exists.
 ``tfb_chip_eco1`` keeps 0x7FB1, so there the bit is found by writing it and
