@@ -287,3 +287,21 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 59
      - 0 (sign-off's DRC: 1 ``TM1.b``)
      - 840,212
+   * - 21 (trials A and B, ``tfb_chip_t16``)
+     - ``ed5c941``, with the north tier in the trial's level file
+     - global routing, north tier 243 / 303 / 226 um (A) and 243 / 243 / 286 um (B)
+     - -1.697 (A), -1.451 (B), global route estimate
+     - -104.7 (A), -84.2 (B)
+     - -0.030 (A), -0.096 (B), before hold repair
+     - 20 (A), 17 (B)
+     -
+     -
+   * - 21 (run 34, ``tfb_chip_t16``)
+     - ``63596c3``
+     - full pass with the derivative's RTL changes, north tier, grid, spares and ECO rounds, with the whole sign-off
+     - -0.679
+     - -3.299
+     - +0.050
+     - 8
+     - 0 (sign-off's DRC clean)
+     - 839,432

@@ -57,6 +57,24 @@ signoff_verdict() {
     [ $status -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log"
 }
 
+# BAD COPIES
+# The floorplan check must fail at the named line on a copy of a placed database that a script in tests/cases has
+# spoiled: without one spare group, with history 1 turned, and for the derivative with its middle-band spares moved
+# into the north tier. A check that stops before that line fails the step as well.
+bad_copy_caught() {
+    local name=$1 case_script=$2 source=$3 line=$4 level=$5
+    local copy=build/ci/place_$name.odb
+    local log=build/ci/floorplan_$name.log
+    rm -f "$copy"
+    CASE_SOURCE="$source" CASE_COPY="$copy" openroad -no_init -exit "$case_script" > "build/ci/$name.log" 2>&1 \
+        || { tail -5 "build/ci/$name.log"; return 1; }
+    [ -f "$copy" ] || { echo "no copy written"; return 1; }
+    LEVEL=$level CHECK_DB="$copy" CHECK_CHAINS="$(dirname "$source")/reports/scan_chains.txt" \
+        openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl > "$log" 2>&1
+    local status=$?
+    grep -E "^(PASS|FAIL) +$line|^floorplan check" "$log"
+    [ $status -ne 0 ] && grep -q "^FAIL  $line " "$log"
+}
 # DERIVATIVE tfb_chip_t16
 # Its patched sources, model checks and sign-off's function checks, then the flow through global placement and the
 # early run on the placed database. On the synthesized netlist the early run fails the two llrf_data exceptions,
@@ -118,23 +136,6 @@ step signoff-early signoff_verdict signoff/tfb_chip.toml build/ci/early.log \
 step floorplan make check-floorplan THREADS="$threads"
 
 # CHECKS ON BAD COPIES
-# The floorplan check must fail at the named line on a copy of a placed database that a script in tests/cases has
-# spoiled: without one spare group, with history 1 turned, and for the derivative with its middle-band spares moved
-# into the north tier. A check that stops before that line fails the step as well.
-bad_copy_caught() {
-    local name=$1 case_script=$2 source=$3 line=$4 level=$5
-    local copy=build/ci/place_$name.odb
-    local log=build/ci/floorplan_$name.log
-    rm -f "$copy"
-    CASE_SOURCE="$source" CASE_COPY="$copy" openroad -no_init -exit "$case_script" > "build/ci/$name.log" 2>&1 \
-        || { tail -5 "build/ci/$name.log"; return 1; }
-    [ -f "$copy" ] || { echo "no copy written"; return 1; }
-    LEVEL=$level CHECK_DB="$copy" CHECK_CHAINS="$(dirname "$source")/reports/scan_chains.txt" \
-        openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl > "$log" 2>&1
-    local status=$?
-    grep -E "^(PASS|FAIL) +$line|^floorplan check" "$log"
-    [ $status -ne 0 ] && grep -q "^FAIL  $line " "$log"
-}
 step spares-caught bad_copy_caught without_spares tests/cases/drop_spare_group.tcl build/flow/place.odb spares tfb_chip
 step turned-sram-caught bad_copy_caught turned_sram tests/cases/turn_sram.tcl build/flow/place.odb "macro table" tfb_chip
 
