@@ -1378,7 +1378,7 @@ What differs
      - 38,599
    * - cells in the final database, limit
      - 51,903 (run 30), 62,000
-     - 56,912 (runs record 20), 66,800
+     - 57,339 (run 35, release 1.5), 66,800
    * - die
      - 1,768 x 3,040 um
      - 1,904 x 3,040 um (section Outline at 16 taps)
@@ -1451,16 +1451,16 @@ The derivative's latency, measured as in section Pipeline and latency:
    * - latency on RTL
      - 36 cycles
      - 28
-     - sign-off ``bench`` at 16 taps, run 33
+     - sign-off ``bench`` at 16 taps, run 35
    * - latency on the final netlist
      - equal to RTL
      - 28
      - ``scripts/check_netlist_latency.sh`` on the derivative's final netlist,
-       run 33
+       run 35
    * - latency spread over resets
      - 0
      - 0
-     - sign-off ``bench`` at 16 taps, run 33
+     - sign-off ``bench`` at 16 taps, run 35
 
 Blanking at 16 taps
 ~~~~~~~~~~~~~~~~~~~
@@ -1716,10 +1716,16 @@ the slowest region and then moves it later by the latest gate branch's miss
 after tuning (section Clock tree). That branch was history 2's datapath gate
 at 0.153 ns, against 0.093 ns for the base's latest, so the derivative's
 target stood 0.060 ns later, and the falling-edge registers, which set the
-insertion, aim at a window that follows the latest rising register. With the
-north tier of section Floorplan at 16 taps the latest gate branch came within
-the stage's 0.05 ns tolerance in the trial placements, and the target did not
-move (runs record 21).
+insertion, aim at a window that follows the latest rising register.
+
+The window is narrow at 16 taps. In run 34 the insertion was 3.367 ns and the
+skew 0.506 ns at slow. In run 35 the latest rising register stood at 3.165 ns
+from the pad cell's output, so the falling-edge registers had to lie within
+47 ps, and they came out 71 ps late: 3.571 ns of insertion against the limit.
+The tree stage takes their routed arrival to be 0.216 ns earlier than its
+estimate, a calibration from release 1.2's base. At 16 taps the routed figure
+was 0.10 ns earlier in runs 33 and 34 and equal in run 35 (runs record 21).
+The derivative's insertion is therefore open.
 
 The supply grid, the pad feeds and the drop limit are the base's. History 3
 gets the same Metal5 straps on its supply bars as every other turned SRAM. A

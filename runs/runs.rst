@@ -10,7 +10,9 @@ move after a reset, for a case with ``adc_clk`` stopped and no change of cycle
 otherwise (runs record 17). Runs 29 and 30 (runs record 18) changed only the flow. Run 31 (runs record 19)
 rebuilt release 1.3's database unchanged and made ECO 1 on it, whose RTL change is a patch applied to a copy.
 Runs 32 and 33 (runs record 20) are the 16-tap derivative ``tfb_chip_t16``, whose sources are the frozen RTL with
-ECO 1's patch and its own (``FIR_TAPS`` 16, ``ID`` 0x7FB2) applied to a copy, on an outline of its own. The outline derived from run 07 (die 1,768 x 3,040
+ECO 1's patch and its own (``FIR_TAPS`` 16, ``ID`` 0x7FB2) applied to a copy, on an outline of its own. Its patch
+also lifts the blank one turn later and registers the SRAM command strobes since runs record 21, whose runs 34 and
+35 close the derivative's first pass, run 35 being release 1.5. The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -305,3 +307,12 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 8
      - 0 (sign-off's DRC clean)
      - 839,432
+   * - 21 (run 35, release 1.5)
+     - ``e04a45b``
+     - all three levels built and signed off from a clean checkout; base and ECO GDS equal to runs 30 and 31; the derivative with its resampler channel at 290 um
+     - +0.060 (base and ECO +0.085)
+     - 0
+     - +0.043 (base +0.042, ECO +0.043)
+     - 14 (base 2)
+     - 0 (sign-off's DRC clean at every level)
+     - 846,013

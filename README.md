@@ -7,32 +7,30 @@ filter, filters each bunch over its last 12 turns, holds the kick until the bunc
 16-bit DAC at 68.75 MSPS. The core runs at 137.5 MHz with eight SRAM macros.
 
 The design is routed and streamed to GDS with seal ring and fill, and the whole sign-off has run on it. Release
-1.4 is run 31 (commit `bee603e`, runs record 19), made from a clean checkout with its hand-off views. It has two
-levels. `tfb_chip` is release 1.3's database, rebuilt from the released sources byte for byte. `tfb_chip_eco1`
-adds `CTRL[4]`, which sends every DAC word in offset binary (bit 15 inverted, blanked and zero words included), as
-a metal-only change of that database made from eight spare cells: no cell added, removed, moved or resized. Both
-verdicts are SIGNOFF OPEN, not signed off, on the same two rows of `signoff/pending`: 25 of 30 mutants are caught
+1.5 is run 35 (commit `e04a45b`, signed off with `signoff/pending` at `69656fa`, runs record 21), made by one
+`make signoff` in a clean checkout that built and signed off all three levels. `tfb_chip` is release 1.3's design,
+rebuilt from the released sources. `tfb_chip_eco1` adds `CTRL[4]`, which sends every DAC word in offset binary
+(bit 15 inverted, blanked and zero words included), as a metal-only change of that database made from eight spare
+cells. Both are SIGNOFF OPEN, not signed off, on the same two rows as in release 1.4: 25 of 30 mutants are caught
 against 26, and sign-off's routing check counts the bond pads' own pins as routing above Metal5 (a 'tool:' row).
-At both levels every path meets setup and hold in both modes at every corner, every own check passed in the run,
-and DRC, LVS, antenna, slew, load, the supply grid and IR drop pass. The ECO also passes sign-off's frozen check
-and the stricter antenna deck.
+Their GDS, DEF and netlists equal runs 30 and 31 byte for byte, but in this run their `final.odb` files do not
+(section Open items).
 
-A third level, `tfb_chip_t16`, is the derivative at 16 turn taps for rings that need a longer turn filter: nine
+The third level, `tfb_chip_t16`, is the derivative at 16 turn taps for rings that need a longer turn filter: nine
 SRAMs, `ID` 0x7FB2, ECO 1's `CTRL[4]` as ordinary logic on a scan chain, and the same pads, package, board, clocks
-and targets. Its sources are a patched copy of the released ones, made by `make t16-sources`. Its outline is
-derived from its own placement (die 1,904 x 3,040 um), and its first full pass (run 33, runs record 20) is routed
-to GDS with the whole sign-off and every own check run on it. That pass is not closed. Its whole sign-off run
-ended SIGNOFF FAIL, because its misses had no rows yet; each now has a row in `signoff/pending`, with which those
-six checks read OPEN, among them setup at slow (-0.209 ns on 3 endpoints), three pins over their capacitance limit
-and one TopMetal1 spacing. Every own check passed on it. Its rows do not reopen the released levels.
+and targets. Its sources are a patched copy of the released ones, made by `make t16-sources`, and its RTL is frozen
+as of `ed5c941`. Its die is 1,904 x 3,040 um, which its limits hold as a goal. In release 1.5 it is SIGNOFF OPEN,
+not signed off, on the routing 'tool:' row alone: setup, hold, DRC, LVS, parasitics, load and mutants (26 of 30)
+pass. One own check failed: `core_clk` insertion is 3.571 ns at slow against 3.5 ns.
 
 ![routed chip](doc/final.png)
 
 The picture is the routed chip of release 1.3 (run 30), made by `make image`: the eight upright SRAMs in two tiers (green),
 the placed cells (grey) and the clock routing, with the trunk down the core's centre line. The supply grid and the
-signal wires are left out. Release 1.4's base is the same database. The ECO's nets (magenta) over the spare groups
-(yellow) are in `doc/eco1.png`, from run 31. The derivative's routed chip, from run 33 by `make image`, is
-`doc/t16.png`, with its nine SRAMs and the south tier in two mirrored pairs.
+signal wires are left out. Releases 1.4 and 1.5 have the same layout. The ECO's nets (magenta) over the spare groups
+(yellow) are in `doc/eco1.png`, from run 31. The derivative's routed chip of release 1.5, by `make t16-image`, is
+`doc/t16.png`, with its nine SRAMs and the south tier in two mirrored pairs, and its global-routing congestion map,
+by `make t16-congestion-image`, is `doc/t16_congestion.png` (run 33's is `doc/t16_congestion_run33.png`).
 
 ## Verdicts by level
 
@@ -40,19 +38,18 @@ Each level is signed off on its own, and a row of one level does not reopen anot
 
 | level | database | run | verdict | open rows in `signoff/pending` |
 |---|---|---|---|---|
-| `tfb_chip` | release 1.4, equal to 1.3 | 31 | SIGNOFF OPEN, not signed off | mutants 25 of 30; routing ('tool:') |
-| `tfb_chip_eco1` | release 1.4 | 31 | SIGNOFF OPEN, not signed off | mutants 25 of 30; routing ('tool:') |
-| `tfb_chip_t16` | first full pass, no release | 33 | SIGNOFF OPEN, not signed off: the whole run ended FAIL before its misses had rows, and those six checks read OPEN once listed; every own check passed | setup at slow -0.209 ns; 3 pins over their capacitance limit; 1 spare tie net without full parasitics; 1 TopMetal1 space; mutants 25 of 30; routing ('tool:') |
+| `tfb_chip` | release 1.5, equal to 1.3 apart from `final.odb` | 35 | SIGNOFF OPEN, not signed off; every own check passed | mutants 25 of 30; routing ('tool:') |
+| `tfb_chip_eco1` | release 1.5, equal to 1.4 apart from `final.odb` | 35 | SIGNOFF OPEN, not signed off; every own check passed | mutants 25 of 30; routing ('tool:') |
+| `tfb_chip_t16` | release 1.5, its first | 35 | SIGNOFF OPEN, not signed off; the clock check failed on `core_clk` insertion at slow (3.571 ns against 3.5 ns), every other own check passed | routing ('tool:') |
 
 ## Targets and results
 
-Figures from the whole sign-off and the project's own checks of run 31 (release 1.4, runs record 19, commit
-`bee603e`, from a clean checkout) for the two released levels, and of run 33 (runs record 20, the derivative's
-first full pass, in a development folder) for `tfb_chip_t16`, unless a row says otherwise. The base level's figures
-equal release 1.3's, since its database is the same. Earlier releases' figures are in runs records 11, 16, 17 and
-18. Bold marks a miss.
+Figures from the whole sign-off and the project's own checks of run 35 (release 1.5, runs record 21, built from
+commit `e04a45b` in a clean checkout) for every level, unless a row says otherwise. The released levels' sign-off
+figures equal release 1.4's (run 31) and 1.3's, since their layout is the same. Earlier releases' figures are in
+runs records 11, 16, 17, 18 and 19, and the derivative's first pass is in runs record 20. Bold marks a miss.
 
-| target | limit | `tfb_chip` | `tfb_chip_eco1` | `tfb_chip_t16` (run 33) | run |
+| target | limit | `tfb_chip` | `tfb_chip_eco1` | `tfb_chip_t16` | run |
 |---|---|---|---|---|---|
 | throughput, cycles per 256-bucket turn | 1,024 | 1,024 | 1,024 | 1,024 | sign-off `bench`, RTL |
 | longest interval between DAC words | 2 cycles | 2 | 2 | 2 | sign-off `bench`, RTL |
@@ -66,31 +63,31 @@ equal release 1.3's, since its database is the same. Earlier releases' figures a
 | rebuilt base equal to release 1.3 | byte for byte | `final.odb` and `final.gds` equal run 30's |  |  | `make check-base` |
 | scan shift through every chain | 8 chains | 8 of 8 | 8 of 8 (the `CTRL[4]` register off the chains) | 8 of 8, the `CTRL[4]` register on chain 4 | `scripts/check_scan.sh` |
 | control outputs known from the first edge of reset | no X | none | none (patched RTL) | none (patched RTL and four-state bench) | `scripts/check_control_x.sh` |
-| setup, both modes and corners, extracted | met | func +0.085 ns slow, +2.370 typical, +2.648 fast; shift +11.428 slow, +10.502 fast | the same to 1 ps | func **-0.209 ns slow** (3 endpoints, open), +0.754 typical, +0.903 fast; shift +11.613 slow, +10.567 fast | sign-off `slack` |
-| hold, both modes and corners | met | func +0.108 ns slow, +0.078 typical, +0.042 fast; shift +0.108 slow, +0.042 fast | func +0.108, +0.078, +0.043; shift +0.108, +0.043 | func +0.094 ns slow, +0.077 typical, +0.050 fast; shift +0.094 slow, +0.050 fast | sign-off `slack` |
+| setup, both modes and corners, extracted | met | func +0.085 ns slow, +2.370 typical, +2.648 fast; shift +11.428 slow, +10.502 fast | the same to 1 ps | func +0.060 ns slow, +0.552 typical, +0.819 fast; shift +11.586 slow, +10.599 fast | sign-off `slack` |
+| hold, both modes and corners | met | func +0.108 ns slow, +0.078 typical, +0.042 fast; shift +0.108 slow, +0.042 fast | func +0.108, +0.078, +0.043; shift +0.108, +0.043 | func +0.054 ns slow, +0.056 typical, +0.043 fast; shift +0.054 slow, +0.043 fast | sign-off `slack` |
 | `dac_data[15]` register setup, slow | met | +4.614 ns | +2.986 ns |  | sign-off's slow parasitics, one-corner session |
 | `CTRL[4]` register recovery and removal | met |  | recovery +3.442 ns slow, +5.784 fast; removal +3.044 slow, +1.038 fast | in sign-off's `slack` with every other register | `eco/eco1_paths.tcl` on the ECO's extraction |
-| `irq`, asynchronous, two core periods from the `core_clk` edge at its pad into 10 pF | 14.545 ns | 8.104 ns slow (slack +6.441 ns), 3.464 ns fast | the same | 7.398 to 8.448 ns slow (slack +6.098 ns) | sign-off `slack`, board timing sheet |
+| `irq`, asynchronous, two core periods from the `core_clk` edge at its pad into 10 pF | 14.545 ns | 8.104 ns slow (slack +6.441 ns), 3.464 ns fast | the same | 7.478 to 8.556 ns slow (slack +5.989 ns) | sign-off `slack`, board timing sheet |
 | `irq` driven by one register through buffers only | holds | holds (one buffer) | holds | holds (one buffer) | `scripts/check_irq_path.sh` on the final netlist |
-| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.508 ns slow, 0.229 ns fast; `adc_clk` 0.249 and 0.119 ns; `spi_sck` 0.366 and 0.193 ns | `core_clk` 0.508 and 0.230 ns; the rest the same | `core_clk` 0.586 ns slow, 0.306 ns fast, the nine SRAM clock pins counted; `adc_clk` 0.228 and 0.107 ns; `spi_sck` 0.105 and 0.044 ns | `scripts/check_clocks.tcl` on sign-off's parasitics |
-| clock insertion from the pad | 3.5 ns | `core_clk` 3.404 ns slow, 1.650 ns fast; `adc_clk` 1.458 and 0.652 ns; `spi_sck` 2.135 and 1.148 ns | the same | `core_clk` 3.464 ns slow, 1.659 ns fast; `adc_clk` 1.300 and 0.577 ns; `spi_sck` 1.434 and 0.811 ns | `scripts/check_clocks.tcl` |
-| clock slew | 150 ps | 0 of 4,156 pins over | 0 of 4,157 pins over | 0 of 4,487 pins over | sign-off `clocks` |
-| hold buffers | under 8% of cell area | 1.11% (every stage's list) | 1.11% (none added) | 1.41% | `scripts/check_hold_buffers.tcl` |
-| core utilization | 52% | 53.5% | 53.5% | 53.9% | sign-off `placement`, floorplan check |
-| spare cells for a metal-only change | 1 to 2% of the cells, every region | 480 in ten groups (0.92% of 51,903 cells, 1.21% with their 150 tie cells), none connected | 8 used, as listed; 472 left | 480 in ten groups (0.84% of 56,912 cells, 1.11% with their tie cells), none connected | floorplan check |
-| cells | under 62,000; 66,800 at 16 taps | 51,903 without fill; 36,543 buffers and ties aside | the same cells | 56,912 without fill; 39,070 buffers and ties aside (ceiling 66,800) | sign-off `size` |
-| die area | 5,374,720 um2 (base and ECO) | 5,374,720 um2 | 5,374,720 um2 | 5,788,160 um2, derived (1,904 x 3,040 um), not yet a limit | sign-off `goals` |
-| static IR drop | 3% per rail | 0.46% VDD, 0.38% VSS | 0.46% VDD, 0.38% VSS | 0.39% VDD, 0.51% VSS | sign-off `ir` |
+| clock skew, each domain and corner | 0.6 ns | `core_clk` 0.508 ns slow, 0.229 ns fast; `adc_clk` 0.249 and 0.119 ns; `spi_sck` 0.366 and 0.193 ns | `core_clk` 0.508 and 0.230 ns; the rest the same | `core_clk` 0.549 ns slow, 0.255 ns fast, the nine SRAM clock pins counted; `adc_clk` 0.211 and 0.090 ns; `spi_sck` 0.213 and 0.099 ns | `scripts/check_clocks.tcl` on sign-off's parasitics |
+| clock insertion from the pad | 3.5 ns | `core_clk` 3.404 ns slow, 1.650 ns fast; `adc_clk` 1.458 and 0.652 ns; `spi_sck` 2.135 and 1.148 ns | the same | `core_clk` **3.571 ns slow**, 1.749 ns fast; `adc_clk` 1.288 and 0.563 ns; `spi_sck` 1.882 and 1.009 ns | `scripts/check_clocks.tcl` |
+| clock slew | 150 ps | 0 of 4,156 pins over | 0 of 4,157 pins over | 0 of 4,498 pins over | sign-off `clocks` |
+| hold buffers | under 8% of cell area | 1.11% (every stage's list) | 1.11% (none added) | 1.26% | `scripts/check_hold_buffers.tcl` |
+| core utilization | 52% | 53.5% | 53.5% | 54.1% | sign-off `placement`, floorplan check |
+| spare cells for a metal-only change | 1 to 2% of the cells, every region | 480 in ten groups (0.92% of 51,903 cells, 1.21% with their 150 tie cells), none connected | 8 used, as listed; 472 left | 828 in ten groups, 1.07% of the north tier's cells, 1.74% of the middle band's and 1.44% of the south tier's (at least 1% judged), none connected | floorplan check |
+| cells | under 62,000; 66,800 at 16 taps | 51,903 without fill; 36,543 buffers and ties aside | the same cells | 57,339 without fill; 39,212 buffers and ties aside (ceiling 66,800) | sign-off `size` |
+| die area | 5,374,720 um2 (base and ECO) | 5,374,720 um2 | 5,374,720 um2 | 5,788,160 um2 (1,904 x 3,040 um), the goal | sign-off `goals` |
+| static IR drop | 3% per rail | 0.46% VDD, 0.38% VSS | 0.46% VDD, 0.38% VSS | 0.36% VDD, 0.41% VSS | sign-off `ir` |
 | supply grid fed from its pads, IOVDD and IOVSS included | all nets | passes | passes | passes | sign-off `grid` |
-| DC current, supply grid | within the LEF's limits | worst 0.61 of the limit (a 0.04 um Metal1 VSS segment) | passes | worst 0.40 of the limit (a 0.04 um Metal1 VSS segment) | `scripts/check_dc_current.py` on sign-off's currents |
-| power at the workload, typical corner |  | 40.8 mW | 40.8 mW | 45.2 mW | sign-off `power` |
+| DC current, supply grid | within the LEF's limits | worst 0.61 of the limit (a 0.04 um Metal1 VSS segment) | passes | worst 0.65 of the limit (a 0.04 um Metal1 VDD segment) | `scripts/check_dc_current.py` on sign-off's currents |
+| power at the workload, typical corner |  | 40.8 mW | 40.8 mW | 44.7 mW | sign-off `power` |
 | routing | clean | router 0 violations; sign-off clean apart from the 'tool:' row | the ECO's router 0 violations; the same | router 0 violations; sign-off clean apart from the 'tool:' row | sign-off `routing` |
-| antenna | clean | 0 nets; stricter deck: 6 gates at a ratio up to 200, none over 220 (release 1.3) | 0 nets; stricter deck on the ECO's GDS: 6 gates at a ratio up to 200, none over 220 | 0 nets; stricter deck on its GDS: 8 gates at a ratio up to 203, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
-| DRC | clean | clean (863 rules and density) | clean | **1 TopMetal1 space (`TM1.b`)**, open | sign-off `drc` |
+| antenna | clean | 0 nets; stricter deck: 6 gates at a ratio up to 200, none over 220 (release 1.3) | 0 nets; stricter deck on the ECO's GDS: 6 gates at a ratio up to 200, none over 220 | 0 nets; stricter deck on its GDS: 2 gates at a ratio up to 200, 8 markers, none over 220 | sign-off `antenna`, `scripts/strict_antenna.sh` |
+| DRC | clean | clean (863 rules and density) | clean | clean | sign-off `drc` |
 | LVS | clean | clean | clean | clean | sign-off `lvs` |
-| slew, load and fanout | Liberty limits | met at every corner | met at every corner | **3 pins over 300 fF** at slow, open; the rest met | sign-off `electrical` |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | 25 of 30, 18 of 20 | 25 of 30, 18 of 20 | sign-off `mutants` |
-| coverage, lines and branches | 90% | 97.3%, 96.0% | 97.3%, 96.0% (patched bench on patched RTL) | 98.1%, 97.2% (16-tap bench) | sign-off `coverage` |
+| slew, load and fanout | Liberty limits | met at every corner | met at every corner | met at every corner | sign-off `electrical` |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | 25 of 30, 18 of 20 | 26 of 30, 17 of 20 | sign-off `mutants` |
+| coverage, lines and branches | 90% | 97.3%, 96.0% | 97.3%, 96.0% (patched bench on patched RTL) | 99.4%, 98.6% (16-tap bench) | sign-off `coverage` |
 
 ## RTL freeze
 
@@ -127,9 +124,9 @@ outline: 788,041 um2 of cells after scan, clock tree and hold repair, rounded up
 | `tb/` | the self-checking top-level testbench, the four-state and scan benches, gate models |
 | `tests/cases/` | bench inputs and expected outputs, written by `tests/cases/generate.py` from the model, in `tests/cases/t16/` at 16 taps; the scripts that make the bad copies on which the floorplan and clock checks must fail |
 | `constraints/` | SDC for the functional (`func`) and scan shift (`shift`) modes |
-| `flow/` | ORFS synthesis settings and the team's stages: floorplan and pad ring, macros, scan, power grid, placement with scan stitching, spare cells and reset trees, clock trunk and tree, global routing in three sessions, detailed routing, extraction, ECO repair on the routed database, final views, GDS with seal ring and fill, hand-off views, pictures; the generator of the SRAM LEF copies that the stages read; in `flow/levels/`, each level's core cell area and macro table (tier, orientation, order from west to east), which the stages and the floorplan check read |
+| `flow/` | ORFS synthesis settings and the team's stages: floorplan and pad ring, macros, scan, power grid, placement with scan stitching, spare cells and reset trees, clock trunk and tree, global routing in three sessions, detailed routing, extraction, ECO repair on the routed database, final views, GDS with seal ring and fill, hand-off views, pictures; the generator of the SRAM LEF copies that the stages read; in `flow/levels/`, each level's core cell area, macro table (tier, orientation, order from west to east) and, for the derivative, its north channel widths, spare mix, spare floor and ECO cell limits, which the stages and the floorplan check read |
 | `scripts/` | the project's own checks (floorplan, chains and spare cells, scan flush, four-state outputs, netlist latency, `irq` path, clock targets, hold-buffer area, DC current, board tables), the generators of the board tables, the run of the stricter antenna deck and its net tracer, the clock sink dump, the test and sign-off runners |
-| `t16/` | the derivative: its RTL patch (`FIR_TAPS` 16, `ID` 0x7FB2), the patch of bench, model and cases at 16 taps, its design file and its make rules for sources, stages, hand-off, board documents and picture |
+| `t16/` | the derivative: its RTL patch (`FIR_TAPS` 16, `ID` 0x7FB2, the blank at turn start `FIR_TAPS + 2`, registered SRAM command strobes), the patch of bench, model and cases at 16 taps, its design file and its make rules for sources, stages, hand-off, board documents and picture |
 | `eco/` | ECO 1: the RTL patch and the patch of bench, model and cases that make applies to a copy of the sources in `build/eco1/src`, the level's design file, the metal-only stage on the base level's final database, its path report and picture, and its make rules |
 | `signoff/` | sign-off configuration of the three levels (`tfb_chip`, `tfb_chip_eco1`, `tfb_chip_t16`), the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -138,15 +135,16 @@ outline: 788,041 um2 of cells after scan, clock tree and hold repair, rounded up
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off. Only its
 verdict SIGNOFF PASS signs the design off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys,
-Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The congestion picture
+is reduced with ImageMagick (`magick`, Debian's `imagemagick`); no test needs it.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set, 606 s on a clean clone of `708f103` at `THREADS=8` with 17 steps, the derivative's beside the base's: model checks, the four-state check, sign-off's lock, design, bench, coverage and mutants, the ECO's patches applied with the patched model checks and sign-off's lock, design and bench on `tfb_chip_eco1`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and chain check, and that check again on a copy without one spare group and on a copy with history 1 turned, where it must fail; beside them, on the cores that the base's steps leave, the derivative's sources, its model checks, sign-off's lock, design, bench, coverage and mutants on `tfb_chip_t16`, its flow through global placement and `signoff run --early` on its placed database; ends with one pass/fail count |
+| `make test` | the CI set, CI_TIME, with 19 steps, the derivative's beside the base's: model checks, the four-state check, sign-off's lock, design, bench, coverage and mutants, the ECO's patches applied with the patched model checks and sign-off's lock, design and bench on `tfb_chip_eco1`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and chain check, and that check again on a copy without one spare group and on a copy with history 1 turned, where it must fail; beside them, on the cores that the base's steps leave, the derivative's sources, its model checks, sign-off's lock, design, bench, coverage and mutants on `tfb_chip_t16`, its flow through global placement, `signoff run --early` on its placed database, its floorplan check, and that check on a copy with the middle-band spares moved north, where its spare share line must fail; ends with one pass/fail count |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make final`, `make gds` | the flow stages, each rerun when its inputs' content changes; databases in `build/flow/` |
-| `make signoff` | every stage of the three levels to GDS, then for each level `signoff run --record` with every check and the project's own checks (`scripts/run_signoff.sh`, `LEVEL=tfb_chip`, `tfb_chip_eco1` or `tfb_chip_t16`), the levels side by side with a third of the threads each to the base and the ECO and the rest to the derivative; for the ECO also the floorplan check on a copy with an unlisted spare joined, where it must fail; the stricter antenna deck on the ECO and the derivative; one verdict line per level at the end, so that an open or failed level leaves the others' verdicts as they are; its failures are the next work |
+| `make signoff` | every stage of the three levels to GDS, each level at its own thread count (base 10, ECO 14, derivative 8), then for each level `signoff run --record` with every check and the project's own checks (`scripts/run_signoff.sh`, `LEVEL=tfb_chip`, `tfb_chip_eco1` or `tfb_chip_t16`), the levels side by side with a third of the threads each to the base and the ECO and the rest to the derivative; for the ECO also the floorplan check on a copy with an unlisted spare joined, where it must fail; the stricter antenna deck on the ECO and the derivative; one verdict line per level at the end, so that an open or failed level leaves the others' verdicts as they are; its failures are the next work |
 | `make check-base` | the base level to GDS in `build/flow` whatever `FLOW_DIR` says, its stages at `THREADS=10` as run 30's were, and its database and GDS compared with release 1.3's checksums (`runs/release_1_3.sha256`) |
 | `make eco-sources`, `make eco-synth`, `make eco1`, `make eco1-gds` | ECO 1: the patched sources in `build/eco1/src`, their synthesis, the metal-only stage on `build/flow/final.odb` and its GDS, in `build/eco1/` |
 | `make t16-sources`, `make t16-synth`, `make t16-place`, `make t16-cts`, `make t16-groute`, `make t16-droute`, `make t16-final`, `make t16-gds` | the derivative: its patched sources in `build/t16/src` (ECO 1's patches, then `t16/rtl.patch` and `t16/bench.patch`), then the base's stages in `build/t16` with `LEVEL=tfb_chip_t16` |
@@ -156,6 +154,7 @@ Verilator 5, Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PD
 | `make synth-sizes` | the core synthesized at 8, 12 and 16 taps |
 | `make check-floorplan` | utilization, halos, pad order, macro orientation, routing layers, scan cells, chains and spare cells of the placed database |
 | `make image` | the pictures of the routed chip at each level (`doc/t16.png` for the derivative), and `doc/eco1.png`, the ECO's nets over the spare groups |
+| `make congestion-image`, `make t16-congestion-image` | the global-routing congestion map over the macros and pads, from the last global-routing session's database, in `doc/congestion.png` or `doc/t16_congestion.png` |
 | `make spares-image` | `doc/spares.png`, the spare groups marked on the final database, or on the one that `SPARES_DB` names |
 | `python3 tests/cases/generate.py` | rewrites the bench's cases from the model; in the derivative's copy, `--taps 16 --out tests/cases/t16` writes its cases (`tests/cases/t16/README.rst`) |
 | `DB=... openroad -no_init -exit scripts/derive_outline.tcl` | prints a level's outline as the specification derives it from a database after the tree stage |
@@ -178,13 +177,16 @@ therefore passes `THREADS=10`, as run 30 was built (runs record 20).
 
 | release | commit | runs record | from a clean checkout | verdict |
 |---|---|---|---|---|
+| 1.5 | `e04a45b` (sign-off with `signoff/pending` at `69656fa`) | 21 (run 35) | `make signoff THREADS=15`: the base built at 10 threads and the derivative at 8 side by side, then the ECO at 14 (base GDS after 75 minutes, ECO 11 minutes later, derivative after 93 minutes), then the three levels' sign-off and own checks side by side at 5 threads each (the derivative's sign-off 34 minutes, its stricter antenna deck 25; 2 h 37 min in all); the clone moved to `a7f0638` and `69656fa`, which change only `signoff/pending`, before the sign-off phase; then `make t16-handoff`, `t16-board-docs`, `t16-handoff-check`, `t16-image` | `tfb_chip` and `tfb_chip_eco1` SIGNOFF OPEN on mutants and routing, every own check passed; `tfb_chip_t16` SIGNOFF OPEN on routing, its clock check failed on `core_clk` insertion at slow (3.571 ns) |
 | 1.4 | `bee603e` | 19 (run 31) | `make check-base THREADS=10` (49 minutes to the base GDS, equal to run 30's), `make signoff THREADS=14` (ECO synthesis, stage, extraction and GDS in 7 minutes, both levels' sign-off side by side in 23 minutes, own checks 5 minutes, the ECO's stricter antenna deck 21 minutes; 56 minutes in all), then `make handoff`, `board-docs`, `handoff-check`, `image` after a pull of `9b65218` (the ECO's clock report) | `tfb_chip` and `tfb_chip_eco1` SIGNOFF OPEN, not signed off; every own check passed at both levels |
 | 1.3 | `f1b1631` | 18 (run 30) | `make signoff THREADS=10`, `make handoff THREADS=10`: 54 minutes to the GDS, 22 of sign-off, 4 of own checks, 1 of hand-off | SIGNOFF OPEN, not signed off; all nine own checks passed in the run |
 | 1.2 | `cc553ac` | 17 (run 28) | `make signoff THREADS=10`, `make handoff THREADS=10`: 58 minutes to the GDS, 24 of sign-off, 5 of own checks, 1 of hand-off | SIGNOFF OPEN, not signed off; seven of nine own checks passed in the run, the `irq` path check after a fix of its reader |
 | 1.1 | `6d3a9cb` | 16 (run 24) | `make signoff THREADS=10`, `make handoff THREADS=10`: 54 minutes to the GDS, 20 of sign-off, 4 of own checks, 2 of hand-off | SIGNOFF OPEN, not signed off; eight own checks passed |
 | 1.0 | `cb5cf8d` | 11 (run 11) | the same commands: 47 minutes to the GDS, 22 of sign-off, 4 of own checks, 2 of hand-off | SIGNOFF OPEN, not signed off; eight own checks passed |
 
-For each release the hand-off views were built in `build/handoff/` (and for 1.4's ECO in `build/handoff_eco1/`),
+Release 1.5 built the derivative's hand-off views in `build/handoff_t16/` and wrote its tables to `doc/t16/`; the
+released levels' views and tables are release 1.4's, whose databases have the same layout. For each earlier release
+the hand-off views were built in `build/handoff/` (and for 1.4's ECO in `build/handoff_eco1/`),
 and the pad order, board timing and clock report tables were written from the released database by `make
 board-docs` and checked equal to it by `make handoff-check`: in `doc/` for the base, unchanged since release 1.3,
 and in `doc/eco1/` for the ECO. `doc/final.png` and `doc/spares.png` are release 1.3's, and equal run 31's base;
@@ -192,25 +194,36 @@ and in `doc/eco1/` for the ECO. `doc/final.png` and `doc/spares.png` are release
 
 ## Open items
 
-From run 31 (release 1.4, runs record 19) unless stated, at both released levels unless a level is named, and from
-run 33 (runs record 20) for the derivative. Each is a row of `signoff/pending`, an own check or a listed finding.
+From run 35 (release 1.5, runs record 21) unless stated, at the released levels unless a level is named. Each is a
+row of `signoff/pending`, an own check or a listed finding.
 
-- The derivative's first full pass is not closed. Setup at slow misses by 0.209 ns on three tracker multiplier
-  bits, after global routing overflowed by 59 at coef C's pin edge (2 in the base) and the register bus detoured;
-  three repair buffers drive up to 388 fF against 300 fF; one TopMetal1 space at the north ring, where a core strap
-  ends 0.78 um from the north VSS pad's feed, since both moved with the wider die; and sign-off's extraction finds
-  only part of the spare tie net `spare_north_west_tie_low2_net`, while LVS passes, for a reason not found yet. The
-  derivative's outline (1,904 x 3,040 um) is not yet in its limits.
-- The derivative's `core_clk` tree meets its limits with little room: insertion 3.464 ns against 3.5 ns (60 ps
-  later than the base, against the 10 to 20 ps that design review T5 estimated) and skew 0.586 ns against 0.6 ns.
-- The derivative's spare cells are 0.84% of its cells (the middle band 0.71%), under the 1 to 2% aimed at. The
-  floorplan check prints each region's share and does not judge it, at any level.
-- A review of the derivative's section (design review V1) found that the first turn after an alignment is
-  partial, so when the blank lifts, the oldest tap of some kicks holds that turn or the sweep's zeros, at every
-  level. The bench cannot see it, because the model counts the same way. Open, with the choice between a longer
-  blank and a statement in section Blanking.
-- The derivative's bench covers neither the output saturation of `tfb_out_interp` nor streaming to target 6 at 16
-  taps, and the base bench's watchdog reads its time-out before each run sets it, so every run gets 5,000 us.
+- The derivative's `core_clk` insertion is 3.571 ns at slow against 3.5 ns, so its clock check failed in release
+  1.5; skew (0.549 ns) and the fast corner pass. Its four falling-edge registers carry the pad's 0.888 ns fall delay
+  and must lie in a 47 ps window below the latest rising register (the tracker's `source_slot`, 3.165 ns from the
+  pad cell). The tree stage aims them with a routed correction of -0.216 ns taken from release 1.2's base, and at
+  16 taps the routed figure came out 0.10 ns (runs 33, 34) to 0.0 ns (run 35) from the aim. Runs 33 and 34 met
+  the limit (3.464 and 3.367 ns). A correction for the derivative, or a tuning of the falling-edge branch on the
+  extracted tree, is the next step.
+- In release 1.5 the base's and the ECO's `final.odb` differ from runs 30 and 31, while their GDS, DEF and
+  netlists are equal byte for byte. The first difference is in the guides of two nets after the first
+  global-routing session, whose log is the same; the run had two builds and then three sign-offs on 15 cores.
+  `make check-base` in a second clean clone gave the same: `final.gds` equal to run 30's, `final.odb` not. The same
+  global-routing session run by hand on the same tree database, in either folder, gives run 30's database byte for
+  byte, so the scripts and their inputs still reproduce run 30; the make-driven runs differ, for a reason not found.
+
+- The released levels keep their frozen RTL, so for one pass after the blank the oldest tap of some kicks may hold
+  the partial first turn after an alignment or the sweep's zeros (design review V1, specification section
+  Blanking). The derivative lifts the blank one turn later. The bench's real-turn case runs only at 16 taps: on the
+  released levels' count it would fail by design, as it did on a copy of the derivative with that count.
+- Global routing of the derivative still overflows by 14 (run 35), at the core's east edge beside the map macro,
+  against 59 in run 33 and 2 at the base. Detailed routing ends with no violation at every level.
+- The derivative's bench checks an SRAM command's timing from end to end, within one cycle, and the bus-word
+  assertion runs in the four-state bench of `make signoff`, not in CI. Its real-turn case starts from a datapath
+  reset with the increment at zero, so an alignment while the increment runs is not covered.
+- Mutants at the derivative with `--seed 2`: 25 of 30, control 16 of 20 (runs record 21). The survivors show at no
+  pin: history 3's unread lane and its command path, the base's SRAM write-through kind, resets that a following
+  datapath reset or the reset's length covers, and the held bus address.
+- The derivative's spare cells stand at 1.07% of the north tier's cells in release 1.5, near the floor of 1%.
 
 - The ECO's `CTRL[4]` register is on no scan chain, the one exception to full scan: a metal-only change cannot
   stitch it without moving the chains' ends (design review R3). Pattern generation takes it as unknown.
@@ -221,15 +234,14 @@ run 33 (runs record 20) for the derivative. Each is a row of `signoff/pending`, 
   which the bench caught. It also left `ctrl_align_edge` stuck at 0 among its base-logic survivors; the base bench
   now reads `CTRL` back after setting it and needs exactly 29 cycles of latency with it set, and the same draw
   then caught 26 of 30.
-- Mutants: 25 of 30 against 26 (control 18 of 20), the same five survivors at 16 taps. The survivors show at no pin within the specification: an
+- Mutants at the released levels: 25 of 30 against 26 (control 18 of 20). The derivative's new bench runs catch 26 of 30 there. The released levels' survivors show at no pin within the specification: an
   SRAM's read enable held during a write (12, 14), whose output no register samples before the next read; the
   staging lock (28, 31), which needs a staging write within a read command, while SPI words come 110 core cycles
   apart; and the capture register's reset (19), whose word the FIFO no longer reads since it waits for the fourth
   write pointer move after a reset. Sign-off set aside mutant 18, of the same kind as 12 and 14, but not those two.
   Three different attempts missed the bar, and no further test within the specification was found.
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins of the signal ports as routing above Metal5
-  (pending row starting 'tool:', tried again on runs 12 to 31 and with sign-off 1.6d, at both levels, and on the
-  derivative's run 33); the floorplan check stands in and finds no routed net above Metal5.
+  (pending row starting 'tool:', tried again on runs 12 to 35 and with sign-off 1.6d, at every level); the floorplan check stands in and finds no routed net above Metal5.
 - The tree stage takes the pad's fall delay for the falling-edge window as 0.951 ns, which was release 1.2's
   insertion less another register's arrival; the pad's own fall delay is 0.888 ns. The window's late bound
   therefore stands 0.063 ns earlier than it must. The figure is left as released (runs record 18).
