@@ -112,17 +112,20 @@ scan() {
     echo "CTRL[4] register (u_core/u_regs/ctrl_offset_binary) on chain: ${chains:-none}"
     [ "$(grep -c . <<< "$chains")" -eq 1 ]
 }
+# Both corners run, and a failure at slow does not hide the fast corner's figures.
 clocks() {
     local corner
+    local status=0
     for corner in slow fast; do
         local spef
         spef=$(ls "$signoff_dir"/parasitics/*"$corner"*.spef 2>/dev/null | head -1)
         [ -n "$spef" ] || { echo "no $corner SPEF in $signoff_dir/parasitics"; return 1; }
         DB=$flow/final.odb CORNER=$corner SPEF=$spef \
             openroad -no_init -threads "$threads" -exit scripts/check_clocks.tcl > "$checks/clocks_$corner.log" 2>&1 \
-            || { tail -40 "$checks/clocks_$corner.log"; return 1; }
+            || status=1
         tail -40 "$checks/clocks_$corner.log"
     done
+    return $status
 }
 # The hold buffers of the tree stage, of global routing and of both ECO rounds
 hold_buffers() {
