@@ -373,8 +373,9 @@ What failed or went unchecked
 -----------------------------
 
 * The derivative's ``core_clk`` insertion (3.571 ns at slow) misses its
-  limit in the release, the one own check that failed. The clock step stops
-  at the slow corner's failure, so its fast figures were taken by hand.
+  limit in the release, the one own check that failed. The clock step stopped
+  at the slow corner's failure, so its fast figures were taken by hand. The
+  step now runs both corners before it fails.
 * Global routing of the derivative overflows by 14, not zero. Detailed routing
   started with that overflow in runs 34 and 35, as the release run's stages do
   at every level, and ended with no violation.
