@@ -253,7 +253,12 @@ figure was about 0.10 ns earlier than the aim, and in run 35 it was as aimed.
 The register target also moved later than in run 34 (2.950 against 2.810 ns),
 since the latest gate branch missed by 0.083 ns, and the tracker's
 ``source_slot`` registers, now in the centre gap, ended at 3.165 ns. The miss
-is 71 ps. It is the derivative's open own check, with the routing 'tool:' row.
+is 71 ps, and the four registers themselves spread over 67 ps, more than the
+window, so no common shift of their branches fits them. Each has a branch of
+its own (buffers and ``sg13g2_dlygate4sd1_1``/``sd2_1`` cells of one footprint
+ahead of its inverter), which a scripted ECO on the routed database could trim
+one by one. It is the derivative's open own check, with the routing 'tool:'
+row.
 
 .. list-table::
    :header-rows: 1

@@ -201,9 +201,9 @@ row of `signoff/pending`, an own check or a listed finding.
   1.5; skew (0.549 ns) and the fast corner pass. Its four falling-edge registers carry the pad's 0.888 ns fall delay
   and must lie in a 47 ps window below the latest rising register (the tracker's `source_slot`, 3.165 ns from the
   pad cell). The tree stage aims them with a routed correction of -0.216 ns taken from release 1.2's base, and at
-  16 taps the routed figure came out 0.10 ns (runs 33, 34) to 0.0 ns (run 35) from the aim. Runs 33 and 34 met
-  the limit (3.464 and 3.367 ns). A correction for the derivative, or a tuning of the falling-edge branch on the
-  extracted tree, is the next step.
+  16 taps the routed figure came out 0.10 ns (runs 33, 34) to 0.0 ns (run 35) from the aim, and the four registers
+  spread over 67 ps among themselves. Runs 33 and 34 met the limit (3.464 and 3.367 ns). Trimming each register's
+  own branch on the extracted tree, by a scripted ECO that swaps delay cells of one footprint, is the next step.
 - In release 1.5 the base's and the ECO's `final.odb` differ from runs 30 and 31, while their GDS, DEF and
   netlists are equal byte for byte. The first difference is in the guides of two nets after the first
   global-routing session, whose log is the same; the run had two builds and then three sign-offs on 15 cores.
