@@ -206,6 +206,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.stamp
 	tail -1 $(FLOW_DIR)/gds.log
 
 include eco/eco.mk
+include eco/eco2.mk
 include t16/t16.mk
 
 # SIGN-OFF

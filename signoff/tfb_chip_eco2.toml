@@ -1,0 +1,156 @@
+include = "signoff/tfb_chip_eco2.limits.toml"
+patience = 4
+design = "eco/eco2_design.json"
+
+# The sources under build/eco2/src (ECO 1's patches, then ECO 2's), synthesized, and the second metal-only change's
+# database and GDS.
+[files]
+synth = "build/eco2/synth.v"
+odb = "build/eco2/final.odb"
+gds = "build/eco2/final.gds"
+
+# METAL-ONLY CHANGE
+[frozen]
+start = "build/eco1/final.odb"
+except = []
+reason = "ECO 2 joins spare logic cells only and no register, so the clock tree gains no sink"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# NORTH OUTPUTS
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+load_ff = 10000
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func"]
+load_ff = 10000
+
+# SCAN SHIFT
+# The tester drives inputs 10 ns after its clock edge and strobes outputs 10 ns before the next one.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [10.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+# BOARD LOADS
+# The output pads' Liberty limits lie below the board's 10 pF, though their tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_e*_dac_data*/pad", "u_pad_e*_dac_clk/pad", "u_pad_e*_kick_blank/pad", "u_pad_n*_spi_miso/pad", "u_pad_n*_irq/pad"]
+reason = "each output pad drives the board's 10 pF, inside its Liberty tables but above the pad's own capacitance limit"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "the chains are stitched after global placement; functional mode holds scan_en and test_mode low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "the spi_sck registers are cleared while rst_n is low or spi_cs_n is high, so they are released only when spi_cs_n falls; in SPI mode 0 spi_sck is low then and rises half a period later at the earliest"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.u_chip_select_sync.stage1"]
+reason = "the core sees the SPI frame's chip select through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_gray", "u_core.u_fifo.write_pointer[3]", "u_core.u_spi.acknowledge_toggle", "u_core.u_spi.request_toggle"]
+reason = "Gray-coded FIFO write pointer (its top bit merged with the binary pointer's by synthesis) and the SPI request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.memory"]
+to = ["u_core.u_fifo.sample_word"]
+reason = "a FIFO word is read two core cycles at least after its write pointer has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.held_write_data", "u_core.u_spi.held_write", "u_core.u_spi.held_address"]
+to = ["u_core.u_spi.bus_write_data", "u_core.u_spi.bus_read", "u_core.u_spi.bus_write", "u_core.u_spi.bus_address"]
+reason = "the SPI request is held in the spi_sck domain until the synchronized request toggle has moved it onto the register bus"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.read_word"]
+to = ["u_core.u_spi.shift_out"]
+reason = "the read word is held in the core domain and loaded into the shift register only after the synchronized acknowledge toggle"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[power]
+workload = "test=workload"
+# One point on each strip of each supply pad's strap, and on each I/O bus wire inside the I/O supply pads, as
+# scripts/power_sources.tcl prints them.
+sources.VDD = [["TopMetal2", 1467.25, 2502.25], ["TopMetal2", 1467.25, 2469.75], ["TopMetal2", 1467.25, 662.25], ["TopMetal2", 1467.25, 629.75], ["TopMetal2", 1308.25, 2739.25], ["TopMetal2", 1275.75, 2739.25], ["TopMetal2", 1182.25, 300.75], ["TopMetal2", 1149.75, 300.75], ["TopMetal2", 300.75, 1736.25], ["TopMetal2", 300.75, 1703.75]]
+sources.VSS = [["TopMetal2", 1457.50, 2420.64], ["TopMetal2", 1457.50, 2398.91], ["TopMetal2", 1457.50, 558.46], ["TopMetal2", 1457.50, 530.49], ["TopMetal1", 1401.32, 2729.50], ["TopMetal1", 1371.44, 2729.50], ["TopMetal1", 1370.25, 310.50], ["TopMetal1", 1337.75, 310.50], ["TopMetal2", 310.50, 1666.13], ["TopMetal2", 310.50, 1643.40]]
+sources.IOVDD = [["TopMetal1", 1549.25, 2670.00], ["TopMetal1", 1521.75, 2670.00], ["TopMetal1", 1549.25, 462.00], ["TopMetal1", 1521.75, 462.00], ["TopMetal1", 374.00, 2821.25], ["TopMetal1", 374.00, 2793.75], ["TopMetal1", 414.00, 218.75], ["TopMetal1", 414.00, 246.25], ["TopMetal1", 218.75, 2680.00], ["TopMetal1", 246.25, 2680.00]]
+sources.IOVSS = [["TopMetal1", 1580.75, 2578.00], ["TopMetal1", 1498.00, 2578.00], ["TopMetal1", 1608.25, 2578.00], ["TopMetal1", 1580.75, 370.00], ["TopMetal1", 1498.00, 370.00], ["TopMetal1", 1608.25, 370.00], ["TopMetal1", 476.00, 2852.75], ["TopMetal1", 476.00, 2770.00], ["TopMetal1", 476.00, 2880.25], ["TopMetal1", 602.00, 187.25], ["TopMetal1", 602.00, 270.00], ["TopMetal1", 602.00, 159.75], ["TopMetal1", 187.25, 2600.00], ["TopMetal1", 270.00, 2600.00], ["TopMetal1", 159.75, 2600.00]]
+
+# ECO TARGETS
+# A metal-only change: no cell added, removed, moved or resized. The rerouted nets are only recorded, because the
+# router also moves neighbours of the changed nets, which no bound drawn from the change can foresee.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
