@@ -211,16 +211,17 @@ include t16/t16.mk
 
 # SIGN-OFF
 # Every level is built first, each at its own thread count, since the command line's count reaches the database: the
-# base at 10 as run 30 and the ECO at 14 as run 31, so that both equal their releases byte for byte, and the derivative
-# at 8 as run 34. The base and the derivative build side by side, and the ECO follows the base. Then the whole
-# sign-off and the project's own checks run on every level side by side. THREADS is shared out there, a third each
-# to the base and the ECO and the rest to the derivative (2, 2 and 4 at 8). Each level writes its own log and ends
+# base at 10 as run 30 and ECO 1 at 14 as run 31, so that both equal their releases byte for byte, the derivative at 8
+# as run 34, and ECO 2's stage at its own fixed 14. The base and the derivative build side by side, and the ECOs follow
+# the base. Then the whole sign-off and the project's own checks run on every level side by side, with THREADS shared
+# out, a quarter each to the base and the ECOs and the rest to the derivative. Each level writes its own log and ends
 # with its own verdict line, so an open or failed level leaves the others' verdicts as they are, and the target fails
-# when any level fails. Their failures are the next work. Before the sign-off, the base's and the ECO's database and
-# GDS are compared with runs 30 and 31, and a difference fails the target after the sign-off.
+# when any level fails. Before the sign-off, every level's database and GDS with checksums under runs/ are compared
+# with them, and a difference fails the target after the sign-off.
 BUILD_THREADS_BASE = 10
 BUILD_THREADS_ECO = 14
 BUILD_THREADS_T16 = 8
+LEVELS = tfb_chip tfb_chip_eco1 tfb_chip_eco2 tfb_chip_t16
 signoff:
 	@mkdir -p build/checks
 	@$(MAKE) --no-print-directory FLOW_DIR=build/flow LEVEL=tfb_chip RTL="$(sort $(wildcard rtl/*.v))" \
@@ -234,27 +235,32 @@ signoff:
 	        $(ECO_DIR)/synth.v $(ECO_DIR)/reports/eco1_paths.rpt > build/checks/build_tfb_chip_eco1.log 2>&1 \
 	        || failed="$$failed tfb_chip_eco1"; \
 	fi; \
+	if [ -z "$$failed" ]; then \
+	    $(MAKE) --no-print-directory FLOW_DIR=build/flow THREADS=$(BUILD_THREADS_ECO) $(ECO2_DIR)/final.gds \
+	        $(ECO2_DIR)/synth.v $(ECO2_DIR)/reports/eco2_paths.rpt > build/checks/build_tfb_chip_eco2.log 2>&1 \
+	        || failed="$$failed tfb_chip_eco2"; \
+	fi; \
 	wait $$t16 || failed="$$failed tfb_chip_t16"; \
-	for level in tfb_chip tfb_chip_eco1 tfb_chip_t16; do \
+	for level in $(LEVELS); do \
 	    echo "=== BUILD $$level"; tail -3 build/checks/build_$$level.log 2>/dev/null || echo "not built"; \
 	done; \
 	[ -z "$$failed" ] || { echo "builds failed:$$failed"; exit 1; }
-	@echo "=== CHECKSUMS of the released levels against runs 30 and 31"; \
-	sha256sum --check runs/release_1_3.sha256 runs/release_1_4_eco1.sha256 > build/checks/checksums.out 2>&1 \
+	@echo "=== CHECKSUMS against $(wildcard runs/release_*.sha256)"; \
+	sha256sum --check $(wildcard runs/release_*.sha256) > build/checks/checksums.out 2>&1 \
 	    || echo "CHECKSUMS FAILED" >> build/checks/checksums.out; cat build/checks/checksums.out
-	@share=$$(( $(THREADS) / 3 > 0 ? $(THREADS) / 3 : 1 )); \
-	rest=$$(( $(THREADS) - 2 * share > 0 ? $(THREADS) - 2 * share : 1 )); \
-	echo "threads: tfb_chip $$share, tfb_chip_eco1 $$share, tfb_chip_t16 $$rest"; \
-	LEVEL=tfb_chip THREADS=$$share scripts/run_signoff.sh > build/checks/tfb_chip.out 2>&1 & base=$$!; \
-	LEVEL=tfb_chip_eco1 THREADS=$$share scripts/run_signoff.sh > build/checks/tfb_chip_eco1.out 2>&1 & eco=$$!; \
-	LEVEL=tfb_chip_t16 THREADS=$$rest scripts/run_signoff.sh > build/checks/tfb_chip_t16.out 2>&1 & t16=$$!; \
-	failed=""; \
-	wait $$base || failed="$$failed tfb_chip"; \
-	wait $$eco || failed="$$failed tfb_chip_eco1"; \
-	wait $$t16 || failed="$$failed tfb_chip_t16"; \
-	for level in tfb_chip tfb_chip_eco1 tfb_chip_t16; do echo "=== LEVEL $$level"; cat build/checks/$$level.out; done; \
+	@share=$$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )); \
+	rest=$$(( $(THREADS) - 3 * share > 0 ? $(THREADS) - 3 * share : 1 )); \
+	echo "threads: tfb_chip, tfb_chip_eco1 and tfb_chip_eco2 $$share each, tfb_chip_t16 $$rest"; \
+	pids=""; \
+	for level in $(LEVELS); do \
+	    threads=$$share; [ $$level = tfb_chip_t16 ] && threads=$$rest; \
+	    LEVEL=$$level THREADS=$$threads scripts/run_signoff.sh > build/checks/$$level.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(LEVELS); \
+	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	for level in $(LEVELS); do echo "=== LEVEL $$level"; cat build/checks/$$level.out; done; \
 	echo "=== VERDICTS"; \
-	for level in tfb_chip tfb_chip_eco1 tfb_chip_t16; do \
+	for level in $(LEVELS); do \
 	    grep "^VERDICT $$level:" build/checks/$$level.out || echo "VERDICT $$level: none, the run stopped early"; \
 	done; \
 	grep -q "CHECKSUMS FAILED" build/checks/checksums.out && failed="$$failed checksums"; \

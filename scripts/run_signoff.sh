@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs the whole sign-off and the project's own checks on one level's final database, and ends with a pass/fail
 # count and the level's verdict line. LEVEL is tfb_chip (the base, the default), tfb_chip_eco1 (the metal-only ECO
-# on it) or tfb_chip_t16 (the derivative, built through every stage in a folder of its own).
+# on it), tfb_chip_eco2 (the second, on ECO 1) or tfb_chip_t16 (the derivative, built through every stage in a folder
+# of its own).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,11 +17,18 @@ case $level in
         reports=build/flow/reports
         ;;
     tfb_chip_eco1)
-        # The ECO changes no chain and adds no hold buffer, so it takes the base's stitching and hold lists.
+        # The ECOs change no chain and add no hold buffer, so they take the base's stitching and hold lists.
         flow=build/eco1
         design=eco/design.json
         rtl=build/eco1/src/rtl
         bench=build/eco1/src/tb
+        reports=build/flow/reports
+        ;;
+    tfb_chip_eco2)
+        flow=build/eco2
+        design=eco/eco2_design.json
+        rtl=build/eco2/src/rtl
+        bench=build/eco2/src/tb
         reports=build/flow/reports
         ;;
     tfb_chip_t16)
@@ -146,7 +154,7 @@ step dc_current python3 scripts/check_dc_current.py "$signoff_dir/ir" "$FLOW_HOM
 # FLOORPLAN
 floorplan() {
     local used=()
-    [ "$level" = tfb_chip_eco1 ] && used=(CHECK_USED_SPARES="$flow/reports/used_spares.txt")
+    [[ $level = tfb_chip_eco* ]] && used=(CHECK_USED_SPARES="$flow/reports/used_spares.txt")
     env CHECK_DB="$flow/final.odb" CHECK_STAGE=final CHECK_CHAINS="$reports/scan_chains.txt" "${used[@]}" \
         openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl
 }
@@ -164,7 +172,7 @@ unlisted_spare_caught() {
     grep '^FAIL  spares ' "$checks/floorplan_unlisted.log"
     [ $status -ne 0 ] && grep -q '^FAIL  spares ' "$checks/floorplan_unlisted.log"
 }
-[ "$level" = tfb_chip_eco1 ] && step unlisted_spare_caught unlisted_spare_caught
+[[ $level = tfb_chip_eco* ]] && step unlisted_spare_caught unlisted_spare_caught
 
 # ANTENNAS
 # The kit's stricter reading on the new layout of the ECO and the derivative: no gate over a ratio of 220.

@@ -75,9 +75,10 @@ bad_copy_caught() {
     grep -E "^(PASS|FAIL) +$line|^floorplan check" "$log"
     [ $status -ne 0 ] && grep -q "^FAIL  $line " "$log"
 }
-# DERIVATIVE tfb_chip_t16
+# DERIVATIVE tfb_chip_t16 AND THE ECO NETLISTS
 # Its patched sources, model checks and sign-off's function checks, then the flow through global placement and the
-# early run on the placed database. On the synthesized netlist the early run fails the two llrf_data exceptions,
+# early run on the placed database. The ECO levels are not placed here, so their early runs take the synthesized
+# netlists of their patched sources. On the synthesized netlist the early run fails the two llrf_data exceptions,
 # whose paths end on scan inputs that only the placement's stitching joins. The steps write one log and a count of
 # their own.
 t16_model() {
@@ -105,11 +106,25 @@ t16_steps() {
     step t16-floorplan make t16-check-floorplan THREADS="$t16_threads"
     step t16-spare-share-caught bad_copy_caught spares_north tests/cases/move_spares_north.tcl build/t16/place.odb \
         "spare share" tfb_chip_t16
+
+    # ECO levels: each patched copy synthesized, and the early run on its netlist
+    step eco1-synth make eco-synth THREADS="$t16_threads"
+    step signoff-eco1-early signoff_verdict signoff/tfb_chip_eco1.toml build/ci/eco1_early.log \
+        --early build/eco1/synth.v --out build/signoff/ci-eco1-early -j "$t16_threads"
+    step eco2-synth make eco2-synth THREADS="$t16_threads"
+    step signoff-eco2-early signoff_verdict signoff/tfb_chip_eco2.toml build/ci/eco2_early.log \
+        --early build/eco2/synth.v --out build/signoff/ci-eco2-early -j "$t16_threads"
     echo "$passed ${failures[*]:-}" > build/ci/t16.count
 }
 
 mkdir -p build/ci
 rm -f build/ci/t16.log build/ci/t16.count
+
+# ECO SOURCES
+# The patches apply to copies of the sources before the derivative's steps start, since those synthesize the copies.
+step eco-sources make eco-sources
+step eco2-sources make eco2-sources
+
 if [ $t16_beside -eq 1 ]; then
     t16_steps > build/ci/t16.log 2>&1 &
     t16_job=$!
@@ -123,11 +138,15 @@ step signoff-function signoff_verdict signoff/tfb_chip.toml build/ci/function.lo
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
 
 # ECO 1 SOURCES
-# The patches apply to a copy of the sources, and the patched bench passes on the patched RTL.
-step eco-sources make eco-sources
+# The patched bench passes on the patched RTL.
 step eco-model python3 build/eco1/src/model/test_model.py
 step signoff-eco1-bench signoff_verdict signoff/tfb_chip_eco1.toml build/ci/eco1_bench.log \
     --only lock,design,bench --out build/signoff/ci-eco1-bench -j "$threads"
+
+# ECO 2 SOURCES
+step eco2-model python3 build/eco2/src/model/test_model.py
+step signoff-eco2-bench signoff_verdict signoff/tfb_chip_eco2.toml build/ci/eco2_bench.log \
+    --only lock,design,bench --out build/signoff/ci-eco2-bench -j "$threads"
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make place timing-place THREADS="$threads"
