@@ -66,7 +66,8 @@ $(ECO2_DIR)/final.odb: $(ECO2_DIR)/eco2.stamp $(ECO2_DIR)/place.sdc
 	grep '^ECO ' $(ECO2_DIR)/eco2.log
 	tail -1 $(ECO2_DIR)/eco2.log
 
-# The ECO's extraction, and the changed gates' paths at both corners on ECO 1's extraction and on its own.
+# The ECO's extraction, and the changed gates' paths at both corners on ECO 1's extraction and on its own. The path
+# sessions only report, so they run outside the stages' fixed environment.
 $(ECO2_DIR)/final_spef.stamp: $(ECO2_DIR)/final.odb $(ECO2_DIR)/place.sdc flow/extract.tcl $(STAGE_SCRIPTS) FORCE
 	$(stamp)
 $(ECO2_DIR)/final.spef: $(ECO2_DIR)/final_spef.stamp
@@ -74,8 +75,10 @@ $(ECO2_DIR)/final.spef: $(ECO2_DIR)/final_spef.stamp
 	tail -1 $(ECO2_DIR)/extract_final.log
 $(ECO2_DIR)/reports/eco2_paths.rpt: $(ECO_DIR)/final.spef $(ECO2_DIR)/final.spef eco/eco2_paths.tcl
 	@mkdir -p $(dir $@)
-	PATHS_LABEL=before FLOW_DIR=$(ECO_DIR) $(OPENROAD) eco/eco2_paths.tcl > $(ECO2_DIR)/reports/eco2_paths_before.log 2>&1
-	PATHS_LABEL=after FLOW_DIR=$(ECO2_DIR) $(OPENROAD) eco/eco2_paths.tcl > $(ECO2_DIR)/reports/eco2_paths_after.log 2>&1
+	PATHS_LABEL=before FLOW_DIR=$(ECO_DIR) openroad -no_init -threads $(THREADS) -exit eco/eco2_paths.tcl \
+	    > $(ECO2_DIR)/reports/eco2_paths_before.log 2>&1
+	PATHS_LABEL=after FLOW_DIR=$(ECO2_DIR) openroad -no_init -threads $(THREADS) -exit eco/eco2_paths.tcl \
+	    > $(ECO2_DIR)/reports/eco2_paths_after.log 2>&1
 	grep -h '^ECO2 ' $(ECO2_DIR)/reports/eco2_paths_before.log $(ECO2_DIR)/reports/eco2_paths_after.log | tee $@
 
 $(ECO2_DIR)/gds.stamp: $(ECO2_DIR)/final.odb flow/gds.py flow/settings.tcl FORCE
