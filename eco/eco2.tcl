@@ -131,6 +131,31 @@ proc nearest_net {nets point} {
     return $best
 }
 
+# Liberty's fanout limit of 8 holds for every net that gains a load.
+set fanout_limit 8
+proc with_room {nets} {
+    lmap net $nets {if {[llength [loads $net]] < $::fanout_limit} {set net} else continue}
+}
+
+# The nets that registers or ports drive into the cones of some nets: the inputs of their functions.
+proc support {nets} {
+    set found {}
+    set seen {}
+    set pending $nets
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net in $seen} continue
+        lappend seen $net
+        set source [$net getFirstOutput]
+        if {$source eq "NULL" || [[[$source getInst] getMaster] isSequential]} {
+            lappend found $net
+            continue
+        }
+        lappend pending {*}[inputs [$source getInst]]
+    }
+    return $found
+}
+
 proc register_bits {name width} {
     set nets {}
     for {set bit 0} {$bit < $width} {incr bit} { lappend nets [[pin [register "$name\\\[$bit\\\]"] Q] getNet] }
@@ -139,8 +164,11 @@ proc register_bits {name width} {
 
 # TURN COUNTER
 # The compare reads bit 1 inverted for 13 (01101). The gate pin that, read inverted, turns the compare into 15
-# (01111) is found by trying each pin on bit 1 in the compare's cone, and it must feed the compare alone.
+# (01111) is found by trying each pin on bit 1 in the compare's cone, and it must feed the compare alone. Synthesis
+# left the enable out of bit 4's carry, since the carry needs 01111, where the count of 13 was never complete. With
+# 15 it is, so the carry is gated with the compare.
 set turn_bits [register_bits u_core/turns_since_alignment 5]
+set turn_start [[pin [register u_core/u_tracker/turn_start] Q] getNet]
 set count {(($code & 31) != 13)}
 set count_new {(($code & 31) != 15)}
 set compares [lmap net [fanout_nets $turn_bits 3] {
@@ -160,8 +188,45 @@ while {$net ne $compare} {
     if {[llength [loads $net]] != 1} { error "ECO: [$net getName] feeds more than the compare" }
     set net [output_net [[lindex [loads $net] 0] getInst]]
 }
-set compare_loads [lmap iterm [loads $compare] {[$iterm getInst] getName}]
-puts "ECO joins: turn compare [$compare getName] (loads $compare_loads), bit 1 read inverted at [[$flip getInst] getName]/[[$flip getMTerm] getName]"
+if {![llength [with_room [list $compare]]]} { error "ECO: the compare [$compare getName] has no room for a load" }
+
+set carry_inputs [concat $turn_bits [list $turn_start]]
+set carries [lmap net [fanout_nets $carry_inputs 3] {
+    if {[truth_table $net $carry_inputs] eq [table_of $carry_inputs {($code & 47) != 47}]} {set net} else continue}]
+if {[llength $carries] != 1} { error "ECO: [llength $carries] nets give bit 4's carry, inverted" }
+set carry [lindex $carries 0]
+set carry_loads [loads $carry]
+puts "ECO joins: turn compare [$compare getName] (loads [lmap iterm [loads $compare] {[$iterm getInst] getName}]), bit 1 read inverted at [[$flip getInst] getName]/[[$flip getMTerm] getName], bit 4 carry [$carry getName] (loads [lmap iterm $carry_loads {[$iterm getInst] getName}])"
+
+# The counter's next state, as a number, for every combination of the inputs of its D cones.
+set next_nets [lmap net $turn_bits {[pin [driver $net] D] getNet}]
+set next_inputs [concat $carry_inputs [lsort [lmap net [support $next_nets] {
+    if {$net in $carry_inputs} continue else {set net}}]]]
+proc next_states {} {
+    global next_nets next_inputs
+    set tables [lmap net $next_nets {truth_table $net $next_inputs}]
+    set states {}
+    for {set code 0} {$code < (1 << [llength $next_inputs])} {incr code} {
+        set state 0
+        for {set bit 0} {$bit < 5} {incr bit} { incr state [expr {[lindex $tables $bit $code] << $bit}] }
+        lappend states $state
+    }
+    return $states
+}
+# The counter clears unless the other inputs keep it, which the next state of 0 with a turn start shows, and it
+# counts turn starts until the compare's count.
+proc expected_states {states last} {
+    set expected {}
+    for {set code 0} {$code < [llength $states]} {incr code} {
+        set count [expr {$code & 31}]
+        set kept [lindex $states [expr {($code & ~31) | 32}]]
+        lappend expected [expr {!$kept ? 0 : ($code & 32) && $count != $last ? ($count + 1) & 31 : $count}]
+    }
+    return $expected
+}
+set states [next_states]
+if {$states ne [expected_states $states 13]} { error "ECO: the counter's next state is not the count to 13" }
+puts "ECO joins: the counter's next state over [llength $next_inputs] inputs ([lmap net $next_inputs {$net getName}]) counts to 13"
 
 # ID READ TERM
 # The read-back register of bit 1 has an a21oi at D whose B1 holds the register, as bit 4's has in ECO 1. Its A1 read
@@ -181,13 +246,15 @@ set decodes [fanout_nets [concat {*}[lmap net $address_bits {copies $net}]] 3]
 proc decode {expression title} {
     global decodes address_bits read_gate
     set table [table_of $address_bits $expression]
-    set found [lmap net $decodes {if {[truth_table $net $address_bits] eq $table} {set net} else continue}]
-    if {![llength $found]} { error "ECO: no net of the register file gives $title" }
+    set found [lmap net [with_room $decodes] {if {[truth_table $net $address_bits] eq $table} {set net} else continue}]
+    if {![llength $found]} { error "ECO: no net of the register file with room for a load gives $title" }
     return [nearest_net $found [centre $read_gate]]
 }
 set high_any [decode {($code >> 4) != 0} "bus_address\[6:4\] != 0"]
 set middle_any [decode {(($code >> 2) & 3) != 0} "bus_address\[3:2\] != 0"]
-set low_bits [lmap net [lrange $address_bits 0 1] {nearest_net [copies $net] [centre $read_gate]}]
+set low_bits [lmap net [lrange $address_bits 0 1] {nearest_net [with_room [copies $net]] [centre $read_gate]}]
+if {"NULL" in $low_bits} { error "ECO: no copy of bus_address\[1:0\] with room for a load" }
+if {![llength [with_room [list $read_term]]]} { error "ECO: the read term [$read_term getName] has no room for a load" }
 puts "ECO joins: address decodes [$high_any getName] and [$middle_any getName], bits [lmap net $low_bits {$net getName}], read term [$read_term getName] into [$read_gate getName]/A1"
 
 # BEFORE
@@ -198,6 +265,8 @@ foreach endpoint [list [pin $read_bit D] [pin [register u_core/blank_level] D] \
 
 # SPARES
 set count_inverter [take inverter [centre [$flip getInst]] "turn count bit 1, inverted"]
+set carry_inverter [take inverter [centre [driver $carry]] "bit 4's carry"]
+set carry_nand [take nand [centre [driver $carry]] "bit 4's carry with the enable, inverted"]
 set upper_nor [take nor [centre $read_gate] "bus_address\[6:2\] == 0"]
 set lower_nor [take nor [centre $read_gate] "bus_address\[1:0\] == 0"]
 set term_inverter [take inverter [centre $read_gate] "the read term, inverted"]
@@ -212,6 +281,16 @@ set bit1_inverted [new_net eco2_turn_count1_inverted]
 join_pin $count_inverter A $bit1
 join_pin $count_inverter Y $bit1_inverted
 join_pin [$flip getInst] [[$flip getMTerm] getName] $bit1_inverted
+
+# turn count: bit 4's carry waits for the compare as the other bits do
+set carry_positive [new_net eco2_turn_carry4]
+set carry_enabled [new_net eco2_turn_carry4_enabled_n]
+join_pin $carry_inverter A $carry
+join_pin $carry_inverter Y $carry_positive
+join_pin $carry_nand A $carry_positive
+join_pin $carry_nand B $compare
+join_pin $carry_nand Y $carry_enabled
+foreach iterm $carry_loads { join_pin [$iterm getInst] [[$iterm getMTerm] getName] $carry_enabled }
 
 # ID: the read term is cleared at bus address 0
 set upper_zero [new_net eco2_id_address_upper_zero]
@@ -234,11 +313,13 @@ join_pin $read_gate A1 $read_term_new
 
 # The joined logic computes what the RTL asks, or the stage stops before routing.
 if {[truth_table $compare $turn_bits] ne [table_of $turn_bits $count_new]} { error "ECO: the compare is not 15" }
+set states [next_states]
+if {$states ne [expected_states $states 15]} { error "ECO: the counter's next state is not the count to 15" }
 set id_inputs [concat $address_bits [list $read_term]]
 if {[truth_table $read_term_new $id_inputs] ne [table_of $id_inputs {($code >> 7) && ($code & 127) != 0}]} {
     error "ECO: the new read term is not the old one cleared at address 0"
 }
-puts "ECO joins: the compare is 15, and the read term of bit 1 is cleared at address 0 alone"
+puts "ECO joins: the counter counts to 15, and the read term of bit 1 is cleared at address 0 alone"
 
 reroute eco2 $before
 
