@@ -105,9 +105,9 @@ First review
      - moderate
      - Blanking holds until ``FIR_TAPS + 1`` turn starts after alignment.
      - bench ``dpreset``
-     - closed: passes on RTL; for one pass after the blank the oldest tap of
-       some kicks may still hold the partial first turn (row V1, stated in
-       section Blanking, fixed at 16 taps)
+     - closed: passes on RTL; for two passes after the blank the oldest tap of
+       some kicks may still hold the partial first turn (rows V1 and B1,
+       stated in section Blanking, fixed at ECO 2 and at 16 taps)
    * - 12
      - A gap in ``adc_clk`` makes reads meet writes and nothing flags it.
      - moderate
@@ -821,7 +821,8 @@ until its bench case or run has been done.
        levels in section Blanking, whose frozen RTL keeps the count. The
        bench's real-turn case at 16 taps (``+test=offset +t16=real_turns``)
        failed on the old count and passes on the new (runs record 21). It is
-       not run at the released levels, where it would fail by design.
+       not run at the released levels, where it would fail by design. That
+       first fix was one turn short at ``OFFSET_TURNS = 1`` (row B1).
    * - V2
      - Harmonic 128 to 256 and back, with history 3 holding ``hist[13]`` to
        ``hist[16]``. Every history SRAM is read at the source row and written
@@ -936,3 +937,102 @@ until its bench case or run has been done.
        targets 3 to 5 at every tap count and ``ID`` by tap count, with model
        checks at 12 and 16 taps (38 of 38), and ``readback`` at 16 taps
        passed in run 33
+
+Blank count and later levels
+----------------------------
+
+These rows concern the blank count and the checks of each level after release
+1.6, with ECO 2 (specification, section Second metal-only change) as the
+fourth level. Bench runs are those of the level named, and CI and release runs
+are those of every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - B1
+     - The count ``FIR_TAPS + 2`` of row V1 is one turn short at
+       ``OFFSET_TURNS = 1``. Take 12 taps and harmonic 16 at two samples a
+       bucket, so that ``D * inc`` is 5 buckets, ``KICK_OFFSET_INT`` 7 (below
+       the same-pass 8.5 buckets, hence ``OFFSET_TURNS = 1``), only
+       ``FIR_COEF11`` set and the alignment 2 buckets after a marker, so that
+       slots 14 and 15 keep the sweep's zero in turn 1. At the 14th turn
+       start the kicker reads slot 14 with ``kturn`` 13 and ``tk`` 12, and
+       turn 13's word for that slot lands only 3 samples later, so turn 12's
+       kick is used, whose oldest tap is the zero. The output interpolator
+       also spreads turn 13's last reads, with ``tk`` 12, into the first
+       slots of turn 14. With ``OFFSET_TURNS = 1`` and an offset between
+       ``D * inc`` and ``(D + WRITE_SAMPLES) * inc``, a read that wraps back
+       at a turn start finds the word of two turns before, so a kick that
+       leaves in turn ``L`` can have been filtered in turn ``L - 2``. The
+       derivative has the same gap at 16 taps, and its real-turn case (24, 17
+       and 4 half buckets) never put a read in that window.
+     - moderate
+     - The blank lifts at turn start ``FIR_TAPS + 3``, which holds for every
+       offset: the 15th at ``tfb_chip_eco2`` (in metal) and the 19th at
+       ``tfb_chip_t16`` (RTL). Section Blanking gives the filter turn of a
+       kick by ``OFFSET_TURNS`` and derives the count. ``tfb_chip`` and
+       ``tfb_chip_eco1`` keep ``FIR_TAPS + 1``, so their blank can lift up to
+       two turns early (row V1). The model counts by level.
+     - The real-turn case (``+test=offset +real_turns``) at 12 taps with
+       ``FIR_COEF11`` on ``tfb_chip_eco2`` and at 16 taps with
+       ``FIR_COEF15`` on ``tfb_chip_t16``, with sub-cases at
+       ``OFFSET_TURNS = 1`` and 14 and 11 half buckets beside those at 24, 17
+       and 4, at the alignment on a marker and 2 and 10 buckets after one.
+       Copies of the RTL with the count at ``FIR_TAPS + 1`` and ``+ 2`` at 12
+       taps and at ``FIR_TAPS + 2`` at 16 taps must fail it.
+     - closed on RTL: the case passed in sign-off's bench at
+       ``tfb_chip_eco2`` and ``tfb_chip_t16``, 97 or 129 kicks checked in
+       each sub-case. Run alone (``+test=real_turns``) on copies of the RTL,
+       it failed at 12 taps on ``FIR_TAPS + 2`` in the 14 and 11 half-bucket
+       sub-cases aligned 2 and 10 buckets after a marker (10 misses), at 12
+       taps on ``FIR_TAPS + 1`` from the 14 half-bucket sub-case aligned on a
+       marker on, ``OFFSET_TURNS = 0`` included (stopped at 20 misses), and
+       at 16 taps on ``FIR_TAPS + 2`` in the same four sub-cases as at 12
+       taps (10 misses). The earlier sub-cases passed on ``FIR_TAPS + 2``.
+   * - B2
+     - ECO 2 changes ``ID`` to 0x7FB3. Each level's bench compared ``ID``
+       with a constant of its own, and nothing held those constants to the
+       interface's table of registers by level, so a level could carry the
+       ``ID`` of another with a bench that agrees.
+     - minor
+     - Each level's bench takes ``ID`` from the interface (section Registers
+       by level): 0x7FB1 at ``tfb_chip`` and ``tfb_chip_eco1``, 0x7FB3 at
+       ``tfb_chip_eco2`` and 0x7FB2 at ``tfb_chip_t16``. It reads ``ID`` in
+       the first frame after ``rst_n``, in every case program and among the
+       reset values, and a wrong value fails the run. The model and the
+       four-state bench give the same value by level.
+     - bench ``latency``, ``spi``, ``resets`` and every case run at each
+       level
+     - closed on RTL: every level's bench passed with its own ``ID``, and
+       ECO 2's bench failed its ``spi`` run on ECO 1's RTL, which reads
+       0x7FB1 (4 misses)
+   * - B3
+     - No checksum for the derivative. ``make signoff`` and ``make
+       check-base`` compare the base's and ECO 1's ``final.odb`` and
+       ``final.gds`` with their releases' checksums, but nothing records or
+       compares the derivative's, so a rebuild that differs from the release
+       would pass unseen.
+     - minor
+     - The derivative's full checksums of ``final.odb`` and ``final.gds`` are
+       recorded from release 1.7 in the runs folder and compared by the
+       checksum step of ``make signoff`` and ``make check-base``.
+     - the release's checksum step; the run is in runs record 23
+     - open until that run has passed
+   * - B4
+     - No early run on the ECO levels. CI runs ``signoff run --early`` on the
+       base's and the derivative's placed databases only. ECO 1's and ECO 2's
+       patched RTL is simulated but never synthesized in CI, so a fault in
+       their netlists' constraints or taps would first show at the metal-only
+       stage.
+     - minor
+     - CI synthesizes each ECO level's patched copy and runs ``signoff run
+       --early`` on its netlist.
+     - CI's log with four early verdicts; the run is in runs record 23
+     - open until that run has passed

@@ -65,8 +65,8 @@ at the release, because its own reset is ``rst_n`` low or ``spi_cs_n`` high.
 
 After the release the hardware clears the history and delay SRAMs (256
 cycles), and the FIFO then aligns by itself. ``kick_blank`` stays high and the
-DAC code stays at the zero code until the outputs are enabled and the filter has seen
-``FIR_TAPS + 1`` turn starts.
+DAC code stays at the zero code until the outputs are enabled and the filter
+has seen as many turn starts as the level needs (section SPI programming).
 
 The first ``spi_sck`` rise of a frame must come at least 100 ns after ``rst_n``
 rises and after ``spi_cs_n`` has been high for at least 50 ns. A frame cut by
@@ -77,9 +77,10 @@ Offset-binary DAC
 -----------------
 
 Release 1.4 (``tfb_chip_eco1``) adds ``CTRL[4]``, ``DAC_OFFSET_BINARY``
-(specification, section Offset-binary DAC words). With it set, every DAC word
-leaves with bit 15 inverted, so a DAC that takes offset-binary codes sees
-mid-scale for the zero code and for every blanked word. To use it, the board:
+(specification, section Offset-binary DAC words), and ``tfb_chip_eco2`` keeps
+it. With it set, every DAC word leaves with bit 15 inverted, so a DAC that
+takes offset-binary codes sees mid-scale for the zero code and for every
+blanked word. To use it, the board:
 
 - wires ``dac_data[15:0]`` to the DAC's data inputs unchanged and sets the DAC
   to offset-binary input;
@@ -91,8 +92,9 @@ mid-scale for the zero code and for every blanked word. To use it, the board:
   ``CTRL.OUT_EN``, from software's own copy of ``CTRL`` (``ARM`` and
   ``DP_RESET`` at 0 unless they are meant); the first word in the new format
   is loaded one or two core cycles after the write takes effect;
-- checks the chip by reading ``CTRL`` back, with ``OUT_EN`` at 0 and
-  ``STATUS.BLANK`` reading 1: ``ID`` is 0x7FB1 on both releases;
+- checks a chip whose ``ID`` reads 0x7FB1 by reading ``CTRL`` back, with
+  ``OUT_EN`` at 0 and ``STATUS.BLANK`` reading 1, because ``tfb_chip`` and
+  ``tfb_chip_eco1`` share that value;
 - never changes the bit in traffic.
 
 A release 1.3 chip ignores the write and reads ``CTRL[4]`` as 0, and every
@@ -100,7 +102,7 @@ word stays two's complement. An offset-binary DAC reads such a word offset by
 half scale and wrapped: zero is negative full scale, -1 positive full scale,
 and both full-scale codes land next to mid-scale. Software that reads 0 back
 must therefore keep the outputs disabled. A board that inverts bit 15 itself
-feeds an offset-binary DAC and leaves ``CTRL[4]`` at 0 on either release.
+feeds an offset-binary DAC and leaves ``CTRL[4]`` at 0 on every level.
 
 16-tap derivative
 -----------------
@@ -109,13 +111,12 @@ feeds an offset-binary DAC and leaves ``CTRL[4]`` at 0 on either release.
 and on the same board: the pads, their order, the supplies, the clocks and the
 board timing are the base's. Its die is 1,904 x 3,040 um, 136 um wider than
 the base's (specification, section Outline at 16 taps). Software tells it apart
-by ``ID``, which reads 0x7FB2 (0x7FB1 on ``tfb_chip`` and ``tfb_chip_eco1``),
-and then:
+by ``ID``, which reads 0x7FB2 (section SPI programming), and then:
 
 - programs ``FIR_COEF0`` to ``FIR_COEF15`` (0x10 to 0x1F), where the base
   uses 0 to 11 and reads 12 to 15 as zero;
-- expects the blank to last until the 18th turn start after ``rst_n``,
-  ``CTRL.DP_RESET`` or a FIFO slip, five turns longer than the base's, so
+- expects the blank to last until the 19th turn start after ``rst_n``,
+  ``CTRL.DP_RESET`` or a FIFO slip, six turns longer than the base's, so
   that every kick is filtered on full turns only (specification, section
   Blanking at 16 taps);
 - finds ``CTRL[4]`` in every chip, as ordinary logic on a scan chain, so the
@@ -128,15 +129,51 @@ SPI programming
 
 The SPI is mode 0, up to 20 MHz, with the frame format of the interface
 document (section SPI frames). A register write takes effect within 12 core
-cycles of its last bit. After each reset the software programs the chip in this
-order:
+cycles of its last bit.
 
-1. Read ``ID`` (0x7FB1) to check the link.
+Every level of the chip fits the same board, and software tells them apart by
+``ID``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - level
+     - FIR taps
+     - ``CTRL[4]``
+     - blank lifts at
+   * - 0x7FB1
+     - ``tfb_chip`` or ``tfb_chip_eco1``
+     - 12
+     - only on ``tfb_chip_eco1``, found by reading it back (section
+       Offset-binary DAC)
+     - 13th turn start
+   * - 0x7FB2
+     - ``tfb_chip_t16``
+     - 16
+     - present
+     - 19th turn start
+   * - 0x7FB3
+     - ``tfb_chip_eco2``
+     - 12
+     - present
+     - 15th turn start
+
+Turn starts are counted from the alignment that follows ``rst_n``,
+``CTRL.DP_RESET`` or a FIFO slip. Any other ``ID`` means a broken link or an
+unknown part, and software stops there with the outputs disabled. Software that
+accepts 0x7FB1 alone stops on a ``tfb_chip_eco2`` part and never enables the
+kicker. Board software must therefore be updated to this check before
+``tfb_chip_eco2`` parts are fitted.
+
+After each reset the software programs the chip in this order:
+
+1. Read ``ID`` and check it against the table above.
 2. Set ``CTRL.ALIGN_EDGE`` for the board: 0 unless the ADC edge can fall
-   within about 1 ns of a ``core_clk`` rising edge, and, on release 1.4 with
-   an offset-binary DAC, ``CTRL[4]``. Then write ``CTRL.DP_RESET``, so that the
-   FIFO realigns with the chosen edge. Every later ``CTRL`` write carries both
-   bits from software's own copy.
+   within about 1 ns of a ``core_clk`` rising edge, and, on a board with an
+   offset-binary DAC, ``CTRL[4]`` where the level has it. Then write
+   ``CTRL.DP_RESET``, so that the FIFO realigns with the chosen edge. Every
+   later ``CTRL`` write carries both bits from software's own copy.
 3. Load coef A and B (target 0), coef C (target 1) and both map banks
    (target 2, bank by ``SRAM_ADDR[12]``) with ``SRAM_STREAM``. A full map takes
    205 us at 20 MHz.
@@ -144,9 +181,9 @@ order:
    (``KICK_OFFSET_INT``, ``KICK_OFFSET_FRAC``, ``OFFSET_TURNS``) and
    ``IRQ_MASK``.
 5. Set ``CTRL.OUT_EN``, with ``ALIGN_EDGE`` and ``CTRL[4]`` as in step 2.
-   Kicks start after ``FIR_TAPS + 1`` turn starts (``FIR_TAPS + 2`` on
-   ``tfb_chip_t16``). On the released levels the first pass after the blank
-   may carry, in the oldest tap of some kicks, the partial turn in which the
+   Kicks start at the turn start that the table gives for the level. On
+   ``tfb_chip`` and ``tfb_chip_eco1`` the first pass after the blank may
+   carry, in the oldest tap of some kicks, the partial turn in which the
    alignment fell or the sweep's zeros (specification, section Blanking).
 
 The least kicker offset that still reaches the same pass is
@@ -186,8 +223,8 @@ On every read the FIFO fill is checked. A fill outside 1 to 3 words (a slip of
 more than one ``adc_clk`` pulse) sets ``STATUS.FIFO_SLIP``, raises ``irq`` if
 enabled, blanks the kicks and realigns, with the same effect as
 ``CTRL.DP_RESET``. Registers, SPI and the active increment are kept, so the
-software only needs to clear the bit. Kicks resume after ``FIR_TAPS + 1`` turn
-starts, as after any reset.
+software only needs to clear the bit. Kicks resume at the same turn start as
+after any reset.
 
 Test mode and scan
 ------------------

@@ -3,9 +3,11 @@ Koklass-TFB interface
 
 This document gives what is seen at the pads and through the SPI registers. The
 processing that links them is in the specification (``doc/specification.rst``).
-It holds for the three levels: ``tfb_chip`` (release 1.3), ``tfb_chip_eco1``
-(release 1.4) and the derivative ``tfb_chip_t16`` at 16 turn taps. The pads are
-the same at every level, and section Registers by level gives what differs.
+It holds for the four levels: ``tfb_chip`` (release 1.3), ``tfb_chip_eco1``
+(release 1.4), ``tfb_chip_eco2``, a second metal-only change on
+``tfb_chip_eco1``, and the derivative ``tfb_chip_t16`` at 16 turn taps. The
+pads are the same at every level, and section Registers by level gives what
+differs.
 
 Ports
 -----
@@ -45,8 +47,8 @@ Ports
      - out
      - ``dac_clk``
      - DAC code, two's complement, or offset binary with ``CTRL[4]`` set
-       (``tfb_chip_eco1``, ``tfb_chip_t16``); ``scan_out[7:0]`` on bits 7 to
-       0 in test mode
+       (``tfb_chip_eco1``, ``tfb_chip_eco2``, ``tfb_chip_t16``);
+       ``scan_out[7:0]`` on bits 7 to 0 in test mode
    * - ``dac_clk``
      - out
      -
@@ -134,7 +136,7 @@ and ignore writes.
    * - 0x00
      - ``ID``
      - R
-     - 0x7FB1, 0x7FB2 in ``tfb_chip_t16``
+     - 0x7FB1, 0x7FB3 in ``tfb_chip_eco2``, 0x7FB2 in ``tfb_chip_t16``
      - chip identifier, by level below
    * - 0x01
      - ``CTRL``
@@ -143,9 +145,9 @@ and ignore writes.
      - [0] ``OUT_EN``; [1] ``DP_RESET``, write 1 for a datapath reset, reads
        0; [2] ``ALIGN_EDGE``; [3] ``ARM``, write 1 to arm a harmonic change,
        reads 1 until it takes effect, writing 0 does not disarm;
-       [4] ``DAC_OFFSET_BINARY`` (``tfb_chip_eco1`` and ``tfb_chip_t16``;
-       ``tfb_chip`` reads 0 and ignores the write), 1 sends every DAC word
-       with bit 15 inverted,
+       [4] ``DAC_OFFSET_BINARY`` (``tfb_chip_eco1``, ``tfb_chip_eco2`` and
+       ``tfb_chip_t16``; ``tfb_chip`` reads 0 and ignores the write), 1 sends
+       every DAC word with bit 15 inverted,
        blanked and zero words included. Write ``CTRL`` from software's own
        copy, with ``ARM`` and ``DP_RESET`` at 0 unless they are meant: a
        read-modify-write across the turn where a change applies arms a second
@@ -320,39 +322,53 @@ Registers by level
    * - register
      - ``tfb_chip``
      - ``tfb_chip_eco1``
+     - ``tfb_chip_eco2``
      - ``tfb_chip_t16``
    * - ``ID`` (0x00)
      - 0x7FB1
      - 0x7FB1
+     - 0x7FB3
      - 0x7FB2
    * - ``CTRL[4]``
      - reads 0, ignores writes
+     - ``DAC_OFFSET_BINARY``, reset 0
      - ``DAC_OFFSET_BINARY``, reset 0
      - ``DAC_OFFSET_BINARY``, reset 0
    * - ``FIR_COEF0`` to ``FIR_COEF11`` (0x10 to 0x1B)
      - in use
      - in use
      - in use
+     - in use
    * - ``FIR_COEF12`` to ``FIR_COEF15`` (0x1C to 0x1F)
+     - read zero, ignore writes
      - read zero, ignore writes
      - read zero, ignore writes
      - in use
    * - SRAM targets 3, 4, 5
      - history 0, 1, 2
      - history 0, 1, 2
+     - history 0, 1, 2
      - history 0, 1, 2; history 3 has no target
    * - SRAM command taken, from the command word's last bit
      - sixth ``core_clk`` edge, seventh for the delay SRAM
+     - sixth, seventh for the delay SRAM
      - sixth, seventh for the delay SRAM
      - seventh, eighth for the delay SRAM
    * - blank after an alignment
      - until the 13th turn start
      - until the 13th turn start
-     - until the 18th turn start
+     - until the 15th turn start
+     - until the 19th turn start
 
 Software reads ``ID`` to tell the tap count and whether ``CTRL[4]`` exists.
 ``tfb_chip_eco1`` keeps 0x7FB1, so there the bit is found by writing it and
 reading it back, with ``OUT_EN`` at 0.
+
+``tfb_chip_eco2`` differs from ``tfb_chip_eco1`` in two rows only. Its ``ID``
+is 0x7FB3, which differs from 0x7FB1 in bit 1 alone, and its blank lifts at
+turn start ``FIR_TAPS + 3`` instead of ``FIR_TAPS + 1``, as the derivative's
+does. With ``FIR_TAPS + 1`` a kick can leave up to two turns before every tap
+of its filter holds a full turn.
 
 Meeting requests
 ----------------
@@ -431,7 +447,8 @@ Meeting requests
      - Independent: the increment takes effect 16 samples later in any case.
    * - W1C write to ``STATUS`` as a bit is set again
      - A bit set in the same cycle as the clear stays set.
-   * - ``CTRL[4]`` write in mid-turn (``tfb_chip_eco1``, ``tfb_chip_t16``)
+   * - ``CTRL[4]`` write in mid-turn (``tfb_chip_eco1``, ``tfb_chip_eco2``,
+       ``tfb_chip_t16``)
      - Every DAC word loaded before the ``spi_sck`` rise of the write's last
        bit is in the old format, every word loaded more than 14 core cycles
        after it is in the new one, and the format changes exactly once in

@@ -268,25 +268,84 @@ Blanking
 
 ``kick_blank`` is high, and the DAC code is the zero code, for output slot ``m`` unless
 all of these hold at processing sample ``m``: ``CTRL.OUT_EN`` is set, the core
-is aligned, the history sweep is done and the ``FIR_TAPS + 1``-th turn start
-since the alignment has been processed. ``tfb_chip_t16`` waits for the
-``FIR_TAPS + 2``-th (section Blanking at 16 taps).
+is aligned, the history sweep is done and the turn start that lifts the blank
+has been processed since the alignment. That turn start is counted from
+``FIR_TAPS`` and differs by level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - blank lifts at turn start
+     - at the level's taps
+   * - ``tfb_chip``, ``tfb_chip_eco1``
+     - ``FIR_TAPS + 1``
+     - the 13th
+   * - ``tfb_chip_eco2``
+     - ``FIR_TAPS + 3``
+     - the 15th
+   * - ``tfb_chip_t16``
+     - ``FIR_TAPS + 3``
+     - the 19th
 
 The first turn after an alignment is partial. It runs from the alignment to
 the first turn marker, and its slots are numbered from wherever the alignment
 fell. The filter of turn ``n`` reads turns ``n - FIR_TAPS + 1`` to ``n``, so
-turn ``FIR_TAPS + 1`` is the first whose oldest tap holds a full turn. A kick
-that leaves in turn ``T`` was filtered in turn ``T`` or ``T - 1``, because the
-delay SRAM keeps one word a slot and the tag check rejects any older word.
+turn ``FIR_TAPS + 1`` is the first whose oldest tap holds a full turn.
 
-At ``tfb_chip`` and ``tfb_chip_eco1`` the blank therefore lifts one turn early
-for part of the kicks. In the first pass after the blank, a kick filtered in
-turn ``FIR_TAPS`` may leave: a read that wraps into the turn before at a
-same-pass offset, and with ``OFFSET_TURNS = 1`` every read that finds its kick.
-The oldest tap of such a kick holds either the partial first turn, which can be
-another bunch's value, or the zero that the history sweep wrote. From the next
-turn on every tap holds a full turn. The released levels keep this behaviour
-with their frozen RTL (design review, row V1).
+The delay SRAM keeps one word a slot, and the tag check rejects any other
+turn's word. A slot's newest word at a read in turn ``L`` was written in turn
+``L`` or ``L - 1``, and while it is still within ``WRITE_SAMPLES`` of its
+crossing the word before it is read instead. A kick that leaves in turn ``L``
+was therefore filtered in one of these turns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OFFSET_TURNS``
+     - read in turn ``L``
+     - read at the start of turn ``L`` that wraps back into turn ``L - 1``
+     - last reads of turn ``L - 1``, spread by the output interpolator into the first slots of turn ``L``
+   * - 0
+     - ``L``
+     - ``L - 1``, at a same-pass offset; below it a tag miss
+     - ``L - 1``
+   * - 1
+     - ``L - 1``
+     - ``L - 2``, at an offset between ``D * inc`` and ``(D + WRITE_SAMPLES) * inc``, where the slot's word of turn ``L - 1`` has not landed; at a larger offset a tag miss
+     - ``L - 2``
+
+The oldest filter turn is ``L - 2``, so a blank that lifts at turn start
+``FIR_TAPS + 3`` lets only kicks filtered in turn ``FIR_TAPS + 1`` or later
+leave, whose every tap holds a full turn. This holds for every kicker offset.
+At 12 taps and harmonic 16 at two samples a bucket, for example,
+``D * inc`` is 5 buckets. With ``KICK_OFFSET_INT`` 7, ``OFFSET_TURNS = 1`` and
+the alignment 2 buckets after a marker, slots 14 and 15 hold the sweep's zero
+in turn 1. At the 14th turn start the kicker reads slot 14 with ``kturn`` 13
+and ``tk`` 12, and turn 13's word for that slot lands 3 samples later, so the
+kick of turn 12 leaves, whose oldest tap is that zero.
+
+``tfb_chip`` and ``tfb_chip_eco1`` keep their count of ``FIR_TAPS + 1`` in
+their frozen RTL (design review, row V1), so their blank can lift up to two
+turns early for part of the kicks. In the first two passes after the blank, a
+kick filtered in turn ``FIR_TAPS`` or ``FIR_TAPS - 1`` may leave. Its oldest
+tap holds the partial first turn, which can be another bunch's value, or the
+zero that the history sweep wrote. ``tfb_chip_eco2`` lifts the blank at the
+15th turn start, a change made in metal (section Second metal-only change),
+and ``tfb_chip_t16`` at the 19th (section Blanking at 16 taps).
+
+The bench checks the count against real turns, without the model, in the
+``offset`` run with ``+real_turns`` at ``tfb_chip_eco2`` and
+``tfb_chip_t16``. Only the oldest tap's coefficient is set (``FIR_COEF11`` or
+``FIR_COEF15``), so every kick is that coefficient and the gain applied to its
+bunch's value ``FIR_TAPS - 1`` turns earlier, which the bench computes from the
+stimulus. Harmonic 16 runs at two samples a bucket, with the alignment on a
+turn marker and 2 and 10 buckets after one. The kicker offsets are 12 and 8.5
+buckets at ``OFFSET_TURNS = 0`` and 2, 7 and 5.5 buckets at
+``OFFSET_TURNS = 1``, the last two inside the window of the table above. Every
+kick that leaves is checked. The case fails on copies of the RTL with the
+count at ``FIR_TAPS + 1`` or ``FIR_TAPS + 2`` (design review, row B1), and it
+is not run at the released levels.
 
 Pipeline and latency
 --------------------
@@ -671,6 +730,23 @@ after). Sign-off's frozen check on the ECO's database against release 1.3's
 changed only by the listed flop, base layers, ports, pins, pin order, outline
 and the supply grid's top metals unchanged, and 100 nets rerouted, of which
 the stage touched 27.
+
+Second metal-only change
+------------------------
+
+The fourth level, ``tfb_chip_eco2``, is made from ``tfb_chip_eco1``'s database
+in metals and vias alone. It joins spare logic cells only, and no register is
+added or removed, so the clock tree gains no sink. It makes two changes:
+
+* The blank count's compare and the enable of its five-bit counter move from
+  13 to 15, so the blank lifts at turn start ``FIR_TAPS + 3`` (section
+  Blanking).
+* ``ID`` reads 0x7FB3, which differs from ECO 1's 0x7FB1 in bit 1 only.
+
+``CTRL[4]`` and everything else are as at ``tfb_chip_eco1``. Its sources are
+ECO 1's with ECO 2's RTL patch applied after ECO 1's patches, and its bench
+runs at 12 taps against the model of this level, with the real-turn case of
+section Blanking.
 
 Pads
 ----
@@ -1323,7 +1399,7 @@ the sections above.
 Its sources are a copy of the base's that make writes into the derivative's
 build folder: the frozen RTL with ECO 1's RTL patch and the derivative's own
 patch (``t16/rtl.patch``) applied. The derivative's patch sets ``FIR_TAPS`` to
-16 and ``ID`` to 0x7FB2, lifts the blank one turn later (section Blanking at
+16 and ``ID`` to 0x7FB2, lifts the blank two turns later (section Blanking at
 16 taps) and registers the SRAM command strobes (section SRAM commands at 16
 taps). Every other difference below is what the parameter switches on in the
 RTL. The bench checks it at 16 taps against the model at 16 taps, and the
@@ -1331,7 +1407,10 @@ blank against real turns as well.
 
 The derivative's RTL is frozen as of commit ``ed5c941``, which holds the patch
 with both changes. After the freeze a change needs a reason from a report, a
-review or a failing test, as at the released levels.
+review or a failing test, as at the released levels. One change has been made
+since: the blank count went from ``FIR_TAPS + 2`` to ``FIR_TAPS + 3``, because
+design review row B1 showed the old count one turn short at
+``OFFSET_TURNS = 1``.
 
 What differs
 ~~~~~~~~~~~~
@@ -1359,11 +1438,11 @@ What differs
      - ``FIR_COEF0`` to ``FIR_COEF11`` (0x10 to 0x1B); 0x1C to 0x1F read zero
      - ``FIR_COEF0`` to ``FIR_COEF15`` (0x10 to 0x1F)
    * - ``ID``
-     - 0x7FB1
+     - 0x7FB1; 0x7FB3 at ``tfb_chip_eco2``
      - 0x7FB2
    * - blanking after an alignment
-     - until the 13th turn start
-     - until the 18th turn start (section Blanking at 16 taps)
+     - until the 13th turn start; the 15th at ``tfb_chip_eco2``
+     - until the 19th turn start (section Blanking at 16 taps)
    * - FIR sum before gain and saturation
      - 36 bits, at most 12 x 2^30
      - 36 bits, at most 16 x 2^30 = 2^34
@@ -1385,7 +1464,8 @@ What differs
 
 Software tells the levels apart by ``ID``. A chip that reads 0x7FB2 has 16
 taps and ``CTRL[4]``, so the write and read-back probe of section
-Offset-binary DAC words is not needed there.
+Offset-binary DAC words is not needed there. A chip that reads 0x7FB3 is
+``tfb_chip_eco2``, with 12 taps, ``CTRL[4]`` and the later blank.
 
 The following stay as in the base:
 
@@ -1465,21 +1545,12 @@ The derivative's latency, measured as in section Pipeline and latency:
 Blanking at 16 taps
 ~~~~~~~~~~~~~~~~~~~
 
-The derivative's RTL lifts the blank at the ``FIR_TAPS + 2``-th turn start
-after the alignment, the 18th. A kick that leaves in turn ``T`` of 18 or later
-was filtered in turn 17 or later, whose oldest tap is turn 2 or later, a full
-turn. This holds for every ``OFFSET_TURNS`` value and every kicker offset:
-a read whose ``tk`` names an older turn finds a newer word in the delay SRAM,
-and the tag check gives it ``K = 0``. The blank after an alignment is one turn
-longer than at the released levels, 1,024 core cycles (7.4 us) at 256 buckets.
-
-The bench checks it with a case that does not rest on the model
-(``+test=offset +t16=real_turns``). Only ``FIR_COEF15`` is set, so every kick is the gain
-applied to its bunch's value 15 turns earlier. The bench computes that value
-from the stimulus itself and checks every kick that leaves, with the alignment
-on a turn marker and 2 and 10 buckets after one, at ``OFFSET_TURNS`` 0 and 1
-and at a same-pass offset. On the released levels' count the case fails, and
-it is not run there.
+The derivative's RTL lifts the blank at the ``FIR_TAPS + 3``-th turn start
+after the alignment, the 19th (section Blanking). A kick that leaves in turn
+19 or later was filtered in turn 17 or later, whose oldest tap is turn 2 or
+later, a full turn. The blank after an alignment is two turns longer than at
+the released levels, 2,048 core cycles (14.9 us) at 256 buckets. The bench's
+real-turn case of section Blanking runs at 16 taps with ``FIR_COEF15``.
 
 SRAM commands at 16 taps
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,7 +61,7 @@
       "+test=latency",
       "+test=harmonic",
       "+test=ramp",
-      "+test=offset",
+      "+test=offset +real_turns",
       "+test=reload +offset_binary=case",
       "+test=spi",
       "+test=resets +verilator+rand+reset+2",

@@ -61,7 +61,7 @@
       "+test=latency +t16=output",
       "+test=harmonic",
       "+test=ramp +t16=fullscale",
-      "+test=offset +t16=real_turns",
+      "+test=offset +real_turns",
       "+test=reload +offset_binary=case +t16=command",
       "+test=spi +t16=coefficients",
       "+test=resets +verilator+rand+reset+2",
