@@ -13,7 +13,10 @@ Runs 32 and 33 (runs record 20) are the 16-tap derivative ``tfb_chip_t16``, whos
 ECO 1's patch and its own (``FIR_TAPS`` 16, ``ID`` 0x7FB2) applied to a copy, on an outline of its own. Its patch
 also lifts the blank one turn later and registers the SRAM command strobes since runs record 21, whose runs 34 and
 35 close the derivative's first pass, run 35 being release 1.5. Runs 36 and 37 (runs record 22) changed only the
-flow: every stage in a fixed environment, and the derivative's falling-edge clock trim; run 37 is release 1.6. The outline derived from run 07 (die 1,768 x 3,040
+flow: every stage in a fixed environment, and the derivative's falling-edge clock trim; run 37 is release 1.6.
+Runs 38 to 41 (runs record 23) lift the blank at turn start ``FIR_TAPS + 3``: the derivative's patch changed its
+compare, and ECO 2 (``tfb_chip_eco2``) makes the change and ``ID`` 0x7FB3 in metal on ECO 1's database; run 40 is
+release 1.7. The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -335,3 +338,39 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 14 (base 2)
      - 0 (sign-off's DRC clean at every level)
      - 846,049
+   * - 23 (run 38, ``tfb_chip_t16``)
+     - ``aaa2b3c``
+     - the derivative at ``FIR_TAPS + 3`` to GDS in a clean clone, the release's command; its clock missed its window
+     - (sign-off in run 40)
+     -
+     -
+     - 8
+     - 0
+     - 845,637
+   * - 23 (run 39, ``tfb_chip_eco2``)
+     - ``1c15f0b`` to ``b8d64cd``
+     - ECO 2 on ECO 1's database in the working folder, whole sign-off and own checks (11 of 11)
+     - +0.085
+     - 0
+     - +0.042
+     - (the base's)
+     - 0 (sign-off's DRC clean)
+     - 755,493
+   * - 23 (run 40, release 1.7)
+     - ``b8d64cd``
+     - all four levels built and signed off from a clean checkout; base and ECO 1 equal to runs 30 and 31, the derivative and ECO 2 to runs 38 and 39
+     - -0.181 (derivative; base and ECOs +0.085)
+     - -0.594 (derivative)
+     - +0.050 (derivative; base +0.042, ECOs +0.043 and +0.042)
+     - 8 (base 2)
+     - 0 (sign-off's DRC clean at every level)
+     - 845,637
+   * - 23 (run 41, ``tfb_chip_t16``)
+     - (not committed)
+     - development: ECO rounds that move slow clock sinks to nearer leaves, and a trim of late clock gates, on run 38's databases; not kept
+     -
+     -
+     -
+     -
+     -
+     -

@@ -36,21 +36,40 @@ tfb_chip_eco1,setup_slack_ns,0.085107
 tfb_chip_eco1,synth_cells,38664
 tfb_chip_eco1,timed_endpoints,19745
 tfb_chip_eco1,wire_length_um,2.82758e+06
+tfb_chip_eco2,bench_dac_interval_cycles,2
+tfb_chip_eco2,bench_latency_cycles,28
+tfb_chip_eco2,bench_latency_spread_cycles,0
+tfb_chip_eco2,bench_turn_cycles,1024
+tfb_chip_eco2,cell_area_um2,755493
+tfb_chip_eco2,core_area_um2,2.36186e+06
+tfb_chip_eco2,die_area_um2,5.37472e+06
+tfb_chip_eco2,eco_nets_rerouted,81
+tfb_chip_eco2,excepted_endpoints,2548
+tfb_chip_eco2,exceptions,26
+tfb_chip_eco2,hold_slack_ns,0.042488
+tfb_chip_eco2,max_delays_ns,99.0908
+tfb_chip_eco2,multicycles,1
+tfb_chip_eco2,period_ns,7.2727
+tfb_chip_eco2,power_mw,41.4227
+tfb_chip_eco2,setup_slack_ns,0.085217
+tfb_chip_eco2,synth_cells,38723
+tfb_chip_eco2,timed_endpoints,19745
+tfb_chip_eco2,wire_length_um,2.82852e+06
 tfb_chip_t16,bench_dac_interval_cycles,2
 tfb_chip_t16,bench_latency_cycles,28
 tfb_chip_t16,bench_latency_spread_cycles,0
 tfb_chip_t16,bench_turn_cycles,1024
-tfb_chip_t16,cell_area_um2,846049
+tfb_chip_t16,cell_area_um2,845637
 tfb_chip_t16,core_area_um2,2.67405e+06
 tfb_chip_t16,die_area_um2,5.78816e+06
-tfb_chip_t16,excepted_endpoints,2680
+tfb_chip_t16,excepted_endpoints,2684
 tfb_chip_t16,exceptions,26
-tfb_chip_t16,hold_slack_ns,0.042573
+tfb_chip_t16,hold_slack_ns,0.050197
 tfb_chip_t16,max_delays_ns,99.0908
 tfb_chip_t16,multicycles,1
 tfb_chip_t16,period_ns,7.2727
-tfb_chip_t16,power_mw,44.7359
-tfb_chip_t16,setup_slack_ns,0.058559
-tfb_chip_t16,synth_cells,41787
-tfb_chip_t16,timed_endpoints,21444
-tfb_chip_t16,wire_length_um,3.6085e+06
+tfb_chip_t16,power_mw,45.3603
+tfb_chip_t16,setup_slack_ns,-0.181455
+tfb_chip_t16,synth_cells,41786
+tfb_chip_t16,timed_endpoints,21446
+tfb_chip_t16,wire_length_um,3.60501e+06
