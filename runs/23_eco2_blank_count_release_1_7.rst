@@ -359,7 +359,8 @@ tables in ``doc/eco2/`` and ``doc/eco2.png`` (its nets over the spare groups), a
 views are in ``build/handoff_eco2/``.
 
 CI (``.ci/run``) on a clean clone of ``8f6e288`` with no ``HOME``, beside run 40's last checks, passed 26 of 26 steps
-in 806 s, with the four early runs at SIGNOFF PARTIAL (design review B4).
+in 806 s, with the four early runs at SIGNOFF PARTIAL (design review B4). On a clean clone of ``13737b6``, the
+release's documents, with nothing else running, it passed 26 of 26 in 810 s.
 
 What was not run or not met
 ---------------------------

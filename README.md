@@ -61,7 +61,7 @@ byte, so their figures are those of release 1.4 and later. Bold marks a miss.
 | mutants caught, all / control | 85% | 25 of 30 / 18 of 20 (40) | 25 of 30 / 18 of 20 (40) | 25 of 30 / 19 of 20 (40) | 26 of 30 / 17 of 20 (40) |
 | coverage, lines / branches | 90% | 97.3% / 96.0% (40) | 97.3% / 96.0% (40) | 97.6% / 96.5% (40) | 99.4% / 98.6% (40) |
 | power at the workload, typical |  | 40.8 mW (40) | 40.8 mW (40) | 41.4 mW (40) | 45.4 mW (40) |
-| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 806 s, 26 of 26 steps, on a clean clone of `8f6e288` beside run 40's last checks | | | |
+| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 810 s, 26 of 26 steps, on a clean clone of `13737b6` (806 s on `8f6e288` beside run 40's last checks) | | | |
 
 ## Open items
 
@@ -74,7 +74,8 @@ From run 40 unless stated. Each is a row of `signoff/pending`, an own check or a
 - Global routing overflows by 8 at the derivative and 2 at the base before detailed routing, which ends clean; five
   attempts from the derivative's 59 of run 33 missed zero (runs records 22 and 23).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins as routing above Metal5 at every level ('tool:'
-  rows); the floorplan check finds no routed net above Metal5 (runs record 22).
+  rows, tried again in run 40 with sign-off 1.6d); the floorplan check finds no routed net above Metal5 (runs
+  record 22).
 - `signoff run --early` on the ECO levels' synthesized netlists fails the two `llrf_data` exceptions, whose paths end
   on unstitched scan inputs ('tool:' rows for the early run); the whole run judges them (runs record 23).
 - Mutants: 25 of 30 at the base and both ECOs, the same five survivors that show at no pin within the specification
