@@ -21,10 +21,18 @@
 # the arc from its pad pin to p2c. On release 1.5's ECO database this session's figures equalled the clock check's
 # on sign-off's parasitics to the picosecond (runs record 22).
 #
+# A falling-edge window exists only while the latest rising-edge sink lies within the skew limit of the insertion
+# bound, about 3.19 ns at slow. In the derivative's release 1.7 (run 40) two clock-gated subtrees lay beyond it: the
+# bucket product registers behind two clock-slew buffers that the ECO rounds had put in series (3.535 ns), and the
+# LLRF divider behind its gate's delay chain (3.247 ns). The window was empty, and the trim left the falling-edge
+# registers past the insertion limit (runs record 24). So a round first trims the branch above each clock gate whose
+# latest sink lies beyond that reach, in the same way and within the slack of every register below the gate, and then
+# takes the window from the sinks as they stand.
+#
 # Inputs: falling_trim from the level file (margin, the ns kept inside each bound; short, the longest net span in um
 # of a cell that may change), and trim_apply (0 to measure only). Skew and insertion limits are the
-# specification's, 0.6 and 3.5 ns. Output: trim_changes, the cells changed, trim_outside, the registers left outside
-# their window, and trim_changed_cells.
+# specification's, 0.6 and 3.5 ns. Output: trim_changes, the cells changed, trim_outside, the gates and registers
+# left outside their bounds, and trim_changed_cells.
 
 set trim_skew_limit 0.6
 set trim_insertion_limit 3.5
@@ -65,6 +73,50 @@ foreach pin [all_registers -fall_clock [get_clocks $trim_clock] -clock_pins -edg
     puts [format "clock trim: %s slack: inputs setup %.3f hold %.3f, outputs setup %.3f hold %.3f ns" \
         [get_full_name $pin] $d_setup $d_hold $q_setup $q_hold]
 }
+# The registers below each clock gate, through the tree's buffers, and the room of the gate's branch: the least of its
+# registers' rooms for an earlier clock.
+proc trim_register_room {pin} {
+    set cell [get_cells -of_objects $pin]
+    set d_setup 1e9
+    set q_hold 1e9
+    foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_full_name $data] eq [get_full_name $pin]} continue
+        set value [get_property $data slack_max]
+        if {$value ne "" && abs($value) < 1e6} { set d_setup [expr {min($d_setup, $value)}] }
+    }
+    foreach data [get_pins -of_objects $cell -filter "direction == output"] {
+        set value [get_property $data slack_min]
+        if {$value ne "" && abs($value) < 1e6} { set q_hold [expr {min($q_hold, $value)}] }
+    }
+    return [expr {min($d_setup, $q_hold) - 0.05}]
+}
+proc trim_gate_sinks {gate} {
+    set sinks {}
+    set pending [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set inst [$::block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+            if {[get_property $load name] eq "CLK" && $inst ne "NULL" && [[$inst getMaster] isSequential]} {
+                lappend sinks $load
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+                lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+    return $sinks
+}
+set trim_gates [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set gate [get_cells [string map {\\[ [ \\] ]} [$inst getName]]]
+    set sinks [trim_gate_sinks $gate]
+    if {![llength $sinks]} continue
+    set room 1e9
+    foreach sink $sinks { set room [expr {min($room, [trim_register_room $sink])}] }
+    dict set trim_gates [get_full_name $gate] [list $gate $sinks $room]
+}
 unset_timing_derate
 
 proc trim_pad {} {
@@ -96,27 +148,20 @@ proc trim_latency {pin clock_edge} {
 }
 
 set trim_clock_object [get_clocks $trim_clock]
-set trim_latest 0.0
-set trim_latest_name ""
-foreach pin [all_registers -rise_clock $trim_clock_object -clock_pins -edge_triggered] {
-    set latency [trim_latency $pin rise]
-    if {$latency > $trim_latest} {
-        set trim_latest $latency
-        set trim_latest_name [get_full_name $pin]
+proc trim_latest_of {pins} {
+    set latest 0.0
+    set latest_pin ""
+    foreach pin $pins {
+        set latency [trim_latency $pin rise]
+        if {$latency > $latest} {
+            set latest $latency
+            set latest_pin $pin
+        }
     }
-}
-set trim_early [expr {$trim_latest - $trim_skew_limit + $trim_margin}]
-set trim_late [expr {$trim_insertion_limit - $trim_pad_fall - $trim_margin}]
-set trim_aim [expr {($trim_early + $trim_late) / 2}]
-puts [format "clock trim: pad fall delay %.3f ns, latest rising-edge sink %.3f ns (%s)" $trim_pad_fall $trim_latest \
-    $trim_latest_name]
-puts [format "clock trim: falling-edge window %.3f to %.3f ns from p2c with %.3f ns kept inside, aim %.3f ns" \
-    $trim_early $trim_late $trim_margin $trim_aim]
-if {$trim_late < $trim_early} {
-    puts "WARNING: clock trim: the falling-edge window is empty"
+    return [list $latest $latest_pin]
 }
 
-# The branch of a register: the cells back from its clock pin that drive nothing else, up to the first shared net.
+# The cells above a pin that drive nothing else, up to the first shared net.
 proc trim_branch {pin} {
     set cells {}
     set net [get_nets -of_objects $pin]
@@ -159,25 +204,15 @@ proc trim_swap {cell master} {
     replace_cell $cell $master
 }
 
-set trim_changes 0
-set trim_outside 0
-set trim_changed_cells {}
-foreach pin [all_registers -fall_clock $trim_clock_object -clock_pins -edge_triggered] {
-    set name [get_full_name $pin]
-    set latency [trim_latency $pin fall]
-    if {$latency >= $trim_early && $latency <= $trim_late} {
-        puts [format "clock trim: %s at %.3f ns, inside" $name $latency]
-        continue
-    }
-    if {!$trim_apply} {
-        puts [format "WARNING: clock trim: %s at %.3f ns, outside its window, and this round changes nothing" \
-            $name $latency]
-        incr trim_outside
-        continue
-    }
-    # every single change, measured
+# Every single change of a branch's cells within their family, measured at a sink, and sets of up to three changes
+# on different cells estimated as the sum of their singles. Within the room, those estimated inside the window come
+# first, fewer changes first, then nearest the aim; the first eight are measured, and the first measured inside is
+# kept, else the one measured nearest the aim. The result is the list of changes, empty when the branch has none.
+proc trim_choose {title sink edge branch early late aim earlier_room later_room} {
+    global trim_families trim_short
+    set latency [trim_latency $sink $edge]
     set singles {}
-    foreach cell [trim_branch $pin] {
+    foreach cell $branch {
         set master [get_property $cell ref_name]
         set family {}
         foreach members $trim_families {
@@ -187,14 +222,13 @@ foreach pin [all_registers -fall_clock $trim_clock_object -clock_pins -edge_trig
         foreach candidate $family {
             if {$candidate eq $master} continue
             trim_swap $cell $candidate
-            lappend singles [list [list [list $cell $candidate]] [expr {[trim_latency $pin fall] - $latency}]]
+            lappend singles [list [list [list $cell $candidate]] [expr {[trim_latency $sink $edge] - $latency}]]
             trim_swap $cell $master
         }
     }
-    puts [format "clock trim: %s at %.3f ns, single changes: %s" $name $latency [join [lmap single $singles {
+    puts [format "clock trim: %s at %.3f ns, single changes: %s" $title $latency [join [lmap single $singles {
         format "%s>%s %+.3f" [get_full_name [lindex $single 0 0 0]] [string range [lindex $single 0 0 1] 7 end] \
             [lindex $single 1]}] ", "]]
-    # sets of up to three changes on different cells, estimated as the sum of their single changes
     set options {}
     set count [llength $singles]
     for {set i 0} {$i < $count} {incr i} {
@@ -212,15 +246,12 @@ foreach pin [all_registers -fall_clock $trim_clock_object -clock_pins -edge_trig
             }
         }
     }
-    # Within the data paths' room, those estimated inside come first, fewer changes first, then nearest the aim; the
-    # first eight are measured, and the first measured inside is kept, else the one measured nearest the aim.
-    lassign [dict get $trim_room $name] earlier_room later_room
     set ranked {}
     foreach option $options {
         lassign $option changes value
         if {$value < $latency - $earlier_room || $value > $latency + $later_room} continue
-        set outside [expr {$value < $trim_early || $value > $trim_late}]
-        lappend ranked [list $outside [llength $changes] [expr {abs($value - $trim_aim)}] $changes]
+        set outside [expr {$value < $early || $value > $late}]
+        lappend ranked [list $outside [llength $changes] [expr {abs($value - $aim)}] $changes]
     }
     set ranked [lsort -real -index 2 $ranked]
     set ranked [lsort -integer -index 1 $ranked]
@@ -235,10 +266,10 @@ foreach pin [all_registers -fall_clock $trim_clock_object -clock_pins -edge_trig
             lappend old [list $cell [get_property $cell ref_name]]
             trim_swap $cell $candidate
         }
-        set value [trim_latency $pin fall]
+        set value [trim_latency $sink $edge]
         foreach change $old { trim_swap {*}$change }
-        set distance [expr {abs($value - $trim_aim)}]
-        if {$value >= $trim_early && $value <= $trim_late} {
+        set distance [expr {abs($value - $aim)}]
+        if {$value >= $early && $value <= $late} {
             set best $changes
             break
         }
@@ -247,19 +278,92 @@ foreach pin [all_registers -fall_clock $trim_clock_object -clock_pins -edge_trig
             set best_distance $distance
         }
     }
+    return $best
+}
+
+proc trim_apply_changes {changes} {
+    foreach change $changes {
+        lassign $change cell candidate
+        set old [get_property $cell ref_name]
+        trim_swap $cell $candidate
+        puts [format "clock trim: %s %s to %s" [get_full_name $cell] $old $candidate]
+        lappend ::trim_changed_cells [get_full_name $cell]
+        incr ::trim_changes
+    }
+}
+
+set trim_changes 0
+set trim_outside 0
+set trim_changed_cells {}
+
+# LATE CLOCK GATES
+# Every sink below a gate must lie within the skew limit of the falling-edge registers' latest bound, with room for a
+# window of 20 ps, and the gate's branch is aimed 50 ps inside that reach at its latest sink.
+set trim_late [expr {$trim_insertion_limit - $trim_pad_fall - $trim_margin}]
+set trim_reach [expr {$trim_late + $trim_skew_limit - 3 * $trim_margin}]
+dict for {gate entry} $trim_gates {
+    lassign $entry gate_cell sinks room
+    lassign [trim_latest_of $sinks] latest latest_pin
+    if {$latest <= $trim_reach} continue
+    set title "gate $gate, [llength $sinks] sinks, latest [get_full_name $latest_pin]"
+    if {!$trim_apply} {
+        puts [format "WARNING: clock trim: %s at %.3f ns, beyond %.3f ns, and this round changes nothing" $title \
+            $latest $trim_reach]
+        incr trim_outside
+        continue
+    }
+    set branch [trim_branch [get_pins -of_objects $gate_cell -filter "name == CLK"]]
+    set best [trim_choose $title $latest_pin rise $branch [expr {$trim_reach - 0.1}] $trim_reach \
+        [expr {$trim_reach - 0.05}] $room 0.0]
+    if {$best eq ""} {
+        puts [format "WARNING: clock trim: %s at %.3f ns has no cell to change in its branch" $title $latest]
+        incr trim_outside
+        continue
+    }
+    trim_apply_changes $best
+    set now [trim_latency $latest_pin rise]
+    puts [format "clock trim: %s from %.3f to %.3f ns" $title $latest $now]
+    if {$now > $trim_reach} {
+        puts [format "WARNING: clock trim: %s stays beyond %.3f ns at %.3f ns" $title $trim_reach $now]
+        incr trim_outside
+    }
+}
+
+# FALLING-EDGE REGISTERS
+lassign [trim_latest_of [all_registers -rise_clock $trim_clock_object -clock_pins -edge_triggered]] trim_latest \
+    trim_latest_pin
+set trim_latest_name [get_full_name $trim_latest_pin]
+set trim_early [expr {$trim_latest - $trim_skew_limit + $trim_margin}]
+set trim_aim [expr {($trim_early + $trim_late) / 2}]
+puts [format "clock trim: pad fall delay %.3f ns, latest rising-edge sink %.3f ns (%s)" $trim_pad_fall $trim_latest \
+    $trim_latest_name]
+puts [format "clock trim: falling-edge window %.3f to %.3f ns from p2c with %.3f ns kept inside, aim %.3f ns" \
+    $trim_early $trim_late $trim_margin $trim_aim]
+if {$trim_late < $trim_early} {
+    puts "WARNING: clock trim: the falling-edge window is empty"
+}
+
+foreach pin [all_registers -fall_clock $trim_clock_object -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    set latency [trim_latency $pin fall]
+    if {$latency >= $trim_early && $latency <= $trim_late} {
+        puts [format "clock trim: %s at %.3f ns, inside" $name $latency]
+        continue
+    }
+    if {!$trim_apply} {
+        puts [format "WARNING: clock trim: %s at %.3f ns, outside its window, and this round changes nothing" \
+            $name $latency]
+        incr trim_outside
+        continue
+    }
+    lassign [dict get $trim_room $name] earlier_room later_room
+    set best [trim_choose $name $pin fall [trim_branch $pin] $trim_early $trim_late $trim_aim $earlier_room $later_room]
     if {$best eq ""} {
         puts [format "WARNING: clock trim: %s at %.3f ns has no cell to change in its branch" $name $latency]
         incr trim_outside
         continue
     }
-    foreach change $best {
-        lassign $change cell candidate
-        set old [get_property $cell ref_name]
-        trim_swap $cell $candidate
-        puts [format "clock trim: %s %s to %s" [get_full_name $cell] $old $candidate]
-        lappend trim_changed_cells [get_full_name $cell]
-        incr trim_changes
-    }
+    trim_apply_changes $best
     set now [trim_latency $pin fall]
     puts [format "clock trim: %s from %.3f to %.3f ns" $name $latency $now]
     if {$now < $trim_early || $now > $trim_late} {

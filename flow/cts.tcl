@@ -227,11 +227,26 @@ tune_branches 12
 # gates in the south channels, 500 to 760 um from their leaves, come out 0.14 to 0.20 ns late again after each
 # move, a different one each time, so that repeating the check on run 13's placement only chased the target from
 # 2.47 to 2.97 ns. Each tuning has twelve passes, since eight still changed 7 to 14 chains in their last pass.
+# A level that sets cts_target_reach_only counts only the branches that are late on their shortest chain, with no
+# delay cell left to take out: only those show that the target is out of reach. A late branch that still holds delay
+# cells is a tuning miss, which the later tuning passes and the trim stage take up. In the derivative's release 1.7
+# the LLRF divide gate's branch, 1.5 ns of delay cells, stood 0.102 ns late after twelve passes and moved every
+# register 0.102 ns later, which closed the falling-edge window (runs record 24). The released levels keep the rule
+# that built them.
+set reach_only [expr {[info exists cts_target_reach_only] && $cts_target_reach_only}]
 set late 0.0
 set latest {}
 dict for {name branch} $branches {
     if {![string match clock_gate_* $name] || [lsearch -exact $falling_branches $name] >= 0} continue
     set error [expr {[uplevel #0 [dict get $branch measure]] - [dict get $branch wanted]}]
+    set shortest [lindex [dict get $branch candidates] 0 1]
+    set chain [lindex [dict get $branch choice] 1]
+    if {$reach_only && $chain ne {} && $chain ne $shortest} {
+        if {$error > 0.05} {
+            puts [format "target check: branch %s %+.3f ns late with delay cells left, not counted" $name $error]
+        }
+        continue
+    }
     if {$error > $late} {
         set late $error
         set latest $name
@@ -299,7 +314,11 @@ tune_branches 12
 # after the pad pin's, against 0.90 ns with the slow corner alone, so a routed figure is taken: 0.951 ns, release
 # 1.2's insertion less its earliest falling-edge register's arrival. Those were two different registers, and the
 # pad's own fall delay was 0.888 ns, so this late bound stands 0.063 ns earlier than it must (runs record 18).
+# A level may give its own figures in cts_routed_shift, measured on its own routed database.
 set routed_shift [dict create falling -0.216 rising_latest -0.118]
+if {[info exists cts_routed_shift]} {
+    set routed_shift $cts_routed_shift
+}
 set pad_fall_delay 0.951
 set rising_latest 0.0
 dict for {region flops} $region_flops {

@@ -174,7 +174,15 @@ report_slack "after critical-wire buffers"
 # gate's tree reached two registers 320 um from the others, and their clock pins saw 188 ps of slew at the typical
 # corner against 150 ps. Sinks whose clock slew is over 0.17 ns at slow (about 0.14 ns at typical) get a
 # sg13g2_buf_8 of their own at their centre, one for each leaf net.
+# A level that sets eco_clock_slew_rehang first moves each such sink to the nearest other leaf of the same tree that
+# is nearer to it and has room under the fanout limit, which keeps its insertion, and buffers only the sinks left; and
+# a leaf that an earlier round's clock-slew buffer drives has that buffer made a sg13g2_buf_16 instead of a second
+# buffer in series. In the derivative's release 1.7 the second round put a buffer behind the first round's, and six
+# bucket registers came out 0.40 ns later than the tree stage had them, 0.29 ns beyond every other sink, which
+# closed the falling-edge window (runs record 24). The released levels keep the pass that built them.
 set clock_slew_limit 0.17
+set clock_fanout_limit 8
+set clock_rehang [expr {[info exists eco_clock_slew_rehang] && $eco_clock_slew_rehang}]
 set far_sinks [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} continue
@@ -186,25 +194,111 @@ foreach inst [$block getInsts] {
     if {$slew eq "" || $slew <= $clock_slew_limit} continue
     dict lappend far_sinks [[$clock_pin getNet] getName] [list $inst $pin $slew]
 }
+
+proc clock_driver {net} {
+    set iterm [$net getFirstOutput]
+    expr {$iterm eq "NULL" ? "NULL" : [$iterm getInst]}
+}
+proc clock_buffer {inst} {
+    expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+proc clock_distance {inst point} {
+    set box [$inst getBBox]
+    expr {abs([$box xMin] - [lindex $point 0]) + abs([$box yMin] - [lindex $point 1])}
+}
+# The net above a leaf's buffers, and every leaf below it that clocks a register.
+proc clock_root {net} {
+    while {[clock_buffer [clock_driver $net]]} {
+        set input [lindex [lmap iterm [[clock_driver $net] getITerms] {
+            if {[$iterm isInputSignal]} {$iterm getNet} else continue}] 0]
+        if {$input eq "" || $input eq "NULL"} break
+        set net $input
+    }
+    return $net
+}
+proc clock_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[clock_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                set registers 1
+            }
+        }
+        if {$registers} { lappend leaves $net }
+    }
+    return $leaves
+}
+
 set clock_buffers 0
+set clock_moves 0
 dict for {leaf sinks} $far_sinks {
+    set left $sinks
+    if {$clock_rehang} {
+        set leaf_net [$block findNet $leaf]
+        set driver [clock_driver $leaf_net]
+        if {$driver ne "NULL" && [string match eco_*_clock_slew_* [$driver getName]]} {
+            set master [[$driver getMaster] getName]
+            if {$master ne "sg13g2_buf_16"} {
+                replace_cell [get_cells [$driver getName]] sg13g2_buf_16
+                puts [format "ECO clock slew: %s %s made a sg13g2_buf_16 for %d sinks up to %.3f ns" [$driver getName] \
+                    $master [llength $sinks] [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 2 }]]]
+            }
+            continue
+        }
+        set others [lmap net [clock_leaves [clock_root $leaf_net]] {if {$net eq $leaf_net} continue else {set net}}]
+        set left {}
+        foreach sink $sinks {
+            lassign $sink inst pin slew
+            set point [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+            set best NULL
+            foreach net $others {
+                if {[llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]] \
+                        >= $clock_fanout_limit} continue
+                set other [clock_driver $net]
+                if {[clock_distance $other $point] >= [clock_distance $driver $point]} continue
+                if {$best eq "NULL" || [clock_distance $other $point] < [clock_distance [clock_driver $best] $point]} {
+                    set best $net
+                }
+            }
+            if {$best eq "NULL"} {
+                lappend left $sink
+                continue
+            }
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $best
+            puts [format "ECO clock slew: %s moved from %s to %s, %.0f um nearer" [$inst getName] $leaf [$best getName] \
+                [expr {([clock_distance $driver $point] - [clock_distance [clock_driver $best] $point]) / 1000.0}]]
+            incr clock_moves
+        }
+    }
+    if {![llength $left]} continue
     set xs 0
     set ys 0
-    foreach sink $sinks {
+    foreach sink $left {
         lassign [[lindex $sink 0] getLocation] x y
         incr xs $x
         incr ys $y
     }
-    set x [expr {$xs / [llength $sinks]}]
-    set y [expr {$ys / [llength $sinks]}]
-    insert_buffer -load_pins [lmap sink $sinks { lindex $sink 1 }] -buffer_cell sg13g2_buf_8 \
+    set x [expr {$xs / [llength $left]}]
+    set y [expr {$ys / [llength $left]}]
+    insert_buffer -load_pins [lmap sink $left { lindex $sink 1 }] -buffer_cell sg13g2_buf_8 \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_${round}_clock_slew_$clock_buffers -net_name eco_${round}_clock_slew_net_$clock_buffers
-    puts [format "ECO clock slew: %d sinks of %s up to %.3f ns behind a sg13g2_buf_8" [llength $sinks] $leaf \
-        [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 2 }]]]
+    puts [format "ECO clock slew: %d sinks of %s up to %.3f ns behind a sg13g2_buf_8" [llength $left] $leaf \
+        [tcl::mathfunc::max {*}[lmap sink $left { lindex $sink 2 }]]]
     incr clock_buffers
 }
-puts "ECO clock-slew buffers: $clock_buffers"
+puts "ECO clock-slew buffers: $clock_buffers, sinks moved: $clock_moves"
 
 # EARLY LAUNCH
 # Every branch below the trunk carries its own delay cells, so a launch and a capture register on different branches
@@ -217,6 +311,11 @@ puts "ECO clock-slew buffers: $clock_buffers"
 # register stays 0.15 ns (about one buffer) after the earliest, so the spread of the clocks cannot grow. The second
 # round moves only the launchers of paths that the first round left failing: in run 29 the resampler's
 # early_second, two buffers up after the first round, still launched a path 0.135 ns short at its product registers.
+# A level that sets eco_launch_below_mean moves a launcher at or before the mean too, where a path that it launches
+# misses by more than the late-capture margin below (0.1 ns), since the bound on the earliest already keeps the spread:
+# in the derivative's release 1.7 early_second, 0.02 ns before the mean, launched the worst path, 0.181 ns short at
+# the resampler's second_high[21] (runs record 24). The released levels keep the pass that built them.
+set launch_below_mean [expr {[info exists eco_launch_below_mean] && $eco_launch_below_mean}]
 for {set pass 1} {$pass <= 2} {incr pass} {
     set arrivals {}
     set arrival_sum 0.0
@@ -244,7 +343,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
         if {$inst eq "NULL" || ![dict exists $arrivals [$inst getName]]} continue
         set arrival [dict get $arrivals [$inst getName]]
-        if {$arrival <= $mean || $arrival - 0.15 < $earliest} continue
+        if {$arrival - 0.15 < $earliest} continue
+        if {$arrival <= $mean} {
+            if {!$launch_below_mean} continue
+            set launched [get_property [get_pins "$name/Q"] slack_max]
+            if {$launched eq "" || $launched >= -0.1} continue
+        }
         set room [get_property [get_pins "$name/D"] slack_max]
         if {$room eq "" || $room < 0.5} continue
         set clock_pin [$inst findITerm CLK]
@@ -277,11 +381,22 @@ report_slack "after early launch"
 # left, and missed by 0.024 ns on the final extraction.
 set late_capture_margin 0.1
 set late_capture_cells {sg13g2_buf_2 0.1 sg13g2_dlygate4sd1_1 0.2}
+# A level that sets eco_clock_reach (ns from the clock pad's p2c pin at slow, without the SDC's derates) also keeps
+# every late-capture clock within it, so that the falling-edge registers keep a window: in the derivative's release 1.7
+# the latest register was a bucket product register behind two clock-slew buffers, and late capture put twelve
+# registers up to that bound, past the reach of the skew limit (runs record 24). In this session the clock paths carry
+# the SDC's late derate of 1.05 on every cell and net, so the reach counts from p2c in those terms.
 if {$round eq "hold"} {
     set latest 0.0
     foreach pin [all_registers -rise_clock core_clk -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+    }
+    if {[info exists eco_clock_reach]} {
+        set pad_p2c [get_pins -of_objects [get_nets core_clk_in] -filter "direction == output"]
+        set reach [expr {[get_property $pad_p2c arrival_max_rise] + 1.05 * $eco_clock_reach}]
+        puts [format "ECO late capture: latest rising-edge register %.3f ns, reach %.3f ns" $latest $reach]
+        set latest [expr {min($latest, $reach)}]
     }
     set core_registers [dict create]
     foreach register [all_registers -rise_clock core_clk -cells] {

@@ -47,3 +47,24 @@ set eco_dont_use {sg13g2_buf_1}
 # bound of its window and changing only cells whose nets span 50 um at most (flow/clock_trim.tcl). In release 1.5
 # the four branches came out over 67 ps against a 47 ps window, and the latest 71 ps late (runs record 21).
 set falling_trim {margin 0.010 short 50.0}
+
+# CLOCK REACH
+# A falling-edge core_clk register carries the pad's fall delay (0.888 ns at slow) in its insertion, so it may come
+# no later than 2.612 ns from p2c, and every rising-edge sink no later than that plus the skew limit, about 3.19 ns
+# (specification, section Clocks: 0.6 ns of skew and 3.5 ns of insertion). In release 1.7 (run 40) the derivative's
+# latest sinks lay beyond that reach and the falling-edge registers had no window (runs record 24). Four causes, each
+# closed here for the derivative alone, since the base level and the ECOs keep the flow that built their released
+# databases:
+# - the tree stage's target check moved every register 0.102 ns later for a branch that still held delay cells
+#   (flow/cts.tcl);
+# - its falling-edge aim used release 1.2's routed shifts (falling-edge registers 0.216 ns earlier once routed, the
+#   latest rising one 0.118 ns earlier); on run 40's derivative they came out 0.048 ns later and 0.011 ns earlier;
+# - the ECO rounds put a second clock-slew buffer in series behind the first (flow/eco.tcl);
+# - late capture delayed registers up to the latest sink, which was that outlier, and a launcher before the mean was
+#   never moved, though it launched the worst path (flow/eco.tcl).
+# The trim stage then trims the branch of any clock gate whose sinks still lie beyond the reach (flow/clock_trim.tcl).
+set cts_target_reach_only 1
+set cts_routed_shift {falling 0.048 rising_latest -0.011}
+set eco_clock_slew_rehang 1
+set eco_launch_below_mean 1
+set eco_clock_reach 3.17            ;# ns from p2c at slow: 2.612 + 0.6, less the trim's three 10 ps margins
