@@ -32,14 +32,59 @@ read_corner_spef $::flow_dir/$input.spef
 remove_fillers
 global_route -start_incremental
 set trim_apply [expr {$round < $last_round}]
+
+# HOLD LEFT
+# The ECO rounds repair hold on an estimate for each net that they change, so the extraction can leave a data pin a
+# few picoseconds short. In run 42 the hold round put a late-capture cell on the clock of the tracker's
+# bucket_product_low[24], whose own check reads the D input alone, and its scan input SCD came out 3.6 ps short at
+# fast on sign-off's parasitics, 0.00 ns on the flow's (runs record 24). So each round first reads every register data
+# pin's hold slack on its input's extraction, with the SDC's derates and both corners loaded, and puts a
+# sg13g2_dlygate4sd1_1 in front of each pin under 0.01 ns, at the pin, where the pin's setup slack is at least
+# 0.5 ns. The measuring round only reports them. The clock trim below then keeps 0.05 ns of every register's hold
+# slack, as before.
+set trim_hold_margin 0.01
+set trim_hold_cell sg13g2_dlygate4sd1_1
+set trim_hold_added {}
+set trim_hold_left 0
+set trim_hold_count 0
+set names_before [dict create]
+foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
+foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || abs($hold) > 1e6 || $hold >= $trim_hold_margin} continue
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {!$trim_apply || $setup eq "" || $setup < 0.5} {
+        puts [format "WARNING: trim hold: %s at %.4f ns of hold and %s ns of setup is left" $name $hold $setup]
+        incr trim_hold_left
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins $pin -buffer_cell $trim_hold_cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name trim_${round}_hold_$trim_hold_count -net_name trim_${round}_hold_net_$trim_hold_count
+    incr trim_hold_count
+    puts [format "trim hold: %s from %.4f to %.4f ns of hold behind a %s (setup %.3f ns before)" $name $hold \
+        [get_property $pin slack_min] $trim_hold_cell $setup]
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} { lappend trim_hold_added [$inst getName] }
+}
+puts "TRIM: hold cells added: [llength $trim_hold_added], data pins left under $trim_hold_margin ns: $trim_hold_left"
+
 source flow/clock_trim.tcl
+lappend trim_changed_cells {*}$trim_hold_added
+set trim_changes [expr {$trim_changes + [llength $trim_hold_added]}]
 
 if {$trim_changes == 0} {
     file copy -force $::flow_dir/$input.odb $::flow_dir/trim.odb
-    if {$trim_outside > 0} {
-        puts "TRIM: round $round left $trim_outside registers outside their window, trim.odb is $input.odb"
+    if {$trim_outside > 0 || $trim_hold_left > 0} {
+        puts "TRIM: round $round left $trim_outside registers outside their window and $trim_hold_left data pins\
+            under the hold margin, trim.odb is $input.odb"
     } else {
-        puts "TRIM: round $round finds every falling-edge register inside its window, trim.odb is $input.odb"
+        puts "TRIM: round $round finds every falling-edge register inside its window and every data pin's hold\
+            slack at $trim_hold_margin ns or more, trim.odb is $input.odb"
     }
     exit
 }
