@@ -1813,6 +1813,43 @@ the first round changed eight cells and the second found the four registers at
 and skew 0.580 ns at slow, 1.720 and 0.257 ns at fast, with every SRAM clock
 pin counted (runs record 22). The released levels have no trim.
 
+Every rising-edge sink must then lie within the skew limit of the
+falling-edge registers' latest bound: at slow, no later than 2.612 ns plus
+0.6 ns from the pad cell's output, about 3.19 ns. In release 1.7's first build
+(run 40) four causes put sinks beyond that reach, so that the window was empty
+and the clock check failed at 0.777 ns of skew and 3.662 ns of insertion
+(runs record 24). The derivative's level file switches on a rule against each,
+and the released levels keep the flow that built their databases:
+
+* The tree stage's target check moves the registers' target later only for a
+  gate branch that is late on its shortest chain, with no delay cell left to
+  take out. In run 40 the LLRF divide gate's branch, with 1.5 ns of delay
+  cells, stood 0.102 ns late after tuning and moved every register later by
+  that much.
+* The falling-edge aim takes the derivative's own routed shifts, measured on
+  run 40: the falling-edge registers came out 0.048 ns later than the tree
+  stage's estimate, a figure that includes the trim stage's changes, and the
+  latest rising one 0.011 ns earlier, where release 1.2's base gave 0.216 and
+  0.118 ns earlier.
+* The ECO rounds move a sink with a slow clock pin to a nearer leaf of its own
+  tree where one has room, and make an earlier round's clock-slew buffer a
+  ``sg13g2_buf_16`` rather than put a second one behind it. In run 40 two
+  buffers in series put six bucket registers 0.40 ns later than the tree stage
+  had them.
+* Late capture keeps every clock that it delays within the reach, and a
+  register that launches a path failing by more than 0.1 ns moves one buffer
+  up its leaf tree even at or before the registers' mean.
+
+The trim stage also trims the branch above any clock gate whose sinks still
+lie beyond the reach, within the slack of every register below the gate,
+before it takes the falling-edge window. Each of its rounds first puts a
+``sg13g2_dlygate4sd1_1`` in front of any register data pin left under 0.01 ns
+of hold on the last extraction: in run 42 a scan input behind a late-capture
+clock missed by 3.6 ps at fast (runs record 24). In release 1.7 (run 44) the
+latest rising-edge sink stood at 3.117 ns and the falling-edge registers at
+2.534 to 2.572 ns, and the clock check read 0.583 ns of skew and 3.460 ns of
+insertion at slow, 0.262 and 1.682 ns at fast.
+
 The supply grid, the pad feeds and the drop limit are the base's. History 3
 gets the same Metal5 straps on its supply bars as every other turned SRAM. A
 pad's feed strip gives up its side where one of its own net's core straps

@@ -15,8 +15,10 @@ also lifts the blank one turn later and registers the SRAM command strobes since
 35 close the derivative's first pass, run 35 being release 1.5. Runs 36 and 37 (runs record 22) changed only the
 flow: every stage in a fixed environment, and the derivative's falling-edge clock trim; run 37 is release 1.6.
 Runs 38 to 41 (runs record 23) lift the blank at turn start ``FIR_TAPS + 3``: the derivative's patch changed its
-compare, and ECO 2 (``tfb_chip_eco2``) makes the change and ``ID`` 0x7FB3 in metal on ECO 1's database; run 40 is
-release 1.7. The outline derived from run 07 (die 1,768 x 3,040
+compare, and ECO 2 (``tfb_chip_eco2``) makes the change and ``ID`` 0x7FB3 in metal on ECO 1's database; run 40 was
+release 1.7's first build, whose derivative failed. Runs 42 to 44 (runs record 24) changed only the derivative's flow,
+by rules that its level file switches on, and run 44 is release 1.7.
+The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
 ``signoff run --record`` wrote them.
@@ -374,3 +376,30 @@ detailed router's violations left. Area is the placed standard-cell area.
      -
      -
      -
+   * - 24 (run 42)
+     - ``c6c43e2``
+     - all four levels built from an empty ``build/`` and the derivative and base signed off; the derivative's clock rules of runs record 24; stopped during the ECOs' own checks
+     - +0.087 (derivative)
+     - 0
+     - -0.004 (derivative, one scan input at fast)
+     - 13 (base 2)
+     - 0
+     - 846,797
+   * - 24 (run 43, ``tfb_chip_t16``)
+     - ``c6c43e2``, ``c6bf7b9``
+     - development: the new ECO hold round and trim on run 41's databases, and the trim's hold pass on run 42's
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 24 (run 44, release 1.7)
+     - ``c6bf7b9``
+     - all four levels signed off; ``build/`` seeded from run 42, the derivative's trim, final and GDS stages ran again; base, ECO 1 and ECO 2 equal to their releases
+     - +0.085 (base and ECOs; derivative +0.087)
+     - 0
+     - +0.040 (derivative; base +0.042, ECOs +0.043 and +0.042)
+     - 13 (base 2)
+     - 0 (sign-off's DRC clean at every level)
+     - 846,797

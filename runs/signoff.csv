@@ -59,17 +59,17 @@ tfb_chip_t16,bench_dac_interval_cycles,2
 tfb_chip_t16,bench_latency_cycles,28
 tfb_chip_t16,bench_latency_spread_cycles,0
 tfb_chip_t16,bench_turn_cycles,1024
-tfb_chip_t16,cell_area_um2,845637
+tfb_chip_t16,cell_area_um2,846797
 tfb_chip_t16,core_area_um2,2.67405e+06
 tfb_chip_t16,die_area_um2,5.78816e+06
-tfb_chip_t16,excepted_endpoints,2684
+tfb_chip_t16,excepted_endpoints,2682
 tfb_chip_t16,exceptions,26
-tfb_chip_t16,hold_slack_ns,0.050197
+tfb_chip_t16,hold_slack_ns,0.04047
 tfb_chip_t16,max_delays_ns,99.0908
 tfb_chip_t16,multicycles,1
 tfb_chip_t16,period_ns,7.2727
-tfb_chip_t16,power_mw,45.3603
-tfb_chip_t16,setup_slack_ns,-0.181455
+tfb_chip_t16,power_mw,45.2752
+tfb_chip_t16,setup_slack_ns,0.086789
 tfb_chip_t16,synth_cells,41786
-tfb_chip_t16,timed_endpoints,21446
-tfb_chip_t16,wire_length_um,3.60501e+06
+tfb_chip_t16,timed_endpoints,21445
+tfb_chip_t16,wire_length_um,3.61444e+06

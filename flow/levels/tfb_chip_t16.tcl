@@ -51,18 +51,20 @@ set falling_trim {margin 0.010 short 50.0}
 # CLOCK REACH
 # A falling-edge core_clk register carries the pad's fall delay (0.888 ns at slow) in its insertion, so it may come
 # no later than 2.612 ns from p2c, and every rising-edge sink no later than that plus the skew limit, about 3.19 ns
-# (specification, section Clocks: 0.6 ns of skew and 3.5 ns of insertion). In release 1.7 (run 40) the derivative's
-# latest sinks lay beyond that reach and the falling-edge registers had no window (runs record 24). Four causes, each
-# closed here for the derivative alone, since the base level and the ECOs keep the flow that built their released
-# databases:
+# (specification, sections Clock tree and Skew budget: 3.5 ns and 0.6 ns). In release 1.7's first build (run 40) the
+# derivative's latest sinks lay beyond that reach and the falling-edge registers had no window (runs record 24). Four
+# causes, each closed here for the derivative alone, since the base level and the ECOs keep the flow that built their
+# released databases:
 # - the tree stage's target check moved every register 0.102 ns later for a branch that still held delay cells
 #   (flow/cts.tcl);
 # - its falling-edge aim used release 1.2's routed shifts (falling-edge registers 0.216 ns earlier once routed, the
-#   latest rising one 0.118 ns earlier); on run 40's derivative they came out 0.048 ns later and 0.011 ns earlier;
+#   latest rising one 0.118 ns earlier); on run 40's derivative they came out 0.048 ns later, a figure that includes
+#   the trim stage's changes, and 0.011 ns earlier;
 # - the ECO rounds put a second clock-slew buffer in series behind the first (flow/eco.tcl);
 # - late capture delayed registers up to the latest sink, which was that outlier, and a launcher before the mean was
 #   never moved, though it launched the worst path (flow/eco.tcl).
-# The trim stage then trims the branch of any clock gate whose sinks still lie beyond the reach (flow/clock_trim.tcl).
+# The trim stage then trims the branch of any clock gate whose sinks still lie beyond the reach (flow/clock_trim.tcl)
+# and mends data pins left short of hold (flow/trim.tcl).
 set cts_target_reach_only 1
 set cts_routed_shift {falling 0.048 rising_latest -0.011}
 set eco_clock_slew_rehang 1

@@ -21,73 +21,76 @@ four levels, each built to GDS from this repository:
 
 ## Verdicts
 
-Release 1.7 is run 40 (commit `b8d64cd`, runs record 23), one `make signoff THREADS=15` in a clean checkout, which
-exited with an error because the derivative failed. Only SIGNOFF PASS signs a level off, and no level has it.
+Release 1.7 is run 44 (commit `c6bf7b9`, runs record 24): `make signoff THREADS=15` in a clean clone whose `build/`
+started as a copy of run 42's stage folders, so that only the derivative's trim stage and its later stages ran again;
+run 42 had built all four levels from an empty `build/` at `c6c43e2`. The run exited with an error only because its
+checksum step found the new derivative different from the file it was to replace; `runs/release_1_7_t16.sha256` now
+holds run 44's. Only SIGNOFF PASS signs a level off, and no level has it.
 
-| level | verdict of run 40 | open rows in `signoff/pending` | own checks |
+| level | verdict of run 44 | open rows in `signoff/pending` | own checks |
 |---|---|---|---|
 | `tfb_chip` | SIGNOFF OPEN | mutants 25 of 30; routing ('tool:') | 9 of 9 |
 | `tfb_chip_eco1` | SIGNOFF OPEN | mutants 25 of 30; routing ('tool:') | 11 of 11 |
 | `tfb_chip_eco2` | SIGNOFF OPEN | mutants 25 of 30; routing ('tool:') | 11 of 11 |
-| `tfb_chip_t16` | **SIGNOFF FAIL** on `slack` | routing ('tool:') | 8 of 10: **clock targets fail** |
+| `tfb_chip_t16` | SIGNOFF OPEN | routing ('tool:') | 10 of 10 |
 
-Each level is signed off on its own, and a row of one level does not reopen another. The base's and ECO 1's
-`final.odb` and `final.gds` equal runs 30 and 31 byte for byte in run 40, and the derivative's and ECO 2's checksums
-are recorded from it in `runs/`.
+Each level is signed off on its own, and a row of one level does not reopen another. The base's, ECO 1's and ECO 2's
+`final.odb` and `final.gds` equal runs 30, 31 and 40 byte for byte in runs 42 and 44.
 
 ## Targets
 
-Figures of run 40 unless the cell names another run. The released levels' databases equal runs 30 and 31 byte for
-byte, so their figures are those of release 1.4 and later. Bold marks a miss.
+Figures of run 44. The released levels' databases equal runs 30 and 31 byte for byte, so their figures are those of
+release 1.4 and later. Bold marks a miss.
 
 | target | limit | `tfb_chip` | `tfb_chip_eco1` | `tfb_chip_eco2` | `tfb_chip_t16` |
 |---|---|---|---|---|---|
-| throughput, cycles a 256-bucket turn | 1,024 | 1,024 (40) | 1,024 (40) | 1,024 (40) | 1,024 (40) |
-| latency, west pads to east pads | 36 cycles | 28 on RTL and final netlist (40) | 28 and 28 (40) | 28 and 28 (40) | 28 and 28 (40) |
-| blank lifts at turn start | `FIR_TAPS + 3` (design review B1) | **13th**, frozen (V1) | **13th**, frozen (V1) | 15th (40) | 19th (40) |
-| setup, func, slow / typical / fast | met | +0.085 / +0.668 / +0.862 ns (40) | +0.085 / +0.677 / +0.868 ns (40) | +0.085 / +0.676 / +0.867 ns (40) | **-0.181** / +0.607 / +0.838 ns (40) |
-| setup, shift, slow / fast | met | +11.428 / +10.502 ns (40) | +11.428 / +10.502 ns (40) | +11.428 / +10.502 ns (40) | +11.736 / +10.651 ns (40) |
-| hold, func, slow / typical / fast | met | +0.108 / +0.078 / +0.042 ns (40) | +0.108 / +0.078 / +0.043 ns (40) | +0.108 / +0.078 / +0.042 ns (40) | +0.107 / +0.088 / +0.050 ns (40) |
-| `core_clk` skew, slow / fast | 0.6 ns | 0.508 / 0.229 ns (40) | 0.508 / 0.230 ns (40) | 0.508 / 0.229 ns (40) | **0.777** / 0.305 ns (40) |
-| `core_clk` insertion from the pad, slow / fast | 3.5 ns | 3.404 / 1.650 ns (40) | 3.404 / 1.650 ns (40) | 3.404 / 1.650 ns (40) | **3.662** / 1.783 ns (40) |
-| metal-only change: cells added, removed, moved, resized |  0 each |  | 0, 0, 0, 0; 100 nets rerouted (40) | 0, 0, 0, 0; 81 nets rerouted, 19 touched by the stage (40) |  |
-| spares joined, as the floorplan check lists them | exactly those |  | 8 (40) | 15: ECO 1's 8 and 7 more (40) |  |
-| equal to its release, `final.odb` and `final.gds` | byte for byte | run 30's (40) | run 31's (40) | recorded from run 40 | recorded from run 40 |
-| global-routing overflow before detailed routing | 0 | **2** (40) | **2**, the base's (40) | **2**, the base's (40) | **8** (40) |
-| core utilization | 52% | 53.5% (40) | 53.5% (40) | 53.5% (40) | 54.1% (40) |
-| die area | 5,374,720 um2; the derivative 5,788,160 um2 | 5,374,720 um2 (40) | 5,374,720 um2 (40) | 5,374,720 um2 (40) | 5,788,160 um2, 1,904 x 3,040 um (40) |
-| static IR drop, VDD / VSS | 3% | 0.46% / 0.38% (40) | 0.46% / 0.38% (40) | 0.46% / 0.39% (40) | 0.38% / 0.46% (40) |
-| DRC, LVS, antenna | clean | clean (40) | clean; stricter antenna deck 24 markers, worst ratio 200, none over 220 (40) | clean; stricter antenna deck 24 markers, worst ratio 200, none over 220 (40) | clean; stricter antenna deck 16 markers, worst ratio 200, none over 220 (40) |
-| mutants caught, all / control | 85% | 25 of 30 / 18 of 20 (40) | 25 of 30 / 18 of 20 (40) | 25 of 30 / 19 of 20 (40) | 26 of 30 / 17 of 20 (40) |
-| coverage, lines / branches | 90% | 97.3% / 96.0% (40) | 97.3% / 96.0% (40) | 97.6% / 96.5% (40) | 99.4% / 98.6% (40) |
-| power at the workload, typical |  | 40.8 mW (40) | 40.8 mW (40) | 41.4 mW (40) | 45.4 mW (40) |
-| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 810 s, 26 of 26 steps, on a clean clone of `13737b6` (806 s on `8f6e288` beside run 40's last checks) | | | |
+| throughput, cycles a 256-bucket turn | 1,024 | 1,024 | 1,024 | 1,024 | 1,024 |
+| latency, west pads to east pads | 36 cycles | 28 on RTL and final netlist | 28 and 28 | 28 and 28 | 28 and 28 |
+| blank lifts at turn start | `FIR_TAPS + 3` (design review B1) | **13th**, frozen (V1) | **13th**, frozen (V1) | 15th | 19th |
+| setup, func, slow / typical / fast | met | +0.085 / +0.668 / +0.862 ns | +0.085 / +0.677 / +0.868 ns | +0.085 / +0.676 / +0.867 ns | +0.087 / +0.630 / +0.850 ns |
+| setup, shift, slow / fast | met | +11.428 / +10.502 ns | +11.428 / +10.502 ns | +11.428 / +10.502 ns | +11.560 / +10.553 ns |
+| hold, func, slow / typical / fast | met | +0.108 / +0.078 / +0.042 ns | +0.108 / +0.078 / +0.043 ns | +0.108 / +0.078 / +0.042 ns | +0.095 / +0.081 / +0.040 ns |
+| `core_clk` skew, slow / fast | 0.6 ns | 0.508 / 0.229 ns | 0.508 / 0.230 ns | 0.508 / 0.229 ns | 0.583 / 0.262 ns |
+| `core_clk` insertion from the pad, slow / fast | 3.5 ns | 3.404 / 1.650 ns | 3.404 / 1.650 ns | 3.404 / 1.650 ns | 3.460 / 1.682 ns |
+| metal-only change: cells added, removed, moved, resized |  0 each |  | 0, 0, 0, 0; 100 nets rerouted | 0, 0, 0, 0; 81 nets rerouted, 19 touched by the stage |  |
+| spares joined, as the floorplan check lists them | exactly those |  | 8 | 15: ECO 1's 8 and 7 more |  |
+| equal to its release, `final.odb` and `final.gds` | byte for byte | run 30's | run 31's | run 40's | recorded from run 44 |
+| global-routing overflow before detailed routing | 0 | **2** | **2**, the base's | **2**, the base's | **13** |
+| core utilization | 52% | 53.5% | 53.5% | 53.5% | 54.2% |
+| die area | 5,374,720 um2; the derivative 5,788,160 um2 | 5,374,720 um2 | 5,374,720 um2 | 5,374,720 um2 | 5,788,160 um2, 1,904 x 3,040 um |
+| static IR drop, VDD / VSS | 3% | 0.46% / 0.38% | 0.46% / 0.38% | 0.46% / 0.39% | 0.37% / 0.45% |
+| DRC, LVS, antenna | clean | clean | clean; stricter antenna deck 24 markers, worst ratio 200, none over 220 | clean; stricter antenna deck 24 markers, worst ratio 200, none over 220 | clean; stricter antenna deck 8 markers, worst ratio 200, none over 220 |
+| mutants caught, all / control | 85% | **25 of 30** / 18 of 20 | **25 of 30** / 18 of 20 | **25 of 30** / 18 of 20 | 26 of 30 / 18 of 20 |
+| coverage, lines / branches | 90% | 97.3% / 96.0% | 97.3% / 96.0% | 97.6% / 96.5% | 99.4% / 98.6% |
+| power at the workload, typical |  | 40.8 mW | 40.8 mW | 41.4 mW | 45.3 mW |
+| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 810 s, 26 of 26 steps, on a clean clone of `13737b6` (run 40's release); not yet measured after run 44 | | | |
 
 ## Open items
 
-From run 40 unless stated. Each is a row of `signoff/pending`, an own check or a listed finding.
+From run 44 unless stated. Each is a row of `signoff/pending`, an own check or a listed finding.
 
-- The derivative fails in release 1.7. `core_clk` misses its targets at slow (skew 0.777 ns and insertion 3.662 ns
-  against 0.6 and 3.5 ns), because clock-gated subtrees and one leaf that the ECO rounds buffered twice lie beyond
-  the falling-edge window's reach, and sign-off's setup at slow is -0.181 ns on four resampler endpoints. Two fixes
-  of the clock tried in run 41 did not close it, and the setup miss was not traced (runs record 23).
-- Global routing overflows by 8 at the derivative and 2 at the base before detailed routing, which ends clean; five
-  attempts from the derivative's 59 of run 33 missed zero (runs records 22 and 23).
+- Global routing overflows by 13 at the derivative (run 40: 8) and 2 at the base before detailed routing, which ends
+  clean; five attempts from the derivative's 59 of run 33 missed zero (runs records 22 to 24).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins as routing above Metal5 at every level ('tool:'
-  rows, tried again in run 40 with sign-off 1.6d); the floorplan check finds no routed net above Metal5 (runs
+  rows, tried again in run 44 with sign-off 1.6d); the floorplan check finds no routed net above Metal5 (runs
   record 22).
 - `signoff run --early` on the ECO levels' synthesized netlists fails the two `llrf_data` exceptions, whose paths end
   on unstitched scan inputs ('tool:' rows for the early run); the whole run judges them (runs record 23).
 - Mutants: 25 of 30 at the base and both ECOs, the same five survivors that show at no pin within the specification
   (runs records 17, 18 and 23).
+- The derivative's clock closes by small margins: skew 0.583 ns against 0.6 ns and insertion 3.460 ns against
+  3.5 ns at slow, with the falling-edge registers inside the trim's window of 75 ps; its fast hold is +0.040 ns,
+  3 ps under release 1.6's, on an SRAM data input (runs record 24).
 - `tfb_chip` and `tfb_chip_eco1` keep their frozen blank count, so the blank can lift up to two turns early for part
   of the kicks (specification, section Blanking; design review V1 and B1). ECO 2 and the derivative lift it at
   `FIR_TAPS + 3`.
 - `ID` 0x7FB1 and 0x7FB3 differ in bit 1 only, so a board link stuck low on that bit reads an ECO 2 part as ECO 1.
   The link check cannot tell them apart then (integration notes, section SPI programming).
 - The ECOs' `CTRL[4]` register is on no scan chain (design review R3). ECO 2 adds no register.
-- `make check-base` was not run after it took in ECO 2 and the derivative; run 40's checksum step compared the base
-  and ECO 1.
+- The trim stage's hold cells are in none of the lists that the hold-buffer area check reads; run 44 added one
+  `sg13g2_dlygate4sd1_1` (runs record 24).
+- `make check-base` was not run after it took in ECO 2 and the derivative; the checksum steps of runs 42 and 44
+  compared the base, ECO 1 and ECO 2.
 - Runs records 18 and 19 give the base's setup at typical and fast as +2.370 and +2.648 ns; sign-off's reports give
   +0.668 and +0.862 ns (runs record 22).
 
