@@ -232,5 +232,7 @@ Closing
 * Run 44 reused run 42's stage folders. A clean build of ``c6bf7b9`` from an empty ``build/`` was not run; run 42
   built the same stages from an empty ``build/`` at ``c6c43e2``, whose scripts differ from ``c6bf7b9``'s only in the
   trim stage, which run 44 ran again.
+* CI (``.ci/run`` on a clean clone of ``1f2c258`` with no ``HOME``) passed 26 of 26 steps in 932 s, beside a build
+  of the derivative.
 * After run 44 only comments and documents changed: the derivative's level file's comments cite the specification's
   sections Clock tree and Skew budget and mention the trim's hold pass.

@@ -63,7 +63,7 @@ release 1.4 and later. Bold marks a miss.
 | mutants caught, all / control | 85% | **25 of 30** / 18 of 20 | **25 of 30** / 18 of 20 | **25 of 30** / 18 of 20 | 26 of 30 / 18 of 20 |
 | coverage, lines / branches | 90% | 97.3% / 96.0% | 97.3% / 96.0% | 97.6% / 96.5% | 99.4% / 98.6% |
 | power at the workload, typical |  | 40.8 mW | 40.8 mW | 41.4 mW | 45.3 mW |
-| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 810 s, 26 of 26 steps, on a clean clone of `13737b6` (run 40's release); not yet measured after run 44 | | | |
+| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 932 s, 26 of 26 steps, on a clean clone of `1f2c258` beside a build of the derivative (810 s on `13737b6` with the machine otherwise idle) | | | |
 
 ## Open items
 
