@@ -1,4 +1,4 @@
-Runs 42 to 44: the derivative's clock reach, and release 1.7 again
+Runs 42 to 45: the derivative's clock reach, and release 1.7 again
 ==================================================================
 
 Release 1.7's first build (run 40, runs record 23) signed off nothing, and its derivative failed: ``core_clk`` missed
@@ -229,9 +229,10 @@ Closing
 * Late capture still reads the hold slack of the D input alone; the trim's hold pass mends what that leaves, at the
   stage after.
 * Global routing overflowed by 13 in its last session (run 40: 8); detailed routing ended clean.
-* Run 44 reused run 42's stage folders. A clean build of ``c6bf7b9`` from an empty ``build/`` was not run; run 42
-  built the same stages from an empty ``build/`` at ``c6c43e2``, whose scripts differ from ``c6bf7b9``'s only in the
-  trim stage, which run 44 ran again.
+* Run 44 reused run 42's stage folders. Run 45 built the derivative alone from an empty ``build/`` in a clean clone
+  of ``1f2c258`` (``make THREADS=8 t16-gds t16-synth``, 22:43 to 00:12, beside CI), and ``sha256sum --check
+  runs/release_1_7_t16.sha256`` gave ``build/t16/final.odb: OK`` and ``build/t16/final.gds: OK``: run 44's derivative
+  byte for byte, with the level file's changed comments. Its tree and routed databases equalled run 42's too.
 * CI (``.ci/run`` on a clean clone of ``1f2c258`` with no ``HOME``) passed 26 of 26 steps in 932 s, beside a build
   of the derivative.
 * After run 44 only comments and documents changed: the derivative's level file's comments cite the specification's

@@ -16,7 +16,7 @@ also lifts the blank one turn later and registers the SRAM command strobes since
 flow: every stage in a fixed environment, and the derivative's falling-edge clock trim; run 37 is release 1.6.
 Runs 38 to 41 (runs record 23) lift the blank at turn start ``FIR_TAPS + 3``: the derivative's patch changed its
 compare, and ECO 2 (``tfb_chip_eco2``) makes the change and ``ID`` 0x7FB3 in metal on ECO 1's database; run 40 was
-release 1.7's first build, whose derivative failed. Runs 42 to 44 (runs record 24) changed only the derivative's flow,
+release 1.7's first build, whose derivative failed. Runs 42 to 45 (runs record 24) changed only the derivative's flow,
 by rules that its level file switches on, and run 44 is release 1.7.
 The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
@@ -402,4 +402,13 @@ detailed router's violations left. Area is the placed standard-cell area.
      - +0.040 (derivative; base +0.042, ECOs +0.043 and +0.042)
      - 13 (base 2)
      - 0 (sign-off's DRC clean at every level)
+     - 846,797
+   * - 24 (run 45, ``tfb_chip_t16``)
+     - ``1f2c258``
+     - the derivative alone from an empty ``build/``; ``final.odb`` and ``final.gds`` equal to run 44's
+     -
+     -
+     -
+     - 13
+     -
      - 846,797

@@ -25,7 +25,8 @@ Release 1.7 is run 44 (commit `c6bf7b9`, runs record 24): `make signoff THREADS=
 started as a copy of run 42's stage folders, so that only the derivative's trim stage and its later stages ran again;
 run 42 had built all four levels from an empty `build/` at `c6c43e2`. The run exited with an error only because its
 checksum step found the new derivative different from the file it was to replace; `runs/release_1_7_t16.sha256` now
-holds run 44's. Only SIGNOFF PASS signs a level off, and no level has it.
+holds run 44's, and run 45 rebuilt the derivative from an empty `build/` to the same bytes. Only SIGNOFF PASS
+signs a level off, and no level has it.
 
 | level | verdict of run 44 | open rows in `signoff/pending` | own checks |
 |---|---|---|---|
@@ -89,8 +90,8 @@ From run 44 unless stated. Each is a row of `signoff/pending`, an own check or a
 - The ECOs' `CTRL[4]` register is on no scan chain (design review R3). ECO 2 adds no register.
 - The trim stage's hold cells are in none of the lists that the hold-buffer area check reads; run 44 added one
   `sg13g2_dlygate4sd1_1` (runs record 24).
-- `make check-base` was not run after it took in ECO 2 and the derivative; the checksum steps of runs 42 and 44
-  compared the base, ECO 1 and ECO 2.
+- `make check-base` was not run as a whole after it took in ECO 2 and the derivative; the checksum steps of runs 42
+  and 44 compared the base, ECO 1 and ECO 2, and run 45 its derivative step.
 - Runs records 18 and 19 give the base's setup at typical and fast as +2.370 and +2.648 ns; sign-off's reports give
   +0.668 and +0.862 ns (runs record 22).
 
