@@ -190,7 +190,7 @@ After each reset the software programs the chip in this order:
 
 The least kicker offset that still reaches the same pass is
 ``(D + WRITE_SAMPLES) * inc`` buckets, 8.5 buckets at the maximum bucket rate.
-A smaller one needs ``OFFSET_TURNS = 1``.
+Every smaller one is served by ``OFFSET_TURNS = 1``, at every bucket phase.
 
 A harmonic change is prepared during traffic. The software loads the inactive
 map bank, writes ``NEXT_HARMONIC``, the next kicker offset and ``MAP_RATIO``,

@@ -311,6 +311,12 @@ The delay word of slot ``s`` is at address ``s ^ (128 * MAP_BANK[2])``. After a
 harmonic change the words of the last old turn stay at the address that the
 old epoch's half gave them.
 
+The two newest kicks wait in the turn delay's write buffer before they reach
+the SRAM (specification, section Turn delay). A read of target 6 returns the
+newest word of its address, waiting or not, and a write of target 6 drops a
+waiting kick of its address, so the written word stands until the slot's next
+kick.
+
 In ``tfb_chip_t16`` history 3 has no target, because target 6 is the delay
 SRAM at every tap count. SPI can neither load nor read it, and only the sweep
 and the datapath write it. A command to a target without an SRAM (7 to 15)
@@ -407,9 +413,9 @@ Meeting requests
        ``2j`` and ``2j + 1`` both get the kick of old slot ``j``, and at 256 to
        128 new slot ``s`` gets the kick of old slot ``2s``. This needs the new
        increment on the sample after the change's turn start (specification,
-       section Harmonic change and the map). Outside the offsets and changes
-       that the specification names (sections Turn delay and Kicker), some
-       kicks of the last old turn can end as tag misses.
+       section Harmonic change and the map). Outside the two kinds of change
+       that the specification names (section Turn delay), some kicks of the
+       last old turn can end as tag misses.
    * - map write to the active bank
      - It applies from the next bucket that reads the entry; software must not
        do this during traffic.

@@ -183,6 +183,17 @@ A kick from a crossing at sample ``n`` is visible to a kicker read at sample
 ``n + 7`` or later and is not visible to one at ``n + 6`` or earlier
 (``WRITE_SAMPLES = 7``).
 
+A kick that lands does not go to the SRAM at once. It waits in a write buffer
+of two entries and is written to the SRAM when the second kick after it lands,
+so the word that it replaces can still be read until then. A kicker read finds
+a word of its address in either entry or in the SRAM, and the one whose tag and
+epoch match is used. A read of the previous pass on the sample on which the
+slot's next kick lands, or one or two crossings later, therefore still finds
+its word. A command read of the delay SRAM returns the newest word of its
+address, from the buffer where one waits there, and a command write drops a
+waiting word of its address from the buffer. The datapath reset empties the
+buffer.
+
 After ``rst_n`` both epochs have half 0. At a harmonic change the new epoch
 takes the half of the old epoch, inverted when the new harmonic is larger than
 the old one (``NEXT_HARMONIC > HARMONIC``). ``MAP_BANK[2]`` reads the half of
@@ -203,7 +214,11 @@ slot has read it, in two cases:
   slots up to ``j + 128`` read. This covers 128 to 256.
 
 In other changes some kicks of the last old turn can be overwritten first, and
-their reads end as tag misses.
+their reads end as tag misses. The write buffer adds to these cases what a
+late read needs: an old read of an old slot that the kicker did not read
+before the change, and that the first new slot continuing it reads up to a
+bucket later, still finds the word of the turn before the slot's last old
+kick.
 
 Kicker
 ~~~~~~
@@ -234,14 +249,11 @@ An old read looks where the kick was written before the change::
     word = delay word s_read ^ (128 * half(e))
 
 ``R`` is ``MAP_RATIO`` as it stood at the change and ``half(e)`` is the delay
-half of epoch ``e`` (section Turn delay). An old read of the delay word that the
-previous kicker crossing read takes the word that read returned, not the SRAM's.
-At 128 to 256, new slot ``2j + 1`` reads old slot ``j`` half an old bucket after
-new slot ``2j``, when the word of the last old turn may already have landed
-there. The kick ``K`` is used when the word
-is valid, its tag equals ``tk`` and its epoch equals ``e``. Otherwise
-``K = 0``, and ``STATUS.TAG_MISS`` is set when output slot ``n`` of the kicker
-crossing at sample ``n`` is not blanked.
+half of epoch ``e`` (section Turn delay). The kick ``K`` is used when a word of
+that address, in the write buffer or in the SRAM, is valid, its tag equals
+``tk`` and its epoch equals ``e``. Otherwise ``K = 0``, and
+``STATUS.TAG_MISS`` is set when output slot ``n`` of the kicker crossing at
+sample ``n`` is not blanked.
 After ``rst_n`` or the datapath reset no read is an old read until the next
 change.
 
@@ -257,19 +269,22 @@ the new offsets from the change sample on, and the old slot follows the map:
 - A word written two changes back carries the current epoch and fails the
   check.
 
-When the old and new offsets put the kicker at the same place, every bunch is
-kicked once per pass through the change, in the two cases of section Turn
-delay, at every offset that ``OFFSET_TURNS`` 0 and 1 serve.
+When the old and new offsets put the kicker at the same place, every new slot
+gets the kick of the old slot that it continues, once per pass through the
+change, in the two cases of section Turn delay at any harmonic. This holds with
+``OFFSET_TURNS = 1`` at every offset below ``(D + WRITE_SAMPLES) * inc`` and
+with ``OFFSET_TURNS = 0`` at every offset from it. An old slot that no new slot
+continues gets no kick in that pass.
 
 A kick reaches its bunch in the same pass when ``OFF`` is at least
 ``(D + WRITE_SAMPLES) * inc``, that is 8.5 buckets at the maximum rate
-(``inc = 2^31``) and 4.25 buckets at 4 samples per bucket. A smaller offset
-needs ``OFFSET_TURNS = 1``, and any offset that falls between the two at some
-spacing of the ramp gives tag misses instead of kicks on the wrong turn.
-``OFFSET_TURNS = 1`` is safe up to ``(D + WRITE_SAMPLES - 1) * inc``
-(16 samples). Between that and ``(D + WRITE_SAMPLES) * inc`` the kicker reads
-on the sample on which the word lands or on the one before, depending on the
-bucket's phase against the samples, so neither setting is safe there.
+(``inc = 2^31``) and 4.25 buckets at 4 samples per bucket. Every smaller offset
+is served by ``OFFSET_TURNS = 1``, because a read up to the sample on which the
+slot's next kick lands still finds the previous pass in the write buffer or
+the SRAM. One of the two settings therefore delivers every kick at every
+offset, whatever the bucket's phase against the samples. An offset that falls
+below the bound at some spacing of the ramp and above it at another gives tag
+misses under one setting, never kicks of the wrong turn.
 
 Output interpolator
 ~~~~~~~~~~~~~~~~~~~
@@ -319,11 +334,10 @@ the first turn marker, and its slots are numbered from wherever the alignment
 fell. The filter of turn ``n`` reads turns ``n - FIR_TAPS + 1`` to ``n``, so
 turn ``FIR_TAPS + 1`` is the first whose oldest tap holds a full turn.
 
-The delay SRAM keeps one word a slot, and the tag check rejects any other
-turn's word. A slot's newest word at a read in turn ``L`` was written in turn
-``L`` or ``L - 1``, and while it is still within ``WRITE_SAMPLES`` of its
-crossing the word before it is read instead. A kick that leaves in turn ``L``
-was therefore filtered in one of these turns:
+The tag check rejects every word but the one of turn
+``tk = kturn - OFFSET_TURNS``, and ``kturn`` is ``L`` for a read in turn ``L``,
+or ``L - 1`` for one that wraps back. A kick that leaves in turn ``L`` was
+therefore filtered in one of these turns:
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +352,7 @@ was therefore filtered in one of these turns:
      - ``L - 1``
    * - 1
      - ``L - 1``
-     - ``L - 2``, at an offset between ``D * inc`` and ``(D + WRITE_SAMPLES) * inc``, where the slot's word of turn ``L - 1`` has not landed; at a larger offset a tag miss
+     - ``L - 2``, at an offset between ``D * inc`` and ``(D + WRITE_SAMPLES) * inc``, while the slot's word of turn ``L - 2`` is still in the write buffer or the SRAM; at a larger offset a tag miss once it has gone
      - ``L - 2``
 
 The oldest filter turn is ``L - 2``, so a blank that lifts at turn start

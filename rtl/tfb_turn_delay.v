@@ -70,7 +70,6 @@ module tfb_turn_delay (
     wire write_go = kick_write_valid & ~datapath_reset & ~read_go;
     wire sweep_go = sweep_active & ~read_go & ~write_go;
     wire command_go = command_pending & ~read_go & ~write_go & ~sweep_go;
-    wire access_go = read_go | write_go | sweep_go | command_go;
 
     // DATAPATH ADDRESSES
     wire [7:0] read_slot = kick_read_old ? kick_read_old_slot : kick_read_slot;
@@ -89,11 +88,60 @@ module tfb_turn_delay (
         end
     end
 
+    // WRITE BUFFER
+    // A kick waits here until the second kick after it arrives and only then
+    // goes to the SRAM, so the word that it replaces stays readable for two
+    // more crossings. A kicker read that comes on or after the sample on which
+    // the next pass of its slot lands still finds the previous pass. A command
+    // write to a waiting word drops it from the buffer.
+    reg        newer_valid;
+    reg        older_valid;
+    reg [7:0]  newer_address;
+    reg [7:0]  older_address;
+    reg [20:0] newer_word;                  // {epoch, tag, kick}
+    reg [20:0] older_word;
+    wire       entry_clk;
+    wire       flush_go = write_go & older_valid;
+    wire       command_hit_newer = newer_valid & (newer_address == command_address);
+    wire       command_hit_older = older_valid & (older_address == command_address);
+    wire       command_drop = command_go & command_write;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            newer_valid <= 1'b0;
+            older_valid <= 1'b0;
+        end else if (datapath_reset) begin
+            newer_valid <= 1'b0;
+            older_valid <= 1'b0;
+        end else if (write_go) begin
+            newer_valid <= 1'b1;
+            older_valid <= newer_valid;
+        end else if (command_drop) begin
+            newer_valid <= newer_valid & ~command_hit_newer;
+            older_valid <= older_valid & ~command_hit_older;
+        end
+    end
+
+    tfb_clock_gate u_entry_gate (
+        .clk         (core_clk),
+        .enable      (write_go),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
+        newer_address <= write_address;
+        newer_word <= {kick_write_epoch, kick_write_tag, kick_write_value};
+        older_address <= newer_address;
+        older_word <= newer_word;
+    end
+
     // MACRO INPUT REGISTERS
     reg        sram_enable;
     reg        sram_write;
     reg [7:0]  sram_address;
     reg [31:0] sram_write_data;
+    wire       access_go = read_go | flush_go | sweep_go | command_go;
     wire       access_clk;
 
     always @(posedge core_clk or negedge core_rst_n) begin
@@ -102,7 +150,7 @@ module tfb_turn_delay (
             sram_write <= 1'b0;
         end else begin
             sram_enable <= access_go;
-            sram_write <= write_go | sweep_go | (command_go & command_write);
+            sram_write <= flush_go | sweep_go | (command_go & command_write);
         end
     end
 
@@ -117,16 +165,16 @@ module tfb_turn_delay (
     always @(posedge access_clk) begin
         if (read_go) begin
             sram_address <= read_address;
-        end else if (write_go) begin
-            sram_address <= write_address;
+        end else if (flush_go) begin
+            sram_address <= older_address;
         end else if (sweep_go) begin
             sram_address <= sweep_address;
         end else begin
             sram_address <= command_address;
         end
 
-        if (write_go) begin
-            sram_write_data <= {10'd0, 1'b1, kick_write_epoch, kick_write_tag, kick_write_value};
+        if (flush_go) begin
+            sram_write_data <= {10'd0, 1'b1, older_word};
         end else if (sweep_go) begin
             sram_write_data <= 32'd0;
         end else begin
@@ -175,13 +223,11 @@ module tfb_turn_delay (
     reg       read_stage5;
     reg       read_stage6;
     reg       read_stage7;
+    reg [7:0] address_stage5;
     reg [3:0] tag_stage5;
     reg [3:0] tag_stage6;
     reg       epoch_stage5;
     reg       epoch_stage6;
-    reg       repeat_stage5;
-    reg       repeat_stage6;
-    wire      repeat_read;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -201,57 +247,56 @@ module tfb_turn_delay (
 
     always @(posedge core_clk) begin
         if (read_go) begin
+            address_stage5 <= read_address;
             tag_stage5 <= kick_read_tag;
             epoch_stage5 <= epoch ^ kick_read_old;
-            repeat_stage5 <= repeat_read;
         end
         if (read_stage5) begin
             tag_stage6 <= tag_stage5;
             epoch_stage6 <= epoch_stage5;
-            repeat_stage6 <= repeat_stage5;
         end
     end
 
-    // REPEATED OLD READ
-    // An old read of the word that the kicker read just before takes the word
-    // that read returned. In a change that doubles the harmonic, new slots 2j
-    // and 2j + 1 continue old slot j, and slot 2j + 1 reads half an old bucket
-    // later, when the word of the last old turn may already have replaced the
-    // one that slot 2j read. Every kicker read is at least four cycles after
-    // the one before, so the held word is in place before it is used.
-    reg  [7:0]  last_read_address;
-    reg         last_read_done;             // a kicker read since the reset
+    // BUFFER LOOKUP
+    // The buffer is compared one cycle after the read is issued. No write or
+    // command follows a read in its own cycle, so the buffer then holds what
+    // it held when the SRAM took the read. Every kicker read is at least four
+    // cycles after the one before, so the result holds until the tag check.
+    wire [4:0]  read_flags = {epoch_stage5, tag_stage5};
+    wire        read_hit_newer = newer_valid & (newer_address == address_stage5)
+                               & (newer_word[20:16] == read_flags);
+    wire        read_hit_older = older_valid & (older_address == address_stage5)
+                               & (older_word[20:16] == read_flags);
+    reg         buffer_hit;
+    reg  [15:0] buffer_kick;
+    wire        lookup_clk;
 
-    always @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            last_read_done <= 1'b0;
-        end else if (datapath_reset) begin
-            last_read_done <= 1'b0;
-        end else if (read_go) begin
-            last_read_done <= 1'b1;
-        end
+    tfb_clock_gate u_lookup_gate (
+        .clk         (core_clk),
+        .enable      (read_stage5),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_clk)
+    );
+
+    always @(posedge lookup_clk) begin
+        buffer_hit <= read_hit_newer | read_hit_older;
+        buffer_kick <= read_hit_newer ? newer_word[15:0] : older_word[15:0];
     end
-
-    always @(posedge core_clk) begin
-        if (read_go) begin
-            last_read_address <= read_address;
-        end
-    end
-
-    assign repeat_read = kick_read_old & last_read_done & (read_address == last_read_address);
 
     // TAG CHECK
-    reg  [21:0] held_word;                  // the word of the last kicker read
-    wire [21:0] checked_word = repeat_stage6 ? held_word : read_word[21:0];
-    wire word_valid = checked_word[21];
-    wire word_epoch = checked_word[20];
-    wire [3:0] word_tag = checked_word[19:16];
-    wire word_match = word_valid & (word_tag == tag_stage6) & (word_epoch == epoch_stage6);
+    wire word_valid = read_word[21];
+    wire word_epoch = read_word[20];
+    wire [3:0] word_tag = read_word[19:16];
+    wire sram_match = word_valid & (word_tag == tag_stage6) & (word_epoch == epoch_stage6);
+    wire word_match = buffer_hit | sram_match;
 
     always @(posedge core_clk) begin
         if (read_stage7) begin
-            kick_value <= word_match ? checked_word[15:0] : 16'd0;
-            held_word <= checked_word;
+            if (buffer_hit) begin
+                kick_value <= buffer_kick;
+            end else begin
+                kick_value <= sram_match ? read_word[15:0] : 16'd0;
+            end
         end
     end
 
@@ -266,8 +311,13 @@ module tfb_turn_delay (
     end
 
     // COMMAND COMPLETION
-    reg [3:1] command_stage;              // bit k: command access decided k cycles ago
-    reg [3:1] command_read;
+    // A command read returns the newest word of its address, from the buffer
+    // where a kick still waits there.
+    reg [3:1]  command_stage;              // bit k: command access decided k cycles ago
+    reg [3:1]  command_read;
+    reg        command_hit;
+    reg [20:0] command_entry;
+    wire       command_lookup_clk;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -279,7 +329,21 @@ module tfb_turn_delay (
         end
     end
 
+    tfb_clock_gate u_command_lookup_gate (
+        .clk         (core_clk),
+        .enable      (command_read[1]),
+        .test_enable (scan_en),
+        .gated_clk   (command_lookup_clk)
+    );
+
+    always @(posedge command_lookup_clk) begin
+        command_hit <= command_hit_newer | command_hit_older;
+        command_entry <= command_hit_newer ? newer_word : older_word;
+    end
+
+    wire [31:0] command_word = command_hit ? {10'd0, 1'b1, command_entry} : read_word;
+
     assign cmd_done = command_stage[3];
-    assign cmd_read_data = {96'd0, read_word & {32{command_read[3]}}};
+    assign cmd_read_data = {96'd0, command_word & {32{command_read[3]}}};
 
 endmodule
