@@ -40,7 +40,9 @@ the count, so eight consecutive strobes carry two words.
 Every completed word takes effect, together with its reciprocal, at the sample
 ``LLRF_DELAY = 16`` samples after the sample that carried its fourth byte,
 whatever words follow it. A word takes four samples, so at most four words wait
-at once, and each has its own reciprocal divider. The active increment ``inc``
+at once. Two reciprocal dividers serve them, one the first and third waiting
+word of every four and one the second and fourth, and each finishes on the
+sample on which its word is handed on. The active increment ``inc``
 therefore follows a stream of words, one every four samples at most, word by
 word. After ``rst_n`` both ``inc`` and ``recip`` are zero, so no bucket is seen
 until the first word takes effect. The datapath reset keeps them and drops the
@@ -1468,12 +1470,16 @@ blank against real turns as well.
 
 The derivative's RTL is frozen as of commit ``ed5c941``, which holds the patch
 with both changes. After the freeze a change needs a reason from a report, a
-review or a failing test, as at the released levels. Two changes have been made
-since. The blank count went from ``FIR_TAPS + 2`` to ``FIR_TAPS + 3``, because
-design review row B1 showed the old count one turn short at
+review or a failing test, as at the released levels. Three changes have been
+made since. The blank count went from ``FIR_TAPS + 2`` to ``FIR_TAPS + 3``,
+because design review row B1 showed the old count one turn short at
 ``OFFSET_TURNS = 1``. The LLRF receiver and the kicker changed at every level,
 because a stream of LLRF words held the old increment and a harmonic change at
-``OFFSET_TURNS = 1`` lost kicks (sections LLRF receiver and Kicker).
+``OFFSET_TURNS = 1`` lost kicks (sections LLRF receiver and Kicker). The turn
+delay gained its write buffer at every level, because a read with
+``OFFSET_TURNS = 1`` on the sample on which the slot's next kick landed lost its
+kick, in steady state between 16 and 17 samples and at harmonic changes
+(section Turn delay).
 
 What differs
 ~~~~~~~~~~~~

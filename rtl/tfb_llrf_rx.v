@@ -1,4 +1,4 @@
-// LLRF receiver: phase increment assembly, a reciprocal for each waiting word, and the active increment.
+// LLRF receiver: phase increment assembly, two reciprocal dividers for the waiting words, and the active increment.
 module tfb_llrf_rx #(
     parameter LLRF_DELAY = 16              // samples from the fourth byte to the new increment, 10 to 16
 ) (
@@ -19,14 +19,13 @@ module tfb_llrf_rx #(
     output reg         event_llrf_word     // pulse when a new increment takes effect
 );
 
-    // one restoring step of 2^30 / divisor, {quotient bit, remainder}
+    // one restoring step of 2^30 / divisor below dividend bit 28, {quotient bit, remainder}
     function [16:0] divide_step;
         input [15:0] remainder;
-        input        dividend_bit;
         input [15:0] divisor;
         reg   [16:0] shifted;
         begin
-            shifted = {remainder, dividend_bit};
+            shifted = {remainder, 1'b0};
             if (shifted >= {1'b0, divisor}) begin
                 divide_step = {1'b1, shifted[15:0] - divisor};
             end else begin
@@ -76,6 +75,8 @@ module tfb_llrf_rx #(
     // and the active pair takes the next pair one sample later.
     localparam SLOTS = 4;
     localparam [3:0] AHEAD_WAIT = LLRF_DELAY[3:0] - 4'd3;
+    localparam [3:0] START_WAIT = LLRF_DELAY[3:0] - 4'd11;
+    localparam       START_AT_FILL = (LLRF_DELAY == 10);
 
     reg  [1:0]  fill_slot;                  // slot of the next completed word
 
@@ -90,8 +91,8 @@ module tfb_llrf_rx #(
     end
 
     wire [SLOTS-1:0] slot_hand;             // the slot's word goes to the next pair
+    wire [SLOTS-1:0] slot_start;            // the slot's divider starts
     wire [31:0]      slot_word [0:SLOTS-1];
-    wire [19:0]      slot_reciprocal [0:SLOTS-1];
 
     genvar i;
     generate
@@ -103,6 +104,13 @@ module tfb_llrf_rx #(
             wire       word_clk;
 
             assign slot_hand[i] = sample_valid & waiting & (wait_count == AHEAD_WAIT);
+
+            // eight samples before the hand-over, which is the fill itself at LLRF_DELAY 10
+            if (START_AT_FILL) begin : g_start_fill
+                assign slot_start[i] = ~datapath_reset & fill;
+            end else begin : g_start_wait
+                assign slot_start[i] = ~datapath_reset & sample_valid & waiting & (wait_count == START_WAIT);
+            end
 
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
@@ -132,71 +140,84 @@ module tfb_llrf_rx #(
                 word <= new_word;
             end
 
-            // RECIPROCAL DIVIDER
-            // Two quotient bits per cycle over the 32 dividend bits of 2^30,
-            // done 16 cycles after the word, well before the 26 cycles of the
-            // wait run out. Quotient bits above 19 shift out, which keeps
-            // recip at 20 bits.
-            reg         divide_busy;
-            reg         divide_first;
-            reg  [3:0]  divide_count;
+            assign slot_word[i] = word;
+        end
+    endgenerate
+
+    // RECIPROCAL DIVIDERS
+    // Divider 0 serves slots 0 and 2, divider 1 slots 1 and 3. A start sets the
+    // count to 15, the next cycle loads the remainder, and 14 cycles of two
+    // steps follow, so the quotient is complete in the cycle of the hand-over,
+    // which reads it. This holds only while sample_valid comes at most every
+    // second cycle, as the sample FIFO delivers it. The next start of the same
+    // divider is then at the earliest in that hand-over cycle.
+    wire [19:0] divider_quotient [0:1];
+
+    genvar j;
+    generate
+        for (j = 0; j < 2; j = j + 1) begin : g_divider
+            reg         upper_slot;             // serving slot j + 2
+            reg  [3:0]  divide_count;           // 15 load, 14 to 1 steps
             reg  [15:0] remainder;
             reg  [19:0] quotient;
             wire        divide_clk;
 
-            wire [16:0] step_high = divide_step(remainder, 1'b0, word[31:16]);
-            wire [16:0] step_low = divide_step(step_high[15:0], divide_first, word[31:16]);
+            wire [15:0] divisor = upper_slot ? slot_word[j + 2][31:16] : slot_word[j][31:16];
+            wire        load = (divide_count == 4'd15);
+
+            // Dividend bits 31 to 28 of 2^30 leave 4 mod divisor and give
+            // quotient bits above 19 only, so the divider starts from there.
+            wire [15:0] first_remainder = {13'd0, divisor > 16'd4, 1'b0, divisor == 16'd3};
+
+            wire [16:0] step_high = divide_step(remainder, divisor);
+            wire [16:0] step_low = divide_step(step_high[15:0], divisor);
+
+            always @(posedge core_clk) begin
+                if (slot_start[j] | slot_start[j + 2]) begin
+                    upper_slot <= slot_start[j + 2];
+                end
+            end
 
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
-                    divide_busy <= 1'b0;
-                    divide_first <= 1'b0;
                     divide_count <= 4'd0;
-                end else if (fill) begin
-                    divide_busy <= 1'b1;
-                    divide_first <= 1'b1;
-                    divide_count <= 4'd0;
-                end else if (divide_busy) begin
-                    divide_busy <= (divide_count != 4'd15);
-                    divide_first <= 1'b0;
-                    divide_count <= divide_count + 4'd1;
+                end else if (slot_start[j] | slot_start[j + 2]) begin
+                    divide_count <= 4'd15;
+                end else if (divide_count != 4'd0) begin
+                    divide_count <= divide_count - 4'd1;
                 end
             end
 
             tfb_clock_gate u_divide_gate (
                 .clk         (core_clk),
-                .enable      (fill | divide_busy),
+                .enable      (divide_count != 4'd0),
                 .test_enable (scan_en),
                 .gated_clk   (divide_clk)
             );
 
+            // the load shifts a spare pair into the quotient, which drops out again
             always @(posedge divide_clk) begin
-                if (fill) begin
-                    remainder <= 16'd0;
-                end else begin
-                    remainder <= step_low[15:0];
-                    quotient <= {quotient[17:0], step_high[16], step_low[16]};
-                end
+                remainder <= load ? first_remainder : step_low[15:0];
+                quotient <= {quotient[17:0], step_high[16], step_low[16]};
             end
 
-            assign slot_word[i] = word;
-            assign slot_reciprocal[i] = (word[31:16] == 16'd0) ? 20'd0 : quotient;
+            assign divider_quotient[j] = quotient;
         end
     endgenerate
 
     // the one slot that hands over in this sample, if any
-    reg [31:0] hand_word;
-    reg [19:0] hand_reciprocal;
+    reg  [31:0] hand_word;
     integer k;
 
     always @(*) begin
         hand_word = 32'd0;
-        hand_reciprocal = 20'd0;
         for (k = 0; k < SLOTS; k = k + 1) begin
             hand_word = hand_word | (slot_word[k] & {32{slot_hand[k]}});
-            hand_reciprocal = hand_reciprocal | (slot_reciprocal[k] & {20{slot_hand[k]}});
         end
     end
+
+    wire [19:0] hand_quotient = (slot_hand[0] | slot_hand[2]) ? divider_quotient[0] : divider_quotient[1];
+    wire [19:0] hand_reciprocal = (hand_word[31:16] == 16'd0) ? 20'd0 : hand_quotient;
 
     // NEXT AND ACTIVE INCREMENT
     // The next pair is what the active pair holds from the next sample on.
