@@ -299,6 +299,95 @@ foreach pad [$block getInsts] {
 }
 puts "west capture registers moved: [llength $west_cells]"
 
+# FLOP TIE CELLS
+# The floorplan stage gives every tied flop pin a tie cell of its own, and the 3,450 on the reset pins of flops
+# without reset cost nearly a point of utilization. The pins of one level and one pin name are split into groups of
+# at most eight, the SDC's fanout limit, within 80 um of half perimeter. Each group keeps the tie cell of the pin
+# nearest its centre, moved to that centre, and its net is kept from repair as the spare tie nets are. One pin name
+# per net keeps two pins of one cell off a tie net, and the scan pins stay out because the stitching reconnects them.
+set tie_fanout 8
+set tie_span [ord::microns_to_dbu 80]
+
+proc tie_groups {points} {
+    global tie_fanout tie_span
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $points] == 1 || ([llength $points] <= $tie_fanout && $dx + $dy <= $tie_span)} {
+        return [list $points]
+    }
+    set index [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $index $points]
+
+    # a group that is too wide splits at its widest gap, so that a close cluster stays whole
+    if {[llength $sorted] <= $tie_fanout} {
+        set widest 0
+        set cut 1
+        for {set position 1} {$position < [llength $sorted]} {incr position} {
+            set gap [expr {[lindex $sorted $position $index] - [lindex $sorted [expr {$position - 1}] $index]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $position
+            }
+        }
+        return [concat [tie_groups [lrange $sorted 0 [expr {$cut - 1}]]] [tie_groups [lrange $sorted $cut end]]]
+    }
+
+    # halves that are whole multiples of the fanout keep the groups full
+    set groups [expr {int(ceil(double([llength $sorted]) / $tie_fanout))}]
+    set half [expr {($groups / 2) * $tie_fanout}]
+    return [concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]]] [tie_groups [lrange $sorted $half end]]]
+}
+
+set tied_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set master [[$load getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [[$load getMTerm] getName] in {SCD SCE}} continue
+    set box [$load getBBox]
+    dict lappend tied_pins "[[$inst getMaster] getName] [[$load getMTerm] getName]" \
+        [list $load [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ties_before 0
+set ties_after 0
+dict for {key points} $tied_pins {
+    foreach group [tie_groups $points] {
+        incr ties_before [llength $group]
+        incr ties_after
+        if {[llength $group] == 1} continue
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+        set nearest [lindex [lsort -integer -index 1 [lmap point $group {
+            list [lindex $point 0] [expr {abs([lindex $point 1] - $centre_x) + abs([lindex $point 2] - $centre_y)}]
+        }]] 0 0]
+        set tie_net [$nearest getNet]
+        set tie [[$tie_net getFirstOutput] getInst]
+        $tie setLocation [expr {$centre_x - [[$tie getMaster] getWidth] / 2}] \
+            [expr {$centre_y - [[$tie getMaster] getHeight] / 2}]
+        foreach point $group {
+            set load [lindex $point 0]
+            if {$load eq $nearest} continue
+            set old_net [$load getNet]
+            set old_tie [[$old_net getFirstOutput] getInst]
+            $load disconnect
+            $load connect $tie_net
+            odb::dbInst_destroy $old_tie
+            odb::dbNet_destroy $old_net
+        }
+        $tie_net setDoNotTouch 1
+    }
+}
+puts "flop tie cells: $ties_before merged into $ties_after"
+
 # SCAN CHAINS AND SPARES
 # The chains are stitched once the DAC registers sit at their pads, so that no chain runs back into the core from
 # the east edge. The spare cells come after the stitching, which would take their flops into the chains, and before
