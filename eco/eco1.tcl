@@ -23,7 +23,7 @@ source eco/eco_lib.tcl
 set ctrl_bits [lmap name {ctrl_out_enable ctrl_align_edge ctrl_arm} {register u_core/u_regs/$name}]
 lassign $ctrl_bits out_enable_bit align_edge_bit arm_bit
 set write_data [$block findNet {u_core/bus_write_data\[4\]}]
-lassign [cone_gate $out_enable_bit [list [$block findNet {u_core/bus_write_data\[0\]}]]] gate other
+lassign [cone_gate $out_enable_bit [copies [$block findNet {u_core/bus_write_data\[0\]}]]] gate other
 if {[llength $other] != 1} { error "ECO: the CTRL write enable is not one net" }
 set write_ctrl [lindex $other 0]
 

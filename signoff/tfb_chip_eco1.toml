@@ -11,7 +11,7 @@ gds = "build/eco1/final.gds"
 # METAL-ONLY CHANGE
 [frozen]
 start = "build/flow/final.odb"
-except = ["spare_registers_flop7"]
+except = ["spare_registers_flop0"]
 reason = "the CTRL[4] register is a spare flop whose clock pin joins a core_clk leaf net, so the clock tree gains exactly that sink"
 
 [[corner]]
