@@ -55,14 +55,14 @@ check-base:
 	fi
 	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) LEVEL=tfb_chip RTL="$(sort $(wildcard rtl/*.v))" THREADS=10 \
 	    $(BASE_DIR)/final.odb $(BASE_DIR)/final.gds
-	sha256sum --check runs/release_1_8.sha256
+	sha256sum --check runs/release_1_9.sha256
 	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) ECO_DIR=build/eco1 THREADS=14 build/eco1/final.odb build/eco1/final.gds
-	sha256sum --check runs/release_1_8_eco1.sha256
+	sha256sum --check runs/release_1_9_eco1.sha256
 	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) ECO_DIR=build/eco1 ECO2_DIR=build/eco2 THREADS=14 \
 	    build/eco2/final.odb build/eco2/final.gds
-	sha256sum --check runs/release_1_8_eco2.sha256
+	sha256sum --check runs/release_1_9_eco2.sha256
 	$(MAKE) --no-print-directory THREADS=8 t16-gds
-	sha256sum --check runs/release_1_8_t16.sha256
+	sha256sum --check runs/release_1_9_t16.sha256
 
 # METAL-ONLY STAGE
 # The stage reads the base level's final database, place-stage SDC and last extraction, and writes its own database,

@@ -3,20 +3,20 @@ tfb_chip,bench_dac_interval_cycles,2
 tfb_chip,bench_latency_cycles,28
 tfb_chip,bench_latency_spread_cycles,0
 tfb_chip,bench_turn_cycles,1024
-tfb_chip,cell_area_um2,805626
+tfb_chip,cell_area_um2,778984
 tfb_chip,core_area_um2,2.36186e+06
 tfb_chip,die_area_um2,5.37472e+06
-tfb_chip,excepted_endpoints,2724
+tfb_chip,excepted_endpoints,2670
 tfb_chip,exceptions,26
-tfb_chip,hold_slack_ns,0.050891
+tfb_chip,hold_slack_ns,0.050112
 tfb_chip,max_delays_ns,99.0908
 tfb_chip,multicycles,1
 tfb_chip,period_ns,7.2727
-tfb_chip,power_mw,43.0434
-tfb_chip,setup_slack_ns,0.031329
-tfb_chip,synth_cells,41157
-tfb_chip,timed_endpoints,21375
-tfb_chip,wire_length_um,2.95826e+06
+tfb_chip,power_mw,42.7574
+tfb_chip,setup_slack_ns,-0.09977
+tfb_chip,synth_cells,40475
+tfb_chip,timed_endpoints,21287
+tfb_chip,wire_length_um,2.98718e+06
 tfb_chip_eco1,bench_dac_interval_cycles,2
 tfb_chip_eco1,bench_latency_cycles,28
 tfb_chip_eco1,bench_latency_spread_cycles,0
