@@ -731,9 +731,9 @@ clock gate or falling-edge inverter between), and whose ``RESET_B`` joins a
 leaf of the tree that the core reset synchronizer drives, the one that clears
 the other ``CTRL`` bits. Both leaves have room under the fanout limit of 8,
 and the clock leaf's arrival lies within 30 ps of the ``CTRL`` register's.
-Where every leaf of the reset tree is full, as in release 1.8, a spare buffer
-hangs from the nearest net of that tree with room and drives the register's
-``RESET_B`` alone. Its
+Where every leaf of the reset tree is full, a spare buffer hangs from the
+nearest net of that tree with room and drives the register's ``RESET_B``
+alone. Its
 ``SCE`` and ``SCD`` stay tied low, so it stays off the chains. Its D multiplexer, the read-back term and the bit 15
 logic are spare cells too. The ECO stage picks the cells and leaves by query;
 its log and the runs record give the cells used, the leaves and the nets that
@@ -746,11 +746,11 @@ it touched.
      - kind
      - group
      - function
-   * - ``spare_registers_flop7``
+   * - ``spare_registers_flop0``
      - ``sg13g2_sdfrbpq_1``
      - registers
      - the ``CTRL[4]`` register
-   * - ``spare_registers_mux2``
+   * - ``spare_registers_mux3``
      - ``sg13g2_mux2_1``
      - registers
      - its write multiplexer, selected by the ``CTRL`` write enable
@@ -758,10 +758,6 @@ it touched.
      - ``sg13g2_buf_2``
      - registers
      - the drive of the bit towards ``dac_data[15]``
-   * - ``spare_registers_buffer1``
-     - ``sg13g2_buf_2``
-     - registers
-     - the register's reset, from the core reset tree
    * - ``spare_registers_nor0``
      - ``sg13g2_nor2_1``
      - registers
@@ -770,7 +766,7 @@ it touched.
      - ``sg13g2_inv_1``
      - registers
      - the read term of ``bus_read_data[4]``, inverted
-   * - ``spare_registers_aoi0``
+   * - ``spare_registers_aoi2``
      - ``sg13g2_a21oi_1``
      - registers
      - the read term cleared while ``CTRL`` is read with the bit set
@@ -783,16 +779,14 @@ it touched.
      - north east
      - the bit 15 load select: the XOR on a load, the old D term on a hold
 
-By kind: one flop, two multiplexers, two buffers and one each of NOR2,
-inverter, AOI21 and XOR2, nine of the 480 spares. The clock pin joins
-``clknet_leaf_26_clock_tap_middle_north_net`` (7 loads before, 8 after). Every
-leaf of the core reset tree held 8 loads, so the reset pin takes
-``spare_registers_buffer1``, whose input joins the tree's net
-``u_core_core_rst_n_tree_3_2_net`` (7 loads before, 8 after). Sign-off's frozen
-check on the ECO's database against ``tfb_chip``'s (runs record 25): cells
-added, removed, moved and resized 0, the clock tree changed only by the listed
-flop, base layers, ports, pins, pin order, outline and the supply grid's top
-metals unchanged, and 75 nets rerouted, of which the stage touched 27.
+By kind: one flop, two multiplexers, one buffer and one each of NOR2,
+inverter, AOI21 and XOR2, eight of the 480 spares. The clock pin joins
+``clknet_leaf_9_clock_tap_middle_north_net`` (7 loads before, 8 after), and
+the reset pin joins ``u_core_core_rst_n_tree_1_117_net`` (1 load before, 2
+after). Sign-off's frozen check on the ECO's database against ``tfb_chip``'s
+(runs record 26) passed: base layers, clock tree apart from the listed flop,
+ports, pins, pin order, outline and the supply grid's top metals unchanged. The
+stage touched 26 nets.
 
 Second metal-only change
 ------------------------
