@@ -785,8 +785,8 @@ inverter, AOI21 and XOR2, eight of the 480 spares. The clock pin joins
 the reset pin joins ``u_core_core_rst_n_tree_1_117_net`` (1 load before, 2
 after). Sign-off's frozen check on the ECO's database against ``tfb_chip``'s
 (runs record 26) passed: base layers, clock tree apart from the listed flop,
-ports, pins, pin order, outline and the supply grid's top metals unchanged. The
-stage touched 26 nets.
+ports, pins, pin order, outline and the supply grid's top metals unchanged, and
+75 nets routed again, of which the stage touched 26.
 
 Second metal-only change
 ------------------------

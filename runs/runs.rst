@@ -20,6 +20,9 @@ release 1.7's first build, whose derivative failed. Runs 42 to 45 (runs record 2
 by rules that its level file switches on, and run 44 is release 1.7. Runs 46 to 48 (runs record 25) changed the RTL
 of every level, the LLRF receiver, the kicker and the turn delay's old reads, laid out the base and the derivative
 again and made both ECOs again on the new base; the flow gained a third ECO round, and run 48 is release 1.8.
+Runs 49 and 50 (runs record 26) changed the turn delay of every level (a write buffer of two kicks) and the LLRF
+receiver (two shared dividers), merged the flop tie cells in placement, laid out the base and the derivative again and
+made both ECOs again on the new base; run 50 is release 1.9.
 The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
@@ -441,3 +444,21 @@ detailed router's violations left. Area is the placed standard-cell area.
      - base 2, derivative 21
      - 0 (sign-off's DRC clean at every level)
      - 805,626 (base); 890,734 (derivative)
+   * - 26 (run 49)
+     - ``203449f`` to ``94bc13f``
+     - development: model checks, bench tests, the receiver's equivalence run and the tie merge on release 1.8's base placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 26 (run 50, release 1.9)
+     - ``203449f`` to ``c6c45ee``
+     - every level from synthesis or its ECO stage to GDS and sign-off
+     - -0.100 (base and ECOs); derivative -0.159
+     - -1.039 (base); derivative -0.273
+     - +0.050 (base); derivative +0.050
+     - base 2, derivative 50
+     - 0 (sign-off's DRC clean at every level)
+     - 778,984 (base); derivative 875,653
