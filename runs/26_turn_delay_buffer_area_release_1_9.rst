@@ -212,7 +212,8 @@ Verdicts of run 50, each level's whole run through ``scripts/run_signoff.sh``:
      - 7 of 9 steps: the sign-off and the DC current check fail
    * - ``tfb_chip_eco1``
      - SIGNOFF FAIL on mutants, antenna and electrical (fanout), whose rows were added during the run; slack open
-     - the sign-off and the DC current check fail; the stricter antenna deck was still running when this was written
+     - 8 of 11 steps: the sign-off, the DC current check and the stricter antenna deck fail (46 markers, 30 of
+       them over 220, worst ratio 284; release 1.8's ECO 1 had 24, none over 220)
    * - ``tfb_chip_eco2``
      - the same as ECO 1
      - the same as ECO 1

@@ -31,8 +31,8 @@ Only SIGNOFF PASS signs a level off, and no level has it.
 | level | verdict of run 50 | open rows in `signoff/pending` | own checks |
 |---|---|---|---|
 | `tfb_chip` | SIGNOFF FAIL in the whole run, on slack and mutants, whose pending rows were added after it; a run of those two checks with the rows reads PARTIAL with both open | setup at slow (**-0.100 ns**), mutants (**83.3%**), routing ('tool:') | **7 of 9** steps: the whole sign-off and the DC current check fail |
-| `tfb_chip_eco1` | SIGNOFF FAIL in the whole run, on mutants, antenna and electrical, whose pending rows were added during it; slack open on its row | the base's setup at slow (**-0.100 ns**), mutants (**83.3%**), fanout (**9** against 8 at one pin), antenna (**256.9** against 200 on one net), routing ('tool:') | **8 of 10** finished steps: the sign-off and the DC current check fail; the 11th, the stricter antenna deck, was still running when this was written |
-| `tfb_chip_eco2` | SIGNOFF FAIL in the whole run, on mutants, antenna and electrical, whose pending rows were added during it; slack open on its row | the same as ECO 1 | **8 of 10** finished steps, as at ECO 1; the stricter antenna deck was still running |
+| `tfb_chip_eco1` | SIGNOFF FAIL in the whole run, on mutants, antenna and electrical, whose pending rows were added during it; slack open on its row | the base's setup at slow (**-0.100 ns**), mutants (**83.3%**), fanout (**9** against 8 at one pin), antenna (**256.9** against 200 on one net), routing ('tool:') | **8 of 11** steps: the sign-off, the DC current check and the stricter antenna deck (46 markers, 30 over 220, worst 284) fail |
+| `tfb_chip_eco2` | SIGNOFF FAIL in the whole run, on mutants, antenna and electrical, whose pending rows were added during it; slack open on its row | the same as ECO 1 | **8 of 11** steps, as at ECO 1 (stricter antenna deck 46 markers, 30 over 220) |
 | `tfb_chip_t16` | SIGNOFF FAIL in the whole run, on mutants and antenna, whose pending rows were added during it; slack open on its row | setup at slow (**-0.159 ns**), mutants (**83.3%**), antenna (**469.9** against 200 on one net), routing ('tool:') | **6 of 9** finished steps: the sign-off, the DC current check and the floorplan check (utilization) fail; the 10th, the stricter antenna deck, was still running |
 
 Each level is signed off on its own, and a row of one level does not reopen another. Rows added while a level's
