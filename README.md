@@ -81,7 +81,8 @@ From run 50 unless stated. Each is a row of `signoff/pending`, an own check or a
   110 survives: no test writes a delay word while its kick waits in the buffer. The derivative's and both ECOs' draws give 25 of 30 as well.
 - ECO 1's bit 15 load select joins a DAC hold net buffer that repair had filled to 8 loads, so one pin drives 9 at
   ECO 1 and ECO 2 (sign-off's fanout item), and its `CTRL[4]` reset joins a reset leaf about 400 um away, whose
-  Metal3 breaks the antenna rule (256.9 against 200) at both ECOs. The stage must join a hold copy with room and
+  Metal3 breaks the antenna rule (256.9 against 200) at both ECOs, where the stricter antenna deck finds 46
+  markers, 30 over 220 (worst 284; release 1.8: 24, none over 220). The stage must join a hold copy with room and
   hang a spare buffer beside the register instead; neither ECO was built again this session.
 - The derivative's turn delay write data net `sram_write_data[4]` breaks the antenna rule at a hold buffer (469.9
   against 200): the trim stage's antenna pass runs only at levels without the falling-edge trim.
