@@ -219,8 +219,8 @@ Verdicts of run 50, each level's whole run through ``scripts/run_signoff.sh``:
      - the same as ECO 1
    * - ``tfb_chip_t16``
      - SIGNOFF FAIL on mutants and antenna, whose rows were added during the run; slack open
-     - the sign-off, the DC current check and the floorplan check (utilization 55.3%) fail; the stricter antenna deck
-       was still running when this was written
+     - 6 of 10 steps: the sign-off, the DC current check, the floorplan check (utilization 55.3%) and the stricter
+       antenna deck (20 markers, 12 over 220, worst ratio 474; release 1.8: 30, none over 220) fail
 
 * The turn delay's faults are mended at every level, with model checks and bench tests that fail on release 1.8
   and pass, and the derivative's bench runs them at 16 taps in sign-off.

@@ -33,7 +33,7 @@ Only SIGNOFF PASS signs a level off, and no level has it.
 | `tfb_chip` | SIGNOFF FAIL in the whole run, on slack and mutants, whose pending rows were added after it; a run of those two checks with the rows reads PARTIAL with both open | setup at slow (**-0.100 ns**), mutants (**83.3%**), routing ('tool:') | **7 of 9** steps: the whole sign-off and the DC current check fail |
 | `tfb_chip_eco1` | SIGNOFF FAIL in the whole run, on mutants, antenna and electrical, whose pending rows were added during it; slack open on its row | the base's setup at slow (**-0.100 ns**), mutants (**83.3%**), fanout (**9** against 8 at one pin), antenna (**256.9** against 200 on one net), routing ('tool:') | **8 of 11** steps: the sign-off, the DC current check and the stricter antenna deck (46 markers, 30 over 220, worst 284) fail |
 | `tfb_chip_eco2` | SIGNOFF FAIL in the whole run, on mutants, antenna and electrical, whose pending rows were added during it; slack open on its row | the same as ECO 1 | **8 of 11** steps, as at ECO 1 (stricter antenna deck 46 markers, 30 over 220) |
-| `tfb_chip_t16` | SIGNOFF FAIL in the whole run, on mutants and antenna, whose pending rows were added during it; slack open on its row | setup at slow (**-0.159 ns**), mutants (**83.3%**), antenna (**469.9** against 200 on one net), routing ('tool:') | **6 of 9** finished steps: the sign-off, the DC current check and the floorplan check (utilization) fail; the 10th, the stricter antenna deck, was still running |
+| `tfb_chip_t16` | SIGNOFF FAIL in the whole run, on mutants and antenna, whose pending rows were added during it; slack open on its row | setup at slow (**-0.159 ns**), mutants (**83.3%**), antenna (**469.9** against 200 on one net), routing ('tool:') | **6 of 10** steps: the sign-off, the DC current check, the floorplan check (utilization) and the stricter antenna deck (20 markers, 12 over 220, worst 474) fail |
 
 Each level is signed off on its own, and a row of one level does not reopen another. Rows added while a level's
 whole run was under way count only in the runs named.
@@ -85,7 +85,8 @@ From run 50 unless stated. Each is a row of `signoff/pending`, an own check or a
   markers, 30 over 220 (worst 284; release 1.8: 24, none over 220). The stage must join a hold copy with room and
   hang a spare buffer beside the register instead; neither ECO was built again this session.
 - The derivative's turn delay write data net `sram_write_data[4]` breaks the antenna rule at a hold buffer (469.9
-  against 200): the trim stage's antenna pass runs only at levels without the falling-edge trim.
+  against 200): the trim stage's antenna pass runs only at levels without the falling-edge trim. The stricter deck
+  finds 20 markers there, 12 over 220 (worst 474; release 1.8: 30, none over 220).
 - The own DC current check fails at every level on one VSS Metal1 node pair (at the base near (399.9, 1739.0) um,
   42 uA against 40 uA) for a width of 0.04 um that the check derives from the grid's resistor network. One end of the pair lies in a
   cell's pin below the 0.44 um rail, so the pair joins a pin to the rail and is judged as rail; the check needs to
