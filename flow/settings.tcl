@@ -34,7 +34,10 @@ set stack_gap 40.0                  ;# between the delay and map macros in their
 
 # POWER GRID
 set ring_width 10.0
-set ring_spacing 4.0
+# Spacing between the VDD and VSS rings, for the TopMetal2 sides (north and south) and the TopMetal1 sides (west and
+# east). The kit's recommended rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a parallel run of
+# more than 50 um, which the 10 um rings are along the whole core. TopMetal1 has no such rule (TM1.b is 1.64 um).
+set ring_spacing {5.0 4.0}
 set ring_offset 4.0
 set rail_width 0.44
 # Metal5 straps sit midway between two rails. A wider strap, or one over a rail, blocks the rail's via stack to

@@ -182,6 +182,12 @@ strict_antenna() {
 }
 [ "$level" != tfb_chip ] && step strict_antenna strict_antenna
 
+# TOPMETAL2 SPACE
+# The kit's recommended rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um),
+# which sign-off's DRC leaves out: the kit's topmetal2 table with its recommended rules, and the rule without
+# shielding, at every level.
+step tm2_space python3 scripts/check_tm2_space.py "$PWD/$flow/final.gds" tfb_chip "$PWD/$checks/tm2_space"
+
 # VERDICT
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -36,7 +36,7 @@ step() {
 
 tools() {
     local missing=0
-    for tool in python3 make verilator yosys openroad sta signoff iverilog; do
+    for tool in python3 make verilator yosys openroad sta signoff iverilog klayout; do
         if ! command -v "$tool" > /dev/null; then
             echo "missing tool: $tool"
             missing=1
@@ -134,6 +134,7 @@ fi
 step tools tools
 step model python3 model/test_model.py
 step dc-current-selftest python3 scripts/check_dc_current.py --selftest
+step tm2-space-selftest python3 scripts/check_tm2_space.py --selftest build/ci/tm2_space_selftest
 step control_x scripts/check_control_x.sh
 step signoff-function signoff_verdict signoff/tfb_chip.toml build/ci/function.log \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$threads"
