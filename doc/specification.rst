@@ -1429,6 +1429,18 @@ with straps on Metal5, TopMetal1 and TopMetal2. The core is fed only through its
 five VDD/VSS pad pairs, and the static drop stays within 3% of each rail
 (36 mV) at the workload's power.
 
+The ring is a VSS ring 4 um outside the core and a VDD ring outside it, each
+10 um wide. On the north and south sides, in TopMetal2, the two rings stand
+5.0 um apart: the kit's recommended rule TM2.bR asks 5 um beside a TopMetal2
+line wider than 5 um over a parallel run of more than 50 um. On the west and
+east sides, in TopMetal1, which has no such rule, they stand 4.0 um apart.
+Sign-off's DRC leaves the kit's recommended rules out, so the project's own
+TopMetal2 space check runs the kit's topmetal2 table with them, and the same
+rule without the shielding of KLayout's separation check, on the GDS of every
+level. The kit's deck takes a pair of wide lines whose facing edges both bound
+wide lines as shielded, and reports no marker between two 10 um rings 4 um
+apart; the unshielded reading does.
+
 SRAM supply
 ~~~~~~~~~~~
 

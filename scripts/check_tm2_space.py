@@ -56,7 +56,7 @@ def markers(report):
 
 def check(gds, top, work):
     """Returns (lines, problems); problems holds every reason the check fails."""
-    work = pathlib.Path(work)
+    work = pathlib.Path(work).resolve()
     lines, problems = [], []
     if not pathlib.Path(gds).is_file():
         return lines, [f"{gds} is missing"]
