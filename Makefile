@@ -221,7 +221,7 @@ include t16/t16.mk
 
 # SIGN-OFF
 # Every level is built first, each at its own thread count, since the command line's count reaches the database: the
-# base at 10, ECO 1 at 8 and the derivative at 6, as release 2.0 was built (run 51), and ECO 2's stage at its own
+# base at 10, ECO 1 at 8 and the derivative at 6, as releases 2.0 and 2.1 were built (runs 51 and 52), and ECO 2's stage at its own
 # fixed 14. The base and the derivative build side by side, and the ECOs follow
 # the base. Then the whole sign-off and the project's own checks run on every level side by side, with THREADS shared
 # out, a quarter each to the base and the ECOs and the rest to the derivative. Each level writes its own log and ends

@@ -40,13 +40,13 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 	tail -1 $(ECO_DIR)/synth.log
 
 # CHECKSUMS
-# make rebuilds release 2.0's four databases from the released sources, and each final.odb and final.gds must equal
-# the release's byte for byte (runs record 27). The base is rebuilt and compared in build/flow alone, with its own
+# make rebuilds release 2.1's four databases from the released sources, and each final.odb and final.gds must equal
+# the release's byte for byte (runs record 28). The base is rebuilt and compared in build/flow alone, with its own
 # sources and level, whatever FLOW_DIR, LEVEL or RTL say: in another folder the base's stages would overwrite that
 # folder's level. make signoff gives the base's OpenROAD sessions 10 threads on their command line, which the
 # database records from the timing pass of global routing on, so the check passes THREADS=10 whatever THREADS says
 # (runs record 20). ECO 1 and ECO 2 are then rebuilt on it at 8 threads and the derivative at 6, as make signoff
-# builds them and as release 2.0 was built (ECO 2's own stage always takes 14).
+# builds them and as release 2.1 was built (ECO 2's own stage always takes 14).
 BASE_DIR = build/flow
 .PHONY: check-base
 check-base:
@@ -55,14 +55,14 @@ check-base:
 	fi
 	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) LEVEL=tfb_chip RTL="$(sort $(wildcard rtl/*.v))" THREADS=10 \
 	    $(BASE_DIR)/final.odb $(BASE_DIR)/final.gds
-	sha256sum --check runs/release_2_0.sha256
+	sha256sum --check runs/release_2_1.sha256
 	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) ECO_DIR=build/eco1 THREADS=8 build/eco1/final.odb build/eco1/final.gds
-	sha256sum --check runs/release_2_0_eco1.sha256
+	sha256sum --check runs/release_2_1_eco1.sha256
 	$(MAKE) --no-print-directory FLOW_DIR=$(BASE_DIR) ECO_DIR=build/eco1 ECO2_DIR=build/eco2 THREADS=8 \
 	    build/eco2/final.odb build/eco2/final.gds
-	sha256sum --check runs/release_2_0_eco2.sha256
+	sha256sum --check runs/release_2_1_eco2.sha256
 	$(MAKE) --no-print-directory THREADS=6 t16-gds
-	sha256sum --check runs/release_2_0_t16.sha256
+	sha256sum --check runs/release_2_1_t16.sha256
 
 # METAL-ONLY STAGE
 # The stage reads the base level's final database, place-stage SDC and last extraction, and writes its own database,

@@ -14,34 +14,41 @@ four levels, each built to GDS from this repository:
 
 | level | what it is | sources |
 |---|---|---|
-| `tfb_chip` | the released chip, release 2.0's database | `rtl/` |
+| `tfb_chip` | the released chip, release 2.1's database | `rtl/` |
 | `tfb_chip_eco1` | metal-only change of it: `CTRL[4]` sends DAC words in offset binary | `eco/rtl.patch` on a copy |
 | `tfb_chip_eco2` | metal-only change of ECO 1: the blank lifts at the 15th turn start, `ID` 0x7FB3 | `eco/eco2_rtl.patch` after ECO 1's |
 | `tfb_chip_t16` | the derivative at 16 turn taps with nine SRAMs, on a 1,904 x 3,040 um die | `t16/rtl.patch` after ECO 1's |
 
 ## Verdicts
 
-Release 2.0 is run 51 (commits `ea2d096` to `22e5db6`, runs record 27). The RTL is release 1.9's. The ECO rounds'
-early launch and late capture were changed, which gives the base its setup back; the base was rerun from its close
-round and both ECOs were made again on it, with ECO 1's stage joining a hold copy with room and a spare buffer at the
-`CTRL[4]` reset. The derivative shares its SRAM tie cells, leaves its tied SRAM inputs without diodes and repairs
-antennas in its trim stage, and it was laid out again from placement. The stages ran in one `build/`, each rerun
-when its inputs' content changed; the databases were not rebuilt from an empty `build/` in a clean clone, and
-`runs/release_2_0*.sha256` hold run 51's. Only SIGNOFF PASS signs a level off, and no level has it: every level is
-open on mutants (83.3% against 85%) and on the routing check's 'tool:' row.
+Release 2.1 is run 52 (commits `7eec23f` to the README's, runs record 28). The RTL is release 1.9's. The north and
+south core rings, on TopMetal2, now stand 5.0 um apart instead of 4.0 um, the space that the kit's recommended rule
+TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more than 50 um; the west and east rings on
+TopMetal1 keep 4.0 um. Nothing inside the core moved. A new own check, `scripts/check_tm2_space.py`, runs that rule
+on every level's GDS, since sign-off's DRC leaves the kit's recommended rules out. Run 52 built every level from an
+empty `build/` in this checkout, and `runs/release_2_1*.sha256` hold its databases. Only SIGNOFF PASS signs a level
+off, and no level has it.
 
-| level | verdict of run 51 | open rows in `signoff/pending` | own checks |
+| level | verdict of run 52 | open rows in `signoff/pending` | own checks |
 |---|---|---|---|
-| `tfb_chip` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | 9 of 9 steps |
-| `tfb_chip_eco1` | SIGNOFF OPEN, 28 checks passed | mutants (**83.3%**), routing ('tool:') | 11 of 11 steps |
-| `tfb_chip_eco2` | SIGNOFF OPEN, 28 checks passed | mutants (**83.3%**), routing ('tool:') | 11 of 11 steps |
-| `tfb_chip_t16` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | 10 of 10 steps |
+| `tfb_chip` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | running at the record's commit |
+| `tfb_chip_eco1` | SIGNOFF FAIL on missing sources in the whole run; source checks run again on their own | routing ('tool:'); mutants in the second run | see runs record 28 |
+| `tfb_chip_eco2` | whole run running at the record's commit | | see runs record 28 |
+| `tfb_chip_t16` | **not run** on run 52's database | | not run |
+
+ECO 1's and ECO 2's whole sign-off runs of run 52 started before their patched sources had been copied into
+`build/eco1/src` and `build/eco2/src`, so every check that reads the sources failed there with missing files; their
+layout checks (DRC, LVS, antenna, frozen, timing, electrical) ran whole. The source checks then ran again on their
+own (`signoff run --only`), as the table gives. No whole run of either ECO passed through in one piece this release,
+and the derivative's sign-off did not run on run 52's database (runs record 28).
 
 Each level is signed off on its own, and a row of one level does not reopen another.
 
 ## Targets
 
-Figures of run 51. Bold marks a miss.
+Figures of run 52 for the base and the ECOs, where they equal run 51's but for the ring's own row. The derivative's
+column is run 51's, on the release 2.0 grid with its 4.0 um TopMetal2 ring space, since run 52's derivative was not
+signed off. Bold marks a miss.
 
 | target | limit | `tfb_chip` | `tfb_chip_eco1` | `tfb_chip_eco2` | `tfb_chip_t16` |
 |---|---|---|---|---|---|
@@ -63,14 +70,24 @@ Figures of run 51. Bold marks a miss.
 | DC current, own check | LEF limits | PASS | PASS | PASS | PASS |
 | DRC, LVS, antenna | clean | clean | clean | clean | clean |
 | stricter antenna deck (own check), ratio | 220 | (not run at the base) | 16 markers, worst 202, none over 220 | 16 markers, worst 202, none over 220 | 46 markers, worst 203, none over 220 |
+| TopMetal2 space beside wide lines, kit's TM2.bR (own check: kit's deck and unshielded) | 5.0 um | PASS, 0 markers | PASS, 0 markers | PASS, 0 markers | not run on run 52's GDS; run 51's had the 4.0 um rings |
 | mutants caught, all / control | 85% | **25 of 30** / 16 of 20 | **25 of 30** / 16 of 20 | **25 of 30** / 15 of 20 | **25 of 30** / 16 of 20 |
 | coverage, lines / branches | 90% | 97.7% / 96.7% | 97.7% / 96.7% | 97.7% / 96.7% | 99.5% / 98.7% |
 | power at the workload, typical |  | 42.8 mW | 42.8 mW | 43.4 mW | 47.8 mW |
-| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 27 of 27 steps: 989 s on a clean clone of `5fe3c27` beside two levels' sign-off, **1,580 s** on one of `faae378` beside the derivative's stricter antenna deck; not timed on an idle machine this release | | | |
+| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 28 steps. Not run whole this release: a run on a clean clone of `87bcc6e` passed its first six steps, the TopMetal2 space self-test among them (55 s), and was stopped to give the cores to sign-off. Release 2.0: 27 of 27 in 989 s (`5fe3c27`) and **1,580 s** under load (`faae378`) | | | |
 
 ## Open items
 
-From run 51 unless stated. Each is a row of `signoff/pending`, an own check or a listed finding.
+From run 52 unless stated. Each is a row of `signoff/pending`, an own check or a listed finding.
+
+- The kit's recommended rule TM2.bR: release 2.0's north and south TopMetal2 rings stood 4.0 um apart at every
+  level, under the rule's 5.0 um. A run of the kit's deck with its recommended rules reported it at ECO 1 and ECO 2
+  only, as `tfb_chip_eco1:drc:rule/TM2.bR` and `tfb_chip_eco2:drc:rule/TM2.bR`, two markers each at (883.92, 354.44)
+  and (883.92, 2684.68) um; the deck's shielded separation check passes the same pair on the grid's TopMetal2 alone.
+  Run 52's rings stand 5.0 um apart, and the own TopMetal2 space check finds no marker at the base, ECO 1 and ECO 2. Why the
+  kit's deck reported the pair on the ECOs' GDS and not on the base's was not analysed (runs record 28).
+- The derivative's database of run 52 (ring 5.0 um) was built to GDS but not signed off; its figures in the table
+  above are run 51's.
 
 - Mutants: every level's draw catches 25 of 30 (83.3% against 85%). Mutant 27 (the LLRF divider's clock gate
   enable stuck at 1) was taken in release 1.9 as equivalent by reasoning, but sign-off's own proof finds an output
@@ -104,11 +121,9 @@ From run 51 unless stated. Each is a row of `signoff/pending`, an own check or a
 - `tfb_chip` and `tfb_chip_eco1` keep their blank count of `FIR_TAPS + 1`, so the blank can lift up to two turns
   early for part of the kicks (specification, section Blanking; design review V1 and B1).
 - The ECOs' `CTRL[4]` register is on no scan chain (design review R3).
-- Run 51's databases were built in one `build/` from run 50's stage folders and not again from an empty `build/` in
-  a clean clone. The base's repair and hold rounds were not rerun, and their stamps were rewritten by hand: the repair
-  round runs none of the changed passes, and the hold round, run again up to the end of its late capture, put the
-  same one cell as in run 50 and left the same registers. `make check-base` and `make signoff` were not run as a whole; each
-  level's sign-off ran through `scripts/run_signoff.sh`.
+- Run 52's databases were built from an empty `build/` in this checkout, each make target at its release thread
+  count, but not through `make check-base` or `make signoff` as a whole; each level's sign-off ran through
+  `scripts/run_signoff.sh`.
 
 ## Tools
 
@@ -124,7 +139,7 @@ ImageMagick (`magick`); no test needs it. Where `signoff` cannot judge an item, 
 |---|---|
 | `make test` | the CI set (`.ci/run`): model checks, the four-state check, sign-off's function checks at the base and the derivative, ECO 1's and ECO 2's patched benches, the flow of the base and the derivative through global placement with `signoff run --early`, the ECO netlists' synthesis with `--early`, the floorplan checks and their bad copies |
 | `make signoff` | every level to GDS at its own thread count, the checksums under `runs/`, then each level's whole sign-off and own checks side by side (`scripts/run_signoff.sh`), one verdict line a level |
-| `make check-base` | the four levels rebuilt and compared with release 2.0's checksums (`runs/release_2_0*.sha256`) |
+| `make check-base` | the four levels rebuilt and compared with release 2.1's checksums (`runs/release_2_1*.sha256`) |
 | `make synth` ... `make gds` | the flow stages of a level in `build/flow` (`FLOW_DIR`, `LEVEL`), each rerun when its inputs' content changes |
 | `make eco-sources`, `eco-synth`, `eco1`, `eco1-gds` | ECO 1 in `build/eco1` |
 | `make eco2-sources`, `eco2-synth`, `eco2`, `eco2-gds`, `build/eco2/reports/eco2_paths.rpt` | ECO 2 in `build/eco2`, and the changed gates' registers at slow and fast before and after |
@@ -147,4 +162,4 @@ the own checks; each physical stage keeps its own thread count and runs in a fix
 | `eco/`, `t16/` | the ECO levels' patches, stages and rules, and the derivative's |
 | `scripts/` | the own checks, generators and runners |
 | `signoff/` | configuration of the four levels, the locked limits and the pending rows |
-| `runs/` | the runs table (`runs/runs.rst`), a record of each run that decided something, release 2.0's checksums; `runs/superseded/` holds those of releases 1.3 to 1.7, which `make check-base` compares at commit `c007b2d`, release 1.8's, which it compares at commit `b596600`, and release 1.9's, which it compares at commit `564e626` |
+| `runs/` | the runs table (`runs/runs.rst`), a record of each run that decided something, release 2.1's checksums; `runs/superseded/` holds those of releases 1.3 to 1.7, which `make check-base` compares at commit `c007b2d`, release 1.8's, which it compares at commit `b596600`, release 1.9's, which it compares at commit `564e626`, and release 2.0's, which it compares at commit `bd51f67` |
