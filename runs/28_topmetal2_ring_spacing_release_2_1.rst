@@ -9,7 +9,7 @@ ECO 2, two markers at each, which sign-off's DRC did not report::
    tfb_chip_eco2:drc:rule/TM2.bR: the same two
 
 This record gives the cause, the change of the power grid and the own check that followed, and run 52, which built
-every level again from an empty ``build/``. The RTL did not change.
+the levels again from an empty ``build/``. The RTL did not change.
 
 Cause
 -----
@@ -56,8 +56,8 @@ On the release 2.0 grid's TopMetal2 shapes the check fails with the four markers
 Run 52
 ------
 
-The machine's ``build/`` was empty at the start. Every level was built from synthesis in this checkout, the base
-at 10 threads and the derivative at 6 side by side from 22:04, then ECO 1 and ECO 2 on the base at 8::
+The machine's ``build/`` was empty at the start. The levels were built from synthesis in this checkout, the base at
+10 threads and the derivative at 6 side by side from 22:04, then ECO 1 and ECO 2 on the base at 8::
 
    base final.gds    01:29
    ECO 1 final.gds   01:51
@@ -77,6 +77,9 @@ the derivative's build, so they took longer than in run 51 (the base's sign-off 
 
    SIGNOFF OPEN tfb_chip (not signed off): 27 passed; open: mutants, routing; not applicable: frozen, rebuilt,
      levels, faults, record
+   VERDICT tfb_chip: SIGNOFF OPEN; 10 of 10 steps passed
+
+The base's ``tm2_space`` step passed in 126 s.
 
 
 ECO 1's and ECO 2's runs started before ``make eco-sources eco2-sources`` had copied their patched sources into
@@ -90,19 +93,25 @@ failed with missing files::
 Its layout checks ran whole: ``drc``, ``lvs``, ``antenna``, ``frozen``, ``placement``, ``grid``, ``slack``,
 ``clocks`` and ``electrical`` passed, with setup +0.008 ns at slow and hold +0.050 ns at fast. The failed checks ran
 again on their own after the copy, ``signoff run --only design,bench,coverage,mutants,gatesim,size,equiv,rtl,macros,
-power,ir,goals``, and so did the own steps that read the sources or sign-off's drop analysis (``control_x``,
-``netlist_latency``, ``dc_current``):
+power,ir,goals``, to be followed by the own steps that read the sources or sign-off's drop analysis
+(``control_x``, ``netlist_latency``, ``dc_current``), from 03:16 for ECO 1 and 03:26 for ECO 2. Neither had finished
+when this record was written, nor had ECO 2's whole run (in DRC) or ECO 1's strict antenna step. ECO 1's own steps
+that had ended: ``scan``, ``irq_path``, ``clock_targets``, ``hold_buffer_area``, ``floorplan`` and
+``unlisted_spare_caught`` passed; ``control_x``, ``netlist_latency`` and ``dc_current`` failed on the missing
+sources and drop analysis. ``runs/signoff.csv`` holds what ECO 1's failed whole run recorded, without the figures
+that the source checks give.
 
-   (running at this commit)
 
-
-The derivative's build reached its trim stage by the end of the run; its sign-off did not run on run 52's database.
+The derivative's build, from 22:04 at 6 threads beside everything else, was in its trim stage (round 1 had changed
+7 cells, no antenna net left) when this record was written, so it has no GDS, checksum or sign-off of run 52, and
+``make check-base`` fails at its last step until ``runs/release_2_1_t16.sha256`` is recorded.
 
 
 TopMetal2 space
 ~~~~~~~~~~~~~~~
 
-The own check on each level's ``final.gds``, run by hand while sign-off ran and again as the ``tm2_space`` step::
+The own check on each level's ``final.gds``, run by hand while sign-off ran (at the base also as the ``tm2_space``
+step)::
 
    base    kit deck TM2.a 0, TM2.b 0, TM2.bR 0; unshielded TM2.bR 0: TM2 SPACE PASS
    ECO 1   kit deck TM2.a 0, TM2.b 0, TM2.bR 0; unshielded TM2.bR 0: TM2 SPACE PASS

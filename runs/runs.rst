@@ -27,7 +27,8 @@ Run 51 (runs record 27) changed only the flow and an own check: the ECO rounds' 
 hold and reset joins, and the derivative's SRAM tie cells and diodes. It reran the base from its close round, made
 both ECOs again on it, laid out the derivative again from placement, and is release 2.0.
 Run 52 (runs record 28) changed only the power grid, the TopMetal2 ring space from 4.0 to 5.0 um, and added an own
-check; it built every level from an empty ``build/`` and is release 2.1.
+check; it built the base, ECO 1 and ECO 2 from an empty ``build/`` to GDS and is release 2.1, whose derivative did
+not reach GDS.
 The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
@@ -478,7 +479,7 @@ detailed router's violations left. Area is the placed standard-cell area.
      - 779,111 (base); derivative 860,878
    * - 28 (run 52, release 2.1)
      - ``7eec23f`` to the README's
-     - every level from an empty ``build/`` to GDS; sign-off of the base, and of ECO 1 and ECO 2 in two parts; the derivative not signed off
+     - the base, ECO 1 and ECO 2 from an empty ``build/`` to GDS, the derivative to its trim stage; sign-off of the base; ECO 1's whole run failed on missing sources, its rerun and ECO 2's run unfinished
      - +0.008 (base and ECOs)
      - 0 (base and ECOs)
      - +0.050 (base and ECOs)

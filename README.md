@@ -25,22 +25,24 @@ Release 2.1 is run 52 (commits `7eec23f` to the README's, runs record 28). The R
 south core rings, on TopMetal2, now stand 5.0 um apart instead of 4.0 um, the space that the kit's recommended rule
 TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more than 50 um; the west and east rings on
 TopMetal1 keep 4.0 um. Nothing inside the core moved. A new own check, `scripts/check_tm2_space.py`, runs that rule
-on every level's GDS, since sign-off's DRC leaves the kit's recommended rules out. Run 52 built every level from an
-empty `build/` in this checkout, and `runs/release_2_1*.sha256` hold its databases. Only SIGNOFF PASS signs a level
+on every level's GDS, since sign-off's DRC leaves the kit's recommended rules out. Run 52 built the base, ECO 1 and ECO 2
+from an empty `build/` in this checkout, and `runs/release_2_1*.sha256` hold their databases. Only SIGNOFF PASS signs a level
 off, and no level has it.
 
 | level | verdict of run 52 | open rows in `signoff/pending` | own checks |
 |---|---|---|---|
-| `tfb_chip` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | running at the record's commit |
-| `tfb_chip_eco1` | SIGNOFF FAIL on missing sources in the whole run; source checks run again on their own | routing ('tool:'); mutants in the second run | see runs record 28 |
-| `tfb_chip_eco2` | whole run running at the record's commit | | see runs record 28 |
-| `tfb_chip_t16` | **not run** on run 52's database | | not run |
+| `tfb_chip` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | 10 of 10 steps |
+| `tfb_chip_eco1` | **SIGNOFF FAIL**: 17 passed, the 12 checks that read the sources failed on missing files; DRC, LVS, antenna, frozen and timing passed | routing ('tool:'), mutants | 6 steps passed, 3 failed on the missing sources, strict antenna and TopMetal2 space not finished (the TopMetal2 space check passed when run by hand) |
+| `tfb_chip_eco2` | **not finished**: its whole run, started before the sources were copied, was still in DRC | routing ('tool:'), mutants | not finished (the TopMetal2 space check passed when run by hand) |
+| `tfb_chip_t16` | **not run**: run 52's derivative was in its trim stage, before GDS | routing ('tool:'), mutants | not run |
 
-ECO 1's and ECO 2's whole sign-off runs of run 52 started before their patched sources had been copied into
-`build/eco1/src` and `build/eco2/src`, so every check that reads the sources failed there with missing files; their
-layout checks (DRC, LVS, antenna, frozen, timing, electrical) ran whole. The source checks then ran again on their
-own (`signoff run --only`), as the table gives. No whole run of either ECO passed through in one piece this release,
-and the derivative's sign-off did not run on run 52's database (runs record 28).
+ECO 1's and ECO 2's whole sign-off runs of run 52 were started by hand on the built databases before their patched
+sources had been copied into `build/eco1/src` and `build/eco2/src` (`make signoff` copies them first), so every check
+that reads the sources failed at ECO 1 with missing files; its layout checks (DRC, LVS, antenna, frozen, timing,
+electrical) ran whole and passed. The source checks were started again on their own (`signoff run --only`) and had
+not finished when this release was recorded, nor had ECO 2's whole run. The derivative was not built to GDS in
+time. Release 2.0's verdicts (runs record 27) were on the 4.0 um ring; the RTL, benches and core layout are the same,
+but no ECO or derivative verdict of run 52 stands (runs record 28).
 
 Each level is signed off on its own, and a row of one level does not reopen another.
 
@@ -86,8 +88,10 @@ From run 52 unless stated. Each is a row of `signoff/pending`, an own check or a
   and (883.92, 2684.68) um; the deck's shielded separation check passes the same pair on the grid's TopMetal2 alone.
   Run 52's rings stand 5.0 um apart, and the own TopMetal2 space check finds no marker at the base, ECO 1 and ECO 2. Why the
   kit's deck reported the pair on the ECOs' GDS and not on the base's was not analysed (runs record 28).
-- The derivative's database of run 52 (ring 5.0 um) was built to GDS but not signed off; its figures in the table
-  above are run 51's.
+- The derivative's database of run 52 (ring 5.0 um) did not reach GDS, so `runs/` holds no checksum of it and
+  `make check-base` fails at its last step until one is recorded; its figures in the table above are run 51's.
+- ECO 1's and ECO 2's sign-off of run 52 is unfinished (section Verdicts), and `runs/signoff.csv` holds ECO 1's
+  figures of its failed whole run, which lack those that the source checks give.
 
 - Mutants: every level's draw catches 25 of 30 (83.3% against 85%). Mutant 27 (the LLRF divider's clock gate
   enable stuck at 1) was taken in release 1.9 as equivalent by reasoning, but sign-off's own proof finds an output
