@@ -94,8 +94,14 @@ Its layout checks ran whole: ``drc``, ``lvs``, ``antenna``, ``frozen``, ``placem
 ``clocks`` and ``electrical`` passed, with setup +0.008 ns at slow and hold +0.050 ns at fast. The failed checks ran
 again on their own after the copy, ``signoff run --only design,bench,coverage,mutants,gatesim,size,equiv,rtl,macros,
 power,ir,goals``, to be followed by the own steps that read the sources or sign-off's drop analysis
-(``control_x``, ``netlist_latency``, ``dc_current``), from 03:16 for ECO 1 and 03:26 for ECO 2. Neither had finished
-when this record was written, nor had ECO 2's whole run (in DRC) or ECO 1's strict antenna step. ECO 1's own steps
+(``control_x``, ``netlist_latency``, ``dc_current``), from 03:16 for ECO 1 and 03:26 for ECO 2. ECO 1's ended at 03:42::
+
+   SIGNOFF FAIL tfb_chip_eco1 (not signed off): 7 passed; failed: gatesim, size, equiv, goals; open: mutants
+
+``design``, ``bench``, ``coverage``, ``rtl``, ``macros``, ``power`` and ``ir`` passed and ``mutants`` is open at
+25 of 30 as at the base. ``gatesim``, ``size`` and ``equiv`` failed because ECO 1's synthesized reference
+``build/eco1/synth.v`` (``make eco-synth``) had not been made either, and ``goals`` because a run of some checks
+lacks the other checks' figures. ECO 2's run had not finished when this record was written, nor had ECO 2's whole run (in DRC) or ECO 1's strict antenna step. ECO 1's own steps
 that had ended: ``scan``, ``irq_path``, ``clock_targets``, ``hold_buffer_area``, ``floorplan`` and
 ``unlisted_spare_caught`` passed; ``control_x``, ``netlist_latency`` and ``dc_current`` failed on the missing
 sources and drop analysis. ``runs/signoff.csv`` holds what ECO 1's failed whole run recorded, without the figures

@@ -32,15 +32,16 @@ off, and no level has it.
 | level | verdict of run 52 | open rows in `signoff/pending` | own checks |
 |---|---|---|---|
 | `tfb_chip` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | 10 of 10 steps |
-| `tfb_chip_eco1` | **SIGNOFF FAIL**: 17 passed, the 12 checks that read the sources failed on missing files; DRC, LVS, antenna, frozen and timing passed | routing ('tool:'), mutants | 6 steps passed, 3 failed on the missing sources, strict antenna and TopMetal2 space not finished (the TopMetal2 space check passed when run by hand) |
+| `tfb_chip_eco1` | **SIGNOFF FAIL**: 17 passed, the 12 checks that read the sources failed on missing files; DRC, LVS, antenna, frozen and timing passed. Run again on their own: design, bench, coverage, rtl, macros, power, ir passed, mutants open; gatesim, size, equiv failed on the missing ECO synthesis (`make eco-synth`) | routing ('tool:'), mutants | 6 steps passed, 3 failed on the missing sources, strict antenna and TopMetal2 space not finished (the TopMetal2 space check passed when run by hand) |
 | `tfb_chip_eco2` | **not finished**: its whole run, started before the sources were copied, was still in DRC | routing ('tool:'), mutants | not finished (the TopMetal2 space check passed when run by hand) |
 | `tfb_chip_t16` | **not run**: run 52's derivative was in its trim stage, before GDS | routing ('tool:'), mutants | not run |
 
 ECO 1's and ECO 2's whole sign-off runs of run 52 were started by hand on the built databases before their patched
 sources had been copied into `build/eco1/src` and `build/eco2/src` (`make signoff` copies them first), so every check
 that reads the sources failed at ECO 1 with missing files; its layout checks (DRC, LVS, antenna, frozen, timing,
-electrical) ran whole and passed. The source checks were started again on their own (`signoff run --only`) and had
-not finished when this release was recorded, nor had ECO 2's whole run. The derivative was not built to GDS in
+electrical) ran whole and passed. The source checks ran again on their own (`signoff run --only`) at ECO 1, where
+the three that read its synthesized netlist failed because `make eco-synth` had not run either; ECO 2's whole run
+and its rerun had not finished when this release was recorded. The derivative was not built to GDS in
 time. Release 2.0's verdicts (runs record 27) were on the 4.0 um ring; the RTL, benches and core layout are the same,
 but no ECO or derivative verdict of run 52 stands (runs record 28).
 
