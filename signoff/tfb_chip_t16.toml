@@ -1,5 +1,7 @@
 include = "signoff/tfb_chip_t16.limits.toml"
-patience = 4
+# The mutants check's sequential proofs of the all-modules survivors stopped undecided at 20 s of CPU (patience 4)
+# with no output, so they get six times as long. Every other time-out grows alike.
+patience = 24
 design = "t16/design.json"
 
 [files]
