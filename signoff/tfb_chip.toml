@@ -1,7 +1,5 @@
 include = "signoff/tfb_chip.limits.toml"
-# The mutants check's sequential proofs of the all-modules survivors stopped undecided at 20 s of CPU (patience 4)
-# with no output, so they get six times as long. Every other time-out grows alike.
-patience = 24
+patience = 4
 design = "design.json"
 
 [files]

@@ -1,7 +1,5 @@
 include = "signoff/tfb_chip_eco2.limits.toml"
-# The mutants check's sequential proofs of the all-modules survivors stopped undecided at 20 s of CPU (patience 4)
-# with no output, so they get six times as long. Every other time-out grows alike.
-patience = 24
+patience = 4
 design = "eco/eco2_design.json"
 
 # The sources under build/eco2/src (ECO 1's patches, then ECO 2's), synthesized, and the second metal-only change's
