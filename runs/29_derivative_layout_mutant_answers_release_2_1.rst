@@ -82,11 +82,11 @@ probe that spoils the read data failed 10 to 11 of the 12 runs. That agrees with
 
 Sign-off's mutants check replaces a mutant only when its proof shows no output change from a start of all zeros,
 with the SRAMs cut out. From such a start the invariants above (the read and write parity, the FIFO's fill, the
-divider's count against the hand-over) need not hold, so that proof cannot settle these five. At ``patience = 4``
-its proofs and spread analyses of all five stopped undecided. Commit ``48ef71d`` raised the patience to 24 in the
-belief that the proofs would then get 120 s instead of 20 s. The count stayed at 25 of 30 with the same survivors,
-the proofs of 14 and 27 ended as not equivalent from the zero start, and those of 12, 19 and 30 stayed undecided.
-Run 54 went back to ``patience = 4`` (runs record 30).
+divider's count against the hand-over) need not hold, so that proof cannot settle these five. Commit ``48ef71d``
+raised the patience from 4 to 24 in the belief that the proofs would then get 120 s instead of 20 s. The count
+stayed at 25 of 30 with the same survivors, the proofs of 14 and 27 ended as not equivalent from the zero start,
+and those of 12, 19 and 30 stayed undecided, as they do at 4 (runs record 30), so run 54 went back to
+``patience = 4``.
 
 An earlier claim that sign-off's proof found mutant 27 different at an output from its first frame was withdrawn:
 that result came from a check whose first stage starts every register from a free value.
