@@ -27,8 +27,9 @@ Run 51 (runs record 27) changed only the flow and an own check: the ECO rounds' 
 hold and reset joins, and the derivative's SRAM tie cells and diodes. It reran the base from its close round, made
 both ECOs again on it, laid out the derivative again from placement, and is release 2.0.
 Run 52 (runs record 28) changed only the power grid, the TopMetal2 ring space from 4.0 to 5.0 um, and added an own
-check; it built the base, ECO 1 and ECO 2 from an empty ``build/`` to GDS and is release 2.1, whose derivative did
-not reach GDS.
+check; it built the base, ECO 1 and ECO 2 from an empty ``build/`` to GDS and is release 2.1. Run 53 (runs record 29)
+took the derivative to GDS from run 52's trim stage and changed only the bench, and run 54 (runs record 30) built all
+four levels again from an empty ``build/``, equal to the checksums, and signed each off.
 The outline derived from run 07 (die 1,768 x 3,040
 um, core 1,027.7 x 2,298.2 um) is in the specification's floorplan section.
 ``runs/signoff.csv`` holds the main figures of the last whole run, as
@@ -486,3 +487,21 @@ detailed router's violations left. Area is the placed standard-cell area.
      - base 2
      - 0 (sign-off's DRC clean at the base and the ECOs)
      - 779,111 (base)
+   * - 29 (run 53, release 2.1)
+     - ``eb1694e`` to ``d10fd00``
+     - the derivative from run 52's trim stage to GDS; its whole sign-off ended with the machine, before a verdict
+     - derivative +0.102 (run 54's sign-off of the same database)
+     - 0 (derivative)
+     - derivative +0.049
+     - derivative 54 (run 52's routing)
+     - 0 (run 54's sign-off)
+     - 860,878 (derivative)
+   * - 30 (run 54, release 2.1)
+     - ``49861a5`` to the README's
+     - every level from an empty ``build/`` to GDS, equal to release 2.1's checksums, and the whole sign-off of every level
+     - +0.008 (base and ECOs); derivative +0.102
+     - 0 (every level)
+     - +0.050 (base and ECOs); derivative +0.049
+     - base 2, derivative 54
+     - 0 (sign-off's DRC clean at every level)
+     - 779,111 (base); derivative 860,878

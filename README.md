@@ -21,37 +21,32 @@ four levels, each built to GDS from this repository:
 
 ## Verdicts
 
-Release 2.1 is run 52 (commits `7eec23f` to the README's, runs record 28). The RTL is release 1.9's. The north and
-south core rings, on TopMetal2, now stand 5.0 um apart instead of 4.0 um, the space that the kit's recommended rule
-TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more than 50 um; the west and east rings on
-TopMetal1 keep 4.0 um. Nothing inside the core moved. A new own check, `scripts/check_tm2_space.py`, runs that rule
-on every level's GDS, since sign-off's DRC leaves the kit's recommended rules out. Run 52 built the base, ECO 1 and ECO 2
-from an empty `build/` in this checkout, and `runs/release_2_1*.sha256` hold their databases. Only SIGNOFF PASS signs a level
-off, and no level has it.
+Release 2.1 moved the north and south core rings, on TopMetal2, to 5.0 um apart, the space that the kit's
+recommended rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more than 50 um; the west and
+east rings on TopMetal1 keep 4.0 um, and nothing inside the core moved. The RTL is release 1.9's. An own check,
+`scripts/check_tm2_space.py`, runs that rule on every level's GDS, since sign-off's DRC leaves the kit's
+recommended rules out. Runs 52 and 53 laid the release out (runs records 28 and 29), and run 54 (runs record 30)
+built all four levels again from an empty `build/` on a new machine: every `final.odb` and `final.gds` matched
+`runs/release_2_1*.sha256`, and each level's whole sign-off and own checks ran on that database. Only SIGNOFF PASS
+signs a level off, and no level has it.
 
-| level | verdict of run 52 | open rows in `signoff/pending` | own checks |
+| level | verdict of run 54 | open rows in `signoff/pending` | own checks |
 |---|---|---|---|
 | `tfb_chip` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | 10 of 10 steps |
-| `tfb_chip_eco1` | **SIGNOFF FAIL**: 17 passed, the 12 checks that read the sources failed on missing files; DRC, LVS, antenna, frozen and timing passed. Run again on their own: design, bench, coverage, rtl, macros, power, ir passed, mutants open; gatesim, size, equiv failed on the missing ECO synthesis (`make eco-synth`) | routing ('tool:'), mutants | 6 steps passed, 3 failed on the missing sources, strict antenna and TopMetal2 space not finished (the TopMetal2 space check passed when run by hand) |
-| `tfb_chip_eco2` | **not finished**: its whole run, started before the sources were copied, was still in DRC | routing ('tool:'), mutants | not finished (the TopMetal2 space check passed when run by hand) |
-| `tfb_chip_t16` | **not run**: run 52's derivative was in its trim stage, before GDS | routing ('tool:'), mutants | not run |
+| `tfb_chip_eco1` | SIGNOFF OPEN, 28 checks passed | mutants (**83.3%**), routing ('tool:') | 12 of 12 steps |
+| `tfb_chip_eco2` | SIGNOFF OPEN, 28 checks passed | mutants (**83.3%**), routing ('tool:') | 12 of 12 steps |
+| `tfb_chip_t16` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | 11 of 11 steps |
 
-ECO 1's and ECO 2's whole sign-off runs of run 52 were started by hand on the built databases before their patched
-sources had been copied into `build/eco1/src` and `build/eco2/src` (`make signoff` copies them first), so every check
-that reads the sources failed at ECO 1 with missing files; its layout checks (DRC, LVS, antenna, frozen, timing,
-electrical) ran whole and passed. The source checks ran again on their own (`signoff run --only`) at ECO 1, where
-the three that read its synthesized netlist failed because `make eco-synth` had not run either; ECO 2's whole run
-and its rerun had not finished when this release was recorded. The derivative was not built to GDS in
-time. Release 2.0's verdicts (runs record 27) were on the 4.0 um ring; the RTL, benches and core layout are the same,
-but no ECO or derivative verdict of run 52 stands (runs record 28).
+These runs used the build commands and the level runs of `make signoff`, each level's sign-off starting as its
+build ended. A whole `make THREADS=15 signoff` on a clean clone of `d10fd00` with an empty `build/` was started
+after them and had not finished when this was written (runs record 30). `make check-base` passes against the four
+checksum files, and `handoff-check` passes at every level.
 
 Each level is signed off on its own, and a row of one level does not reopen another.
 
 ## Targets
 
-Figures of run 52 for the base and the ECOs, where they equal run 51's but for the ring's own row. The derivative's
-column is run 51's, on the release 2.0 grid with its 4.0 um TopMetal2 ring space, since run 52's derivative was not
-signed off. Bold marks a miss.
+Figures of run 54, from sign-off's reports and the own checks. Bold marks a miss.
 
 | target | limit | `tfb_chip` | `tfb_chip_eco1` | `tfb_chip_eco2` | `tfb_chip_t16` |
 |---|---|---|---|---|---|
@@ -63,45 +58,34 @@ signed off. Bold marks a miss.
 | hold, func, slow / typical / fast | met | +0.109 / +0.081 / +0.050 ns | +0.109 / +0.081 / +0.050 ns | +0.109 / +0.081 / +0.050 ns | +0.058 / +0.070 / +0.049 ns |
 | `core_clk` skew, slow / fast | 0.6 ns | 0.463 / 0.285 ns | 0.463 / 0.285 ns | 0.463 / 0.285 ns | 0.576 / 0.275 ns |
 | `core_clk` insertion from the pad, slow / fast | 3.5 ns | 3.462 / 1.709 ns | 3.462 / 1.709 ns | 3.462 / 1.709 ns | 3.378 / 1.645 ns |
-| metal-only change: cells added, removed, moved, resized | 0 each |  | 0, 0, 0, 0 (frozen check PASS); 77 nets rerouted, 27 touched by the stage | 0, 0, 0, 0 (frozen check PASS); 69 nets rerouted, 21 touched by the stage |  |
+| metal-only change: cells added, removed, moved, resized | 0 each |  | 0, 0, 0, 0 (frozen check PASS) | 0, 0, 0, 0 (frozen check PASS) |  |
 | spares joined, as the floorplan check lists them | exactly those |  | 9 | 16: ECO 1's 9 and 7 more |  |
-| `final.odb` and `final.gds` | recorded | run 51's | run 51's | run 51's | run 51's |
-| global-routing overflow before detailed routing | 0 | **2** | **2**, the base's | **2**, the base's | **54** (53, 51, 54 in the three passes) |
+| `final.odb` and `final.gds` | recorded | match `runs/release_2_1.sha256` | match `runs/release_2_1_eco1.sha256` | match `runs/release_2_1_eco2.sha256` | match `runs/release_2_1_t16.sha256` |
+| global-routing overflow before detailed routing | 0 | **2** (5, 5, 2 in the three passes) | **2**, the base's | **2**, the base's | **54** (53, 51, 54) |
 | core utilization | 52% (+/- 3 points in the floorplan check) | 54.5% | 54.5%, the base's | 54.5%, the base's | 54.7% |
 | die area | 5,374,720 um2; the derivative 5,788,160 um2 | 5,374,720 um2 | 5,374,720 um2 | 5,374,720 um2 | 5,788,160 um2, 1,904 x 3,040 um |
 | static IR drop, VDD / VSS | 3% | 0.49% / 0.40% | 0.49% / 0.40% | 0.50% / 0.41% | 0.41% / 0.44% |
 | DC current, own check | LEF limits | PASS | PASS | PASS | PASS |
 | DRC, LVS, antenna | clean | clean | clean | clean | clean |
 | stricter antenna deck (own check), ratio | 220 | (not run at the base) | 16 markers, worst 202, none over 220 | 16 markers, worst 202, none over 220 | 46 markers, worst 203, none over 220 |
-| TopMetal2 space beside wide lines, kit's TM2.bR (own check: kit's deck and unshielded) | 5.0 um | PASS, 0 markers | PASS, 0 markers | PASS, 0 markers | not run on run 52's GDS; run 51's had the 4.0 um rings |
-| mutants caught, all / control | 85% | **25 of 30** / 16 of 20 | **25 of 30** / 16 of 20 | **25 of 30** / 15 of 20 | **25 of 30** / 16 of 20 |
-| coverage, lines / branches | 90% | 97.7% / 96.7% | 97.7% / 96.7% | 97.7% / 96.7% | 99.5% / 98.7% |
+| TopMetal2 space beside wide lines, kit's TM2.bR (own check: kit's deck and unshielded) | 5.0 um | PASS, 0 markers | PASS, 0 markers | PASS, 0 markers | PASS, 0 markers |
+| mutants caught, all / control | 85% / 70% | **25 of 30** / 17 of 20 | **25 of 30** / 17 of 20 | **25 of 30** / 16 of 20 | **25 of 30** / 17 of 20 |
+| coverage, lines / branches | 90% | 97.8% / 96.9% | 97.8% / 96.9% | 97.8% / 96.9% | 99.5% / 98.7% |
 | power at the workload, typical |  | 42.8 mW | 42.8 mW | 43.4 mW | 47.8 mW |
-| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 28 steps. Not run whole this release: a run on a clean clone of `87bcc6e` passed its first six steps, the TopMetal2 space self-test among them (55 s), and was stopped to give the cores to sign-off. Release 2.0: 27 of 27 in 989 s (`5fe3c27`) and **1,580 s** under load (`faae378`) | | | |
+| CI, `make test` on a clean clone with no `HOME` | 20 minutes | 28 of 28 steps in 1,056 s on a clean clone of `03d289a`, beside run 54's builds | | | |
 
 ## Open items
 
-From run 52 unless stated. Each is a row of `signoff/pending`, an own check or a listed finding.
+Each is a row of `signoff/pending`, an own check or a listed finding.
 
-- The kit's recommended rule TM2.bR: release 2.0's north and south TopMetal2 rings stood 4.0 um apart at every
-  level, under the rule's 5.0 um. A run of the kit's deck with its recommended rules reported it at ECO 1 and ECO 2
-  only, as `tfb_chip_eco1:drc:rule/TM2.bR` and `tfb_chip_eco2:drc:rule/TM2.bR`, two markers each at (883.92, 354.44)
-  and (883.92, 2684.68) um; the deck's shielded separation check passes the same pair on the grid's TopMetal2 alone.
-  Run 52's rings stand 5.0 um apart, and the own TopMetal2 space check finds no marker at the base, ECO 1 and ECO 2. Why the
-  kit's deck reported the pair on the ECOs' GDS and not on the base's was not analysed (runs record 28).
-- The derivative's database of run 52 (ring 5.0 um) did not reach GDS, so `runs/` holds no checksum of it and
-  `make check-base` fails at its last step until one is recorded; its figures in the table above are run 51's.
-- ECO 1's and ECO 2's sign-off of run 52 is unfinished (section Verdicts), and `runs/signoff.csv` holds ECO 1's
-  figures of its failed whole run, which lack those that the source checks give.
-
-- Mutants: every level's draw catches 25 of 30 (83.3% against 85%). Mutant 27 (the LLRF divider's clock gate
-  enable stuck at 1) was taken in release 1.9 as equivalent by reasoning, but sign-off's own proof finds an output
-  difference from its first frame (`mutants/proofs/proof27.log` in the sign-off folder), which was not analysed
-  further, so no test or proof answers it. Mutants 12 and 14 (the map and history SRAM
-  wrappers' read enable stuck at 1 on writes) turn the macro's write into a write-through, which changes its output
-  only on write cycles; 19 (the ADC capture word never reset) and 30 (the SPI stage lock's stream compare stuck at 0)
-  survive the bench as well. No test was added for them this release. Control mutant 110 survives: no test writes a
-  delay word while its kick waits in the buffer.
+- Mutants: every level's all-modules draw catches 25 of 30 (83.3% against 85%). The survivors are the map and
+  history SRAM wrappers' read enable stuck at 1 on writes, the ADC capture word never reset, the LLRF receiver's
+  divider clock gate enable stuck at 1 and the SPI stage lock's stream compare stuck at 0 (12, 14, 19, 27 and 30 in
+  the base's draw). No test catches them. A trace of each from a chip reset at the specified clocks found no input
+  sequence that changes a port (runs record 29), but that is reasoning and answers none of them. Sign-off's proofs
+  start from all zeros with the SRAMs cut out, where the invariants that the traces use need not hold: they find the
+  history wrapper's and the divider gate's mutants not equivalent and leave the other three undecided. The control
+  draw passes at every level (17 of 20, ECO 2 16 of 20).
 - Sign-off's `routing` check counts the bond pads' TopMetal2 pins as routing above Metal5 at every level ('tool:'
   rows); the floorplan check finds no routed net above Metal5.
 - `signoff run --early` on the ECO levels' synthesized netlists fails the two `llrf_data` exceptions, whose paths end
@@ -111,9 +95,8 @@ From run 52 unless stated. Each is a row of `signoff/pending`, an own check or a
 - Global routing overflows before detailed routing at the base (2) and the derivative (54); detailed routing ends
   clean at both.
 - Early launch's guard against the earliest register is read before the move, so a tree level longer than 0.15 ns
-  can take a register before the earliest: in run 51 it left the derivative's `g_history[1].command_read_done` at
-  2.279 ns and the `core_clk` skew at 0.679 ns, which the derivative's trim stage then mended. The rule itself was
-  left as it is, since changing it would lay out every level again.
+  can take a register before the earliest; at the derivative the trim stage mends what it leaves. The rule itself
+  was left as it is, since changing it would lay out every level again.
 - The bench's turn delay tests give every bunch the same kick, so a word of another pass or old slot whose tag and
   epoch match would pass; their band test covers increments up to 2^18 above 2^30 and clears `TAG_MISS` between
   phases; one seed draws the random changes. The model checks count lost kicks over more cases, and the model-driven
@@ -126,9 +109,8 @@ From run 52 unless stated. Each is a row of `signoff/pending`, an own check or a
 - `tfb_chip` and `tfb_chip_eco1` keep their blank count of `FIR_TAPS + 1`, so the blank can lift up to two turns
   early for part of the kicks (specification, section Blanking; design review V1 and B1).
 - The ECOs' `CTRL[4]` register is on no scan chain (design review R3).
-- Run 52's databases were built from an empty `build/` in this checkout, each make target at its release thread
-  count, but not through `make check-base` or `make signoff` as a whole; each level's sign-off ran through
-  `scripts/run_signoff.sh`.
+- The base's trim stage runs again whenever make is called on it, because its `trim.odb` is a copy that keeps the
+  close round's file time; the copy is the same, so the final database is not rebuilt.
 
 ## Tools
 
