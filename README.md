@@ -38,8 +38,8 @@ signs a level off, and no level has it.
 | `tfb_chip_t16` | SIGNOFF OPEN, 27 checks passed | mutants (**83.3%**), routing ('tool:') | 11 of 11 steps |
 
 These runs used the build commands and the level runs of `make signoff`, each level's sign-off starting as its
-build ended. A whole `make THREADS=15 signoff` on a clean clone of `d10fd00` with an empty `build/` was started
-after them and had not finished when this was written (runs record 30). `make check-base` passes against the four
+build ended. A whole `make THREADS=15 signoff` on a clean clone of `d10fd00` with an empty `build/`, started
+beside them at 03:29, had not finished when this was written (runs record 30). `make check-base` passes against the four
 checksum files, and `handoff-check` passes at every level.
 
 Each level is signed off on its own, and a row of one level does not reopen another.
