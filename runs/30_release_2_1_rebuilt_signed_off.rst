@@ -135,4 +135,10 @@ One make signoff
 ----------------
 
 A whole ``nice make THREADS=15 signoff`` on a clean clone of ``d10fd00`` with an empty ``build/`` started at 03:29,
-beside the runs above. It had not finished when this record was written.
+beside the runs above. Its builds ended at 05:45, slower than run 54's beside the level runs, and again matched
+every checksum::
+
+   build/flow/final.odb: OK   build/eco1/final.odb: OK   build/eco2/final.odb: OK   build/t16/final.odb: OK
+   build/flow/final.gds: OK   build/eco1/final.gds: OK   build/eco2/final.gds: OK   build/t16/final.gds: OK
+
+Its four level runs (3, 3, 3 and 6 threads) had not finished when this record was written.

@@ -39,7 +39,8 @@ signs a level off, and no level has it.
 
 These runs used the build commands and the level runs of `make signoff`, each level's sign-off starting as its
 build ended. A whole `make THREADS=15 signoff` on a clean clone of `d10fd00` with an empty `build/`, started
-beside them at 03:29, had not finished when this was written (runs record 30). `make check-base` passes against the four
+beside them at 03:29, built every level equal to the eight checksums by 05:45, and its four level runs had not
+finished when this was written (runs record 30). `make check-base` passes against the four
 checksum files, and `handoff-check` passes at every level.
 
 Each level is signed off on its own, and a row of one level does not reopen another.
